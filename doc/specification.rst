@@ -1,0 +1,522 @@
+Bosunchair-ACR specification
+============================
+
+Bosunchair-ACR is the adaptive clock recovery bank of the TDM-over-packet line
+card. The block ``acr_bank`` takes arrival records for 256 circuit-emulation
+channels, keeps the four lowest-delay packets of each channel in every window,
+fits each channel's delay against time at the window close, and sends one
+frequency and phase update per channel to the clock synthesizer's NCO bank.
+It is one flat sky130hd block with ten SRAM macros, clocked by ``core_clk`` at
+77.76 MHz (12.86 ns) and by the AHB-Lite clock ``hclk`` at 50 MHz.
+
+This document is the plan of the block: function, pipeline, memories, number
+formats, reset behaviour, floorplan and clocking. What is seen at the ports
+and registers is specified in *Bosunchair-ACR interface*, and the reference
+model in ``model/`` is bit-exact to both.
+
+Normal operation
+----------------
+
+You configure the payload class table, the channel table and the window
+registers over AHB, then set ``CONTROL.run``. From then on:
+
+1. The packet classifier offers arrival records on ``rec_valid``/``rec_data``.
+   The block takes exactly one record in every four ``core_clk`` cycles.
+2. For each record the intake extends the 16-bit sequence number to 32 bits,
+   computes the media time of the packet and its delay (arrival less media).
+3. The selector keeps, for each channel and window, the four records with the
+   lowest delay (the candidates).
+4. The window timer closes a window every ``2^W`` cycles. A sweep then visits
+   channels 0 to 255. For each enabled channel the accumulator and estimator
+   fit the candidates into the channel's regression sums, test the window for
+   an outlier, update the channel's phase and frequency and push an update.
+5. Updates leave on ``upd_valid``/``upd_data``. When ``upd_ready`` is held low
+   the update FIFO fills and the sweep stalls. No update is ever dropped.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Job
+   * - ``acr_intake``
+     - core
+     - input register, sequence extension, media time and delay
+   * - ``acr_selector``
+     - core
+     - keeps four lowest delays per channel and window, write bypass
+   * - ``acr_window``
+     - core
+     - 4-phase slot counter, window timer and parity, sweep sequencing,
+       memory initialisation after reset
+   * - ``acr_accumulator``
+     - core
+     - reads candidates, sums and state of the next channel, clears the slots
+   * - ``acr_estimator``
+     - core
+     - residuals, outlier test, decay and origin move of the sums,
+       least-squares correction of phase and frequency, write-back, update push
+   * - ``acr_update_port``
+     - core
+     - 8-entry update FIFO and the ``upd_`` handshake
+   * - ``acr_regs``
+     - core
+     - configuration, class and channel tables, status and counters,
+       posted indirect access engine
+   * - ``acr_ahb_slave``
+     - hclk
+     - AHB-Lite protocol, address decode, wait states, ERROR responses
+   * - ``acr_bridge``
+     - both
+     - four-phase request/acknowledge crossing between the AHB slave and the
+       register bank
+   * - ``acr_sram_512x32``, ``acr_sram_256x32``
+     - core
+     - SRAM wrappers, port 0 only
+   * - ``acr_clock_gate``, ``acr_sync``, ``acr_reset_sync``
+     - either
+     - integrated clock gate (``sdlclkp``), two-flop synchroniser, reset
+       synchroniser with test bypass
+
+Memories
+--------
+
+Every macro is used through port 0 alone. Port 1 is tied off (``csb1`` high,
+``clk1`` low), so no cycle can read and write one word on two ports. All
+macros are written and read as whole 32-bit words (``wmask0`` all ones).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Address
+     - Contents
+   * - tracking
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 1
+     - channel
+     - 32-bit extended sequence of the channel's last record
+   * - candidates
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 4
+     - {parity, channel}
+     - one slot each
+   * - sums
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 3
+     - {half, channel}
+     - sums words 0 to 5
+   * - state
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 2
+     - {half, channel}
+     - state words 0 to 3
+
+Sums word ``j`` lies in sums macro ``j / 2`` at half ``j mod 2``, and state
+word ``j`` in state macro ``j / 2`` at half ``j mod 2``. The half is the most
+significant address bit.
+
+Candidate slot
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - valid
+     - slot holds a candidate
+   * - 30:27
+     - x
+     - arrival position in the window, in units of ``2^(W-4)`` cycles (0 to 15)
+   * - 26:0
+     - delay
+     - arrival time less media time, modulo ``2^27`` ticks
+
+The position ``x`` is taken from the window timer in the record's handshake
+cycle. Over one window the slope of delay against local arrival time equals
+its slope against media time to within the square of the frequency offset, so
+the fit uses local time and needs no per-channel origin in the slot.
+
+State words
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:0
+     - phase ``p``: the fitted delay at the window origin, integer ticks, modulo ``2^32``
+   * - 1
+     - 31:0
+     - frequency ``f``: delay slope in ticks per x unit, signed, 16 fraction
+       bits, held within 24 bits (``-2^23`` to ``2^23-1``)
+   * - 2
+     - 15:0
+     - phase fraction ``pf`` (16 fraction bits); bits 31:16 are zero
+   * - 3
+     - 31:16
+     - last innovation ``e``, saturated to 16 bits
+   * - 3
+     - 7:5
+     - outcome of the last window (table below)
+   * - 3
+     - 4
+     - seeded
+   * - 3
+     - 3:0
+     - consecutive rejections ``rc``
+
+Other bits of word 3 are zero.
+
+Sums words
+~~~~~~~~~~
+
+All sums are signed 32-bit words with 4 fraction bits, saturated on every
+write. Residuals ``r`` are in ticks relative to the channel's fitted line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Sum
+   * - 0
+     - ``n``, the decayed candidate count
+   * - 1
+     - ``Sx``
+   * - 2
+     - ``Sy``, sum of residuals
+   * - 3
+     - ``Sxx``
+   * - 4
+     - ``Sxy``
+   * - 5
+     - reserved, written zero
+
+After a core reset every word of every macro is zero, so every slot is empty
+and every channel is unseeded.
+
+Record pipeline
+---------------
+
+A 4-phase slot counter in ``acr_window`` starts at 0 when initialisation ends
+and orders every access to every macro. ``rec_ready`` is registered and is high
+in the cycles where the slot counter is 3. The record is captured in the input
+register at the end of that handshake cycle, so its cycle 0 is a phase-0 cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Phase
+     - Step
+   * - 0
+     - 0
+     - record in the input register, with the parity and ``x`` of its handshake cycle
+   * - 1
+     - 1
+     - tracking read issued, channel table read
+   * - 2
+     - 2
+     - tracking data valid after the falling edge, registered at the end of the cycle
+   * - 3
+     - 3
+     - sequence extension, tracking write issued; candidate read of all four
+       slots issued at {parity, channel}
+   * - 4-6
+     - 0-2
+     - media time multiply (pipelined), delay; candidate data registered at the end of cycle 4
+   * - 7
+     - 3
+     - compare with the four slots, after the bypass
+   * - 8
+     - 0
+     - choose the slot to replace
+   * - 9
+     - 1
+     - candidate write issued to the replaced slot's macro
+
+SRAM read data is valid half a cycle after the capturing edge, and every read
+is registered by a flip-flop with no logic in front of it.
+
+Sequence extension
+~~~~~~~~~~~~~~~~~~
+
+With ``t`` the tracking word and ``s`` the record's sequence,
+``d = (s - t[15:0])`` as a signed 16-bit number and the extended sequence is
+``q = t + d`` modulo ``2^32``. The tracking word is written with ``q`` for
+every record of an enabled channel, including a reordered one, so the word
+always holds the last record's extended sequence.
+
+Media time and delay
+~~~~~~~~~~~~~~~~~~~~
+
+Media time is ``m = q * T[class]`` modulo ``2^32``, where ``T`` is the ticks per
+packet of the channel's payload class (20 bits). The delay is
+``arrival - m`` modulo ``2^32``, and the slot keeps its low 27 bits.
+
+Record filtering
+~~~~~~~~~~~~~~~~
+
+A record for a disabled channel is counted in ``DROPPED`` and changes no
+memory. A record with ``flags[0]`` set (not usable for timing) updates the
+tracking word but is not offered to the selector.
+
+Selection
+~~~~~~~~~
+
+Delays are compared as the signed 27-bit difference, so the candidates of one
+channel in one window must lie within ``2^26`` ticks (863 ms) of each other.
+An empty slot counts as higher than any delay. The slot to replace is the
+lowest-numbered empty slot, or else the slot with the highest delay (the
+lowest-numbered on a tie). The record replaces it only if the slot is empty
+or the record's delay is strictly lower. One record writes one slot.
+
+Write bypass
+~~~~~~~~~~~~
+
+The next record of the same channel is 4 cycles behind and reads the slots at
+its cycle 3, before this record's write of cycle 9 lands. The selector keeps the
+last written slot set (channel, parity, four slot words) and forwards it to the
+compare of a record with the same channel and parity. An entry is valid for the
+4 cycles after its write is issued, which covers exactly the one record that
+read before the write landed. Entries are not cleared at the parity flip,
+because a record that read before the flip still needs the entry; the parity
+match already keeps a new-window record from using an old-window entry.
+
+Window close and sweep
+----------------------
+
+The window timer counts ``core_clk`` cycles while ``CONTROL.run`` is set. A
+window lasts ``L = 2^W`` cycles, with ``W`` from ``WINDOW`` (14 to 24). When the
+count reaches ``L-1`` the parity flips at the next edge, unless a sweep is still
+running. In that case the count holds at ``L-1`` until the sweep ends, the
+overrun bit is set and ``OVERRUNS`` counts once. The window unit also counts the
+actual length of each window, holds included.
+
+A record carries the parity of its handshake cycle. The sweep starts 12 cycles
+after the flip, when the last record of the old parity has written its slots.
+For each channel ``c`` from 0 to 255:
+
+1. The accumulator reads the four slots at {old parity, c} in one phase-0
+   access and writes them empty in the next phase-2 access. It reads the six
+   sums words and four state words of ``c``.
+2. The estimator computes the update below, writes the state and sums words
+   of ``c`` and pushes the update to the FIFO if the channel is enabled.
+
+The accumulator works on channel ``c+1`` while the estimator works on ``c``.
+The sweep ends when channel 255 has been written back.
+
+The sweep constant ``dx`` is the length of the previous window (the one before
+the window being closed) in x units, ``actual cycles >> (W-4)``, saturated at
+255. It is 16 unless a hold lengthened that window. It moves the fitted line and
+the sums from the previous window's origin to the closing window's origin.
+
+Estimator
+~~~~~~~~~
+
+Arithmetic is on integers. ``asr(v, s)`` is an arithmetic shift right (floor
+division by ``2^s``), ``sh(v, s)`` is ``asr(v, s)`` for ``s >= 0`` and
+``v * 2^-s`` otherwise, and ``satN(v)`` clamps to the signed N-bit range. The
+operand of a sum in a product is ``op(S) = sat24(asr(S, 2))``. Each step uses
+the values left by the steps before it.
+
+For a disabled channel the state and sums words are written zero and nothing is
+pushed. For an enabled channel:
+
+1. **Predict.** ``P = p * 2^16 + pf + f * dx`` modulo ``2^48``; ``p = P >> 16``,
+   ``pf = P mod 2^16``.
+2. **Residuals.** For each valid slot ``i``:
+   ``t = sext27((delay_i - p) mod 2^27)``, ``u = asr(f * x_i + pf, 16)``,
+   ``r_i = sat20(t - u)``.
+3. **Share.** ``nw`` is the number of valid slots, ``X = sum x_i``,
+   ``Y = sum r_i``, ``XX = sum x_i^2``, ``XY = sum x_i * r_i``.
+4. **Innovation.** ``e = asr(Y * RN[nw], 12)`` with ``RN = 4096, 2048, 1366,
+   1024`` for ``nw`` of 1 to 4.
+5. **Decide.** With no valid slot the outcome is EMPTY. Otherwise, if the
+   channel is not seeded the outcome is SEEDED. Otherwise, if ``|e| > THRESHOLD``
+   and ``rc + 1 >= REACQUIRE``, it is REACQUIRED; if ``|e| > THRESHOLD`` and not,
+   REJECTED; else ACCEPTED.
+6. **Seed** (SEEDED, REACQUIRED). ``p = p + e`` modulo ``2^32``, ``pf = 0``, ``f = 0``
+   for SEEDED and unchanged for REACQUIRED. The sums are replaced by the
+   window's share about the new phase: ``n = 16*nw``, ``Sx = 16*X``,
+   ``Sy = 16*(Y - nw*e)``, ``Sxx = 16*XX``, ``Sxy = 16*(XY - e*X)``, each
+   saturated to 32 bits. ``seeded = 1``, ``rc = 0``.
+7. **Decay and move** (ACCEPTED, REJECTED, EMPTY). Each of ``n``, ``Sx``,
+   ``Sy``, ``Sxx``, ``Sxy`` becomes ``S - asr(S, k)``, with ``k`` from ``FORGET``
+   (1 to 3). Then, with ``qn``, ``qx``, ``qy`` the operands of the decayed
+   ``n``, ``Sx``, ``Sy``:
+   ``Sxx = sat32(Sxx - 8*dx*qx + 4*dx*dx*qn)``, ``Sx = sat32(Sx - 4*dx*qn)``,
+   ``Sxy = sat32(Sxy - 4*dx*qy)``.
+   For REJECTED, ``rc = min(rc + 1, 15)``; the sums and the predicted state
+   are written and the window leaves no other trace.
+8. **Add the share** (ACCEPTED). ``n += 16*nw``, ``Sx += 16*X``,
+   ``Sy += 16*Y``, ``Sxx += 16*XX``, ``Sxy += 16*XY``, each saturated to 32 bits.
+   ``rc = 0``.
+9. **Correct** (ACCEPTED). With ``qn``, ``qx``, ``qy``, ``qxx``, ``qxy`` the
+   operands of the sums after step 8:
+   ``D = qn*qxx - qx*qx``, ``Nb = qn*qxy - qx*qy``, ``Na = qxx*qy - qx*qxy``.
+   If ``D < 1024`` the slope is not determined: ``b16 = 0`` and
+   ``a16 = e * 2^16``. Otherwise, with ``E = floor(log2 D)``,
+   ``m = D >> (E-5)`` (32 to 63) and ``R = floor(2^20 / m)``:
+   ``b16 = asr(sat24(sh(Nb, E-15)) * R, 14)`` and
+   ``a16 = asr(sat24(sh(Na, E-9)) * R, 8)``.
+   Then ``f = sat24(f + b16)`` and ``P = p * 2^16 + pf + a16`` modulo ``2^48``.
+   The sums are moved onto the corrected line with ``a8 = sat24(asr(a16, 8))``
+   and ``b8 = sat24(asr(b16, 8))``:
+   ``Sy = sat32(Sy - asr(qn*a8 + b8*qx, 6))`` and
+   ``Sxy = sat32(Sxy - asr(a8*qx + b8*qxx, 6))``.
+10. **Write back.** State word 3 takes ``sat16(e)`` (zero for EMPTY), the outcome,
+    ``seeded`` and ``rc``. The update is
+    ``{c, sat32(sh(f, W-20)), p[23:0], word3[7:0]}``.
+
+The correction uses a reciprocal from a 32-entry table, good to 1/32, so each
+accepted window moves the line most of the way to the weighted least-squares
+fit of the sums. The sums are kept about the line, so the remaining error is
+taken up by the next windows and the loop settles on the fit. The forgetting
+factor is ``1 - 2^-k``. The frequency word is the delay slope against local
+time in units of ``2^-32``, range ``2^23 / 2^(W-4)`` in ticks per tick
+(122 ppm at ``W`` = 24).
+
+.. list-table:: Outcome codes
+   :header-rows: 1
+
+   * - Code
+     - Outcome
+   * - 0
+     - EMPTY: no candidate in the window
+   * - 1
+     - ACCEPTED
+   * - 2
+     - REJECTED: innovation above the threshold
+   * - 3
+     - SEEDED: first window of an unseeded channel
+   * - 4
+     - REACQUIRED: ``REACQUIRE`` consecutive windows above the threshold
+
+Reacquisition answers a lasting delay step. After a reroute adds 2 ms to a
+channel's floor delay, every window's innovation is about 155,520 ticks. The
+first ``REACQUIRE - 1`` such windows are rejected, and the next one seeds the
+phase from its own candidates while keeping the frequency. A channel that is
+enabled, or the whole bank after a core reset, seeds on its first window with
+candidates, whatever its media time origin.
+
+Cycles per update
+~~~~~~~~~~~~~~~~~
+
+An accepted window costs 26 multiplications of at most 24 by 24 bits (the
+squares of ``x`` come from a table, and ``dx*dx`` is formed once a sweep). The estimator issues them to
+``MULTIPLIERS`` pipelined multipliers (1 to 3, default 2) as their operands
+become ready. The 256 updates of a sweep must clear within 200 us, which is
+15,552 cycles, or 60 cycles a channel. The measured sweep lengths are in the
+README.
+
+Clocks, resets and crossings
+----------------------------
+
+``core_clk`` clocks everything but ``acr_ahb_slave`` and the hclk half of
+``acr_bridge``. The two clocks are asynchronous.
+
+Core reset
+~~~~~~~~~~
+
+``core_rst_n`` is asserted asynchronously and released through
+``acr_reset_sync``. While it is asserted and during the 512 cycles of memory
+initialisation that follow, ``rec_ready`` and ``upd_valid`` are low, the FIFO
+is empty, every core register is at its reset value and every AHB access to a
+core register ends with an ERROR response. A record or update in flight is
+lost. The hclk domain keeps running. An AHB access waiting on the core when the
+core reset asserts ends with ERROR.
+
+AHB reset
+~~~~~~~~~
+
+``hresetn`` resets the hclk domain directly, because AHB releases it in step
+with ``hclk``; its release is timed against ``hclk``. A transfer in the first
+cycle after ``hresetn`` rises is taken. Only the copy sent to the core passes
+a synchroniser. The core is not reset: records, sweeps and updates go on. An
+access that the core had not yet performed when it sees the hclk domain in
+reset is abandoned; one that it had performed stays performed.
+
+Bridge
+~~~~~~
+
+The hclk side holds address, write data and direction in registers and raises
+a level request. The core side synchronises it, acts only on a request that it
+has seen rise since its own reset, performs the access, holds the read data and
+raises a level acknowledge, which is synchronised back. The hclk side raises a
+request only while its synchronised acknowledge is low. The address, write data
+and direction registers and the core's read data register have no reset and are
+loaded only in the cycle that raises the request or the acknowledge, so they
+are stable for as long as the other side may sample them, whatever reset
+arrives meanwhile. A reset of either side therefore cannot repeat, invent,
+mispair or corrupt an access. The crossing paths are bounded by one
+``core_clk`` period.
+
+Test mode
+~~~~~~~~~
+
+Clock gates are ``acr_clock_gate`` instances (``sky130_fd_sc_hd__sdlclkp``,
+test enable on ``scan_en``) on the estimator, accumulator, FIFO and register
+bank enables. With ``test_mode`` high the reset synchronisers are bypassed, so
+the reset pins control every flip-flop directly. Full scan uses 8 chains:
+chains 0 to 6 on ``core_clk`` flip-flops, balanced within 5%, and chain 7 on
+``hclk`` flip-flops. The scan ports stand in the RTL with outputs tied low and
+are stitched after placement.
+
+Floorplan
+---------
+
+The outline comes from 45% utilisation of cells and macros at 1.5:1. Macro area
+is 2.75 mm2 (nine 683.1 x 416.5 um and one 479.8 x 397.5 um).
+
+The logic sits in a hub at the south-west corner beside the clock pin, the
+record pins (west edge) and the update pins (south edge, west half). The
+macros stand in stepped rings north and east of the hub, unrotated (R0), so
+that each port-0 corner (pins on the south face and the foot of the west face)
+faces the hub. Channels between macros, and between a macro and the core
+edge, are at least 60 um. The AHB slave and the hclk half of the bridge sit
+under the AHB pins on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring
+     - Macros
+   * - hub
+     - tracking, beside the intake
+   * - 1
+     - candidates 0 to 3
+   * - 2
+     - state 0 and 1, sums 0
+   * - 3
+     - sums 1 and 2
+
+Signals route on met1 to met4. The grid has met1 rails, met4 vertical straps and
+met5 horizontal straps, and the block's supply pins are the met5 straps. The
+SRAMs join the grid through their met4 rings. The static drop is judged with
+8 mW for each 512x32 and 5 mW for the 256x32, added to each macro's own Liberty
+power, which is stricter than the requirement's basis by the Liberty figure.
+
+Clock tree and budgets
+----------------------
+
+The ``core_clk`` tree is a buffered trunk from the south-west pin, with double
+width and spacing on met3 and met4, built from ``clkbuf_8`` and ``clkbuf_16``.
+The SRAM ``clk0`` pins hang on the register tree. Insertion delay and skew are
+measured at the slow corner over every ``core_clk`` sink, SRAM clock pins
+included. The budget is 3.5 ns and 0.6 ns.
+
+Setup is closed at ss 1.60 V 100 C with 5% OCV and 0.40 ns uncertainty, hold at
+ss and ff with 50 ps. SRAM figures come from typical Liberty with a 10% derate
+and are estimates.
