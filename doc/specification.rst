@@ -338,7 +338,7 @@ pushed. For an enabled channel:
    ``pf = P mod 2^16``.
 2. **Residuals.** For each valid slot ``i``:
    ``t = sext27((delay_i - p) mod 2^27)``, ``u = asr(f * x_i + pf, 16)``,
-   ``r_i = sat20(t - u)``.
+   the full residual ``g_i = t - u`` and ``r_i = sat20(g_i)``.
 3. **Share.** ``nw`` is the number of valid slots, ``X = sum x_i``,
    ``Y = sum r_i``, ``XX = sum x_i^2``, ``XY = sum x_i * r_i``.
 4. **Innovation.** ``e = asr(Y * RN[nw], 12)`` with ``RN = 4096, 2048, 1366,
@@ -347,10 +347,13 @@ pushed. For an enabled channel:
    channel is not seeded the outcome is SEEDED. Otherwise, if ``|e| > THRESHOLD``
    and ``rc + 1 >= REACQUIRE``, it is REACQUIRED; if ``|e| > THRESHOLD`` and not,
    REJECTED; else ACCEPTED.
-6. **Seed** (SEEDED, REACQUIRED). ``p = p + e`` modulo ``2^32``, ``pf = 0``, ``f = 0``
-   for SEEDED and unchanged for REACQUIRED. The sums are replaced by the
-   window's share about the new phase: ``n = 16*nw``, ``Sx = 16*X``,
-   ``Sy = 16*(Y - nw*e)``, ``Sxx = 16*XX``, ``Sxy = 16*(XY - e*X)``, each
+6. **Seed** (SEEDED, REACQUIRED). The seed uses the full residuals, because
+   a first window can lie anywhere in the 27-bit delay range:
+   ``es = asr((sum g_i) * RN[nw], 12)``, ``p = p + es`` modulo ``2^32``,
+   ``pf = 0``, ``f = 0`` for SEEDED and unchanged for REACQUIRED. The sums are
+   replaced by the window's share about the new phase, with
+   ``s_i = sat20(g_i - es)``: ``n = 16*nw``, ``Sx = 16*X``,
+   ``Sy = 16*(sum s_i)``, ``Sxx = 16*XX``, ``Sxy = 16*(sum x_i*s_i)``, each
    saturated to 32 bits. ``seeded = 1``, ``rc = 0``.
 7. **Decay and move** (ACCEPTED, REJECTED, EMPTY). Each of ``n``, ``Sx``,
    ``Sy``, ``Sxx``, ``Sxy`` becomes ``S - asr(S, k)``, with ``k`` from ``FORGET``
@@ -376,7 +379,8 @@ pushed. For an enabled channel:
    and ``b8 = sat24(asr(b16, 8))``:
    ``Sy = sat32(Sy - asr(qn*a8 + b8*qx, 6))`` and
    ``Sxy = sat32(Sxy - asr(a8*qx + b8*qxx, 6))``.
-10. **Write back.** State word 3 takes ``sat16(e)`` (zero for EMPTY), the outcome,
+10. **Write back.** State word 3 takes ``sat16(e)`` (``sat16(es)`` for a seed,
+    zero for EMPTY), the outcome,
     ``seeded`` and ``rc``. The update is
     ``{c, sat32(sh(f, W-20)), p[23:0], word3[7:0]}``.
 
