@@ -349,7 +349,9 @@ pushed. For an enabled channel:
    REJECTED; else ACCEPTED.
 6. **Seed** (SEEDED, REACQUIRED). The seed uses the full residuals, because
    a first window can lie anywhere in the 27-bit delay range:
-   ``es = asr((sum g_i) * RN[nw], 12)``, ``p = p + es`` modulo ``2^32``,
+   ``es = g_0 + asr((sum (g_i - g_0)) * RN[nw], 12)``, where ``g_0`` is the
+   full residual of the lowest-numbered valid slot, so the table's rounding
+   acts only on the spread of the window, and ``p = p + es`` modulo ``2^32``,
    ``pf = 0``, ``f = 0`` for SEEDED and unchanged for REACQUIRED. The sums are
    replaced by the window's share about the new phase, with
    ``s_i = sat20(g_i - es)``: ``n = 16*nw``, ``Sx = 16*X``,

@@ -143,8 +143,9 @@ def estimate(enable, cands, sums, state, dx, window_exp, k, threshold, reacquire
         outcome = ACCEPTED
 
     if outcome in (SEEDED, REACQUIRED):
-        # seed from the full residuals
-        e = asr(sum(g for _, g in full) * RN[nw], 12)
+        # seed from the full residuals, about the first one
+        first = full[0][1]
+        e = first + asr(sum(g - first for _, g in full) * RN[nw], 12)
         p = (p + e) & MASK32
         pf = 0
         if outcome == SEEDED:
@@ -257,6 +258,10 @@ def indirect_command(target, channel, word=0, parity=0, write=0):
     return (write << 16) | (word << 12) | (target << 9) | (parity << 8) | channel
 
 
+def extend_sequence(tracking, sequence):
+    return (tracking + sext(sequence - tracking, 16)) & MASK32
+
+
 def record_word(channel, sequence, arrival, skip=0):
     return (skip << 56) | (channel << 48) | ((sequence & MASK16) << 32) | (arrival & MASK32)
 
@@ -290,6 +295,7 @@ class Bank:
         self.parity = 0
         self.last_length = 0
         self.sweep_running = 0
+        self.holding = False
         self.outcomes = []
 
     # register access
@@ -389,8 +395,7 @@ class Bank:
             self.dropped = (self.dropped + 1) & MASK32
             return None
 
-        tracked = self.tracking[channel]
-        extended = (tracked + sext(sequence - tracked, 16)) & MASK32
+        extended = extend_sequence(self.tracking[channel], sequence)
         self.tracking[channel] = extended
         if skip:
             return None
@@ -404,13 +409,20 @@ class Bank:
         return delay
 
     # window close and sweep
+    def hold(self):
+        """The window timer expired while a sweep runs, so the flip waits."""
+        if not self.holding:
+            self.overrun = 1
+            self.overruns = min(self.overruns + 1, MASK16)
+            self.holding = True
+
     def flip(self, length, held=False):
         """Close the current window after length cycles and sweep it; return the updates."""
         dx = min(255, self.last_length >> (self.window_exp - 4))
         self.last_length = length
         if held:
-            self.overrun = 1
-            self.overruns = min(self.overruns + 1, MASK16)
+            self.hold()
+        self.holding = False
         old = self.parity
         self.parity ^= 1
         updates = []
@@ -723,6 +735,53 @@ def selftest():
     print("selftest: locked slope %d against %.1f (%.2f%%)" % (sext(state[1], 32), slope, 100 * error))
     check("locked slope within 1%", error < 0.01, True)
     check("locked outcomes", outcomes, {"SEEDED", "ACCEPTED"})
+
+    # register reset values and field limits
+    bank = Bank()
+    addresses = (ID, CONTROL, WINDOW, FORGET, THRESHOLD, REACQUIRE, STATUS, OVERRUNS, RECORDS, DROPPED,
+                 REJECTS, SWEEP_CYCLES, IND_WDATA, IND_RDATA, IND_STATUS, CLASS + 28, CHANNEL + 1020)
+    check("reset values", [bank.read(a) for a in addresses],
+          [ID_VALUE, 0, 20, 2, 8192, 4, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0])
+    clamped = []
+    for addr, data in ((WINDOW, 0), (WINDOW, 13), (WINDOW, 25), (WINDOW, MASK32), (FORGET, 0), (FORGET, MASK32),
+                       (REACQUIRE, 0), (REACQUIRE, MASK32), (THRESHOLD, MASK32), (CLASS, MASK32),
+                       (CHANNEL, MASK32), (CONTROL, 0xFFFFFFFE)):
+        bank.write(addr, data)
+        clamped.append(bank.read(addr))
+    check("clamps and field widths", clamped, [14, 14, 24, 24, 1, 3, 1, 15, 0x7FFFF, 0xFFFFF, 15, 0])
+    for addr in (ID, OVERRUNS, RECORDS, DROPPED, REJECTS, SWEEP_CYCLES, IND_RDATA, IND_STATUS):
+        bank.write(addr, MASK32)
+    check("read-only writes", [bank.read(a) for a in (ID, OVERRUNS, RECORDS, IND_RDATA, IND_STATUS)],
+          [ID_VALUE, 0, 0, 0, 0])
+    check("unmapped addresses", [is_mapped(a) for a in (0x03C, 0x05C, 0x060, 0x3FC, 0x7FC, 0x800)],
+          [True, True, False, False, True, False])
+
+    # overrun counted once per held window, cleared by writing one
+    bank.hold()
+    bank.hold()
+    bank.flip(1 << 14, held=True)
+    status = [bank.read(STATUS), bank.read(OVERRUNS)]
+    bank.write(STATUS, 0xFFFFFFFD)
+    status.append(bank.read(STATUS))
+    bank.write(STATUS, 2)
+    status.append(bank.read(STATUS))
+    check("overrun and W1C", status, [0xB, 1, 0xB, 0x9])
+
+    # indirect commands refused and accepted
+    bank = Bank()
+    refused = []
+    for command, busy in ((indirect_command(TARGET_CANDIDATE, 3, 0, write=1), False),
+                          (indirect_command(TARGET_SUMS, 3, 6), False),
+                          (indirect_command(TARGET_TRACKING, 3, 1), False),
+                          (indirect_command(5, 3, 0), False),
+                          (indirect_command(TARGET_STATE, 3, 0), True)):
+        refused.append((bank.indirect(command, busy), bank.read(IND_STATUS)))
+    check("indirect refused", refused, [(False, 2)] * 5)
+    bank.write(IND_WDATA, 0x12345678)
+    bank.write(IND_CMD, indirect_command(TARGET_STATE, 7, 3, write=1))
+    bank.write(IND_CMD, indirect_command(TARGET_STATE, 7, 3))
+    check("indirect write and read", (bank.state[7][3], bank.read(IND_RDATA), bank.read(IND_STATUS)),
+          (0x12345678, 0x12345678, 0))
 
     print("selftest: %s" % ("FAIL %s" % " ".join(failures) if failures else "PASS"))
     return not failures
