@@ -1,0 +1,16 @@
+// Integrated clock gate
+module acr_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gclk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
