@@ -482,7 +482,8 @@ module acr_estimator #(
   end
 
   // Seed from the full residuals
-  reg signed [29:0] full_sum;
+  reg signed [30:0] full_sum;
+  reg signed [27:0] full_first;
   reg signed [29:0] seed_error;
   reg [31:0] seed_phase;
   reg [31:0] seed_y;
@@ -507,46 +508,49 @@ module acr_estimator #(
   wire signed [30:0] seed_offset1 = {{3{full1[27]}}, full1} - {{1{seed_error[29]}}, seed_error};
   wire signed [30:0] seed_offset2 = {{3{full2[27]}}, full2} - {{1{seed_error[29]}}, seed_error};
   wire signed [30:0] seed_offset3 = {{3{full3[27]}}, full3} - {{1{seed_error[29]}}, seed_error};
+  wire signed [27:0] first_valid = slot_valid[0] ? full0 : slot_valid[1] ? full1 : slot_valid[2] ? full2 : full3;
+  wire signed [28:0] spread0 = slot_valid[0] ? {full0[27], full0} - {first_valid[27], first_valid} : 29'd0;
+  wire signed [28:0] spread1 = slot_valid[1] ? {full1[27], full1} - {first_valid[27], first_valid} : 29'd0;
+  wire signed [28:0] spread2 = slot_valid[2] ? {full2[27], full2} - {first_valid[27], first_valid} : 29'd0;
+  wire signed [28:0] spread3 = slot_valid[3] ? {full3[27], full3} - {first_valid[27], first_valid} : 29'd0;
   wire full_sum_fire = &residual_ready && !full_sum_ready;
   wire seed_error_fire = full_sum_ready && !seed_error_ready;
   wire seed_split_fire = seed_error_ready && !seed_split_ready;
   wire seed_y_fire = seed_split_ready && !seed_y_ready;
   wire seed_xy_fire = &seed_moment_ready && !seed_xy_ready;
 
-  // Scale the full sum by 1366/4096 as shifted terms in carry-save form
-  wire [41:0] third_a = {{2{full_sum[29]}}, full_sum, 10'd0};
-  wire [41:0] third_b = {{4{full_sum[29]}}, full_sum, 8'd0};
-  wire [41:0] third_c = {{6{full_sum[29]}}, full_sum, 6'd0};
-  wire [41:0] third_d = {{8{full_sum[29]}}, full_sum, 4'd0};
-  wire [41:0] third_e = {{10{full_sum[29]}}, full_sum, 2'd0};
-  wire [41:0] third_f = {{11{full_sum[29]}}, full_sum, 1'd0};
-  wire [41:0] third_sum1 = third_a ^ third_b ^ third_c;
-  wire [40:0] third_majority1 = (third_a[40:0] & third_b[40:0]) | (third_a[40:0] & third_c[40:0]) | (third_b[40:0] & third_c[40:0]);
-  wire [41:0] third_carry1 = {third_majority1, 1'b0};
-  wire [41:0] third_sum2 = third_d ^ third_e ^ third_f;
-  wire [40:0] third_majority2 = (third_d[40:0] & third_e[40:0]) | (third_d[40:0] & third_f[40:0]) | (third_e[40:0] & third_f[40:0]);
-  wire [41:0] third_carry2 = {third_majority2, 1'b0};
-  wire [41:0] third_sum3 = third_sum1 ^ third_carry1 ^ third_sum2;
-  wire [40:0] third_majority3 = (third_sum1[40:0] & third_carry1[40:0]) | (third_sum1[40:0] & third_sum2[40:0]) | (third_carry1[40:0] & third_sum2[40:0]);
-  wire [41:0] third_carry3 = {third_majority3, 1'b0};
-  wire [41:0] third_sum4 = third_sum3 ^ third_carry3 ^ third_carry2;
-  wire [40:0] third_majority4 = (third_sum3[40:0] & third_carry3[40:0]) | (third_sum3[40:0] & third_carry2[40:0]) | (third_carry3[40:0] & third_carry2[40:0]);
-  wire [41:0] third_carry4 = {third_majority4, 1'b0};
-  wire [41:0] third_total = third_sum4 + third_carry4;
-  wire unused_third = &{1'b0, third_total[11:0]};
+  // Scale the spread sum by 1366/4096 as shifted terms in carry-save form
+  wire [42:0] third_a = {{2{full_sum[30]}}, full_sum, 10'd0};
+  wire [42:0] third_b = {{4{full_sum[30]}}, full_sum, 8'd0};
+  wire [42:0] third_c = {{6{full_sum[30]}}, full_sum, 6'd0};
+  wire [42:0] third_d = {{8{full_sum[30]}}, full_sum, 4'd0};
+  wire [42:0] third_e = {{10{full_sum[30]}}, full_sum, 2'd0};
+  wire [42:0] third_f = {{11{full_sum[30]}}, full_sum, 1'd0};
+  wire [42:0] third_sum1 = third_a ^ third_b ^ third_c;
+  wire [41:0] third_majority1 = (third_a[41:0] & third_b[41:0]) | (third_a[41:0] & third_c[41:0]) | (third_b[41:0] & third_c[41:0]);
+  wire [42:0] third_carry1 = {third_majority1, 1'b0};
+  wire [42:0] third_sum2 = third_d ^ third_e ^ third_f;
+  wire [41:0] third_majority2 = (third_d[41:0] & third_e[41:0]) | (third_d[41:0] & third_f[41:0]) | (third_e[41:0] & third_f[41:0]);
+  wire [42:0] third_carry2 = {third_majority2, 1'b0};
+  wire [42:0] third_sum3 = third_sum1 ^ third_carry1 ^ third_sum2;
+  wire [41:0] third_majority3 = (third_sum1[41:0] & third_carry1[41:0]) | (third_sum1[41:0] & third_sum2[41:0]) | (third_carry1[41:0] & third_sum2[41:0]);
+  wire [42:0] third_carry3 = {third_majority3, 1'b0};
+  wire [42:0] third_sum4 = third_sum3 ^ third_carry3 ^ third_carry2;
+  wire [41:0] third_majority4 = (third_sum3[41:0] & third_carry3[41:0]) | (third_sum3[41:0] & third_carry2[41:0]) | (third_carry3[41:0] & third_carry2[41:0]);
+  wire [42:0] third_carry4 = {third_majority4, 1'b0};
+  wire [42:0] third_total = third_sum4 + third_carry4;
+  wire signed [30:0] spread_half = full_sum >>> 1;
+  wire signed [30:0] spread_quarter = full_sum >>> 2;
+  wire signed [30:0] spread_mean = share_n == 3'd1 ? full_sum : share_n == 3'd2 ? spread_half : share_n == 3'd3 ? third_total[42:12] : share_n == 3'd4 ? spread_quarter : 31'd0;
+  wire unused_third = &{1'b0, third_total[11:0], spread_mean[30]};
 
   always @(posedge gclk) begin
     if (full_sum_fire)
-      full_sum <= {{2{full0[27]}}, full0} + {{2{full1[27]}}, full1} + {{2{full2[27]}}, full2} + {{2{full3[27]}}, full3};
-    if (seed_error_fire) begin
-      case (share_n)
-        3'd1:    seed_error <= full_sum;
-        3'd2:    seed_error <= full_sum >>> 1;
-        3'd3:    seed_error <= third_total[41:12];
-        3'd4:    seed_error <= full_sum >>> 2;
-        default: seed_error <= 30'd0;
-      endcase
-    end
+      full_sum <= {{2{spread0[28]}}, spread0} + {{2{spread1[28]}}, spread1} + {{2{spread2[28]}}, spread2} + {{2{spread3[28]}}, spread3};
+    if (full_sum_fire)
+      full_first <= first_valid;
+    if (seed_error_fire)
+      seed_error <= {{2{full_first[27]}}, full_first} + spread_mean[29:0];
     if (seed_split_fire) begin
       seed_phase <= predicted_phase + {{2{seed_error[29]}}, seed_error};
       seed_residual[19:0] <= slot_valid[0] ? sat20(seed_offset0) : 20'd0;
