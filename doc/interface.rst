@@ -160,8 +160,9 @@ Update interface
 An update is taken at a rising edge where ``upd_valid`` and ``upd_ready`` are
 both high. ``upd_data`` is held while ``upd_valid`` is high and the update has
 not been taken. Updates leave in channel order within a sweep, one for each
-enabled channel. When the 8-entry FIFO is full the sweep waits, so ``upd_ready``
-may stay low for any time and no update is lost.
+enabled channel. When the FIFO is full (8 updates, the output register
+included) the sweep waits, so ``upd_ready`` may stay low for any time and no
+update is lost. ``upd_valid`` may drop for one cycle between two updates.
 
 .. list-table:: Update word
    :header-rows: 1
@@ -284,7 +285,7 @@ Registers
    * - 0x030
      - ``IND_CMD``
      - WO
-     -
+     - reads 0
      - [7:0] channel, [8] parity, [11:9] target, [14:12] word, [16] write
    * - 0x034
      - ``IND_WDATA``
@@ -313,6 +314,11 @@ Registers
      - [0] enable, [3:1] payload class
 
 Unused bits read as zero. Every register resets with ``core_rst_n`` only.
+The clamping of ``WINDOW``, ``FORGET`` and ``REACQUIRE`` acts on the written
+field alone (writing 0x100 to ``WINDOW`` stores 14). ``IND_WDATA`` is taken when
+``IND_CMD`` is written, so a later write of ``IND_WDATA`` does not change a
+posted write. When the overrun bit is set and cleared in the same cycle, the
+set wins.
 
 Configuration registers are read by the units as they work. A change of
 ``THRESHOLD``, ``FORGET`` or ``REACQUIRE`` during a sweep applies from some

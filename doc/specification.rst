@@ -158,9 +158,10 @@ State words
      - 31:0
      - phase ``p``: the fitted delay at the window origin, integer ticks, modulo ``2^32``
    * - 1
-     - 31:0
+     - 23:0
      - frequency ``f``: delay slope in ticks per x unit, signed, 16 fraction
-       bits, held within 24 bits (``-2^23`` to ``2^23-1``)
+       bits (``-2^23`` to ``2^23-1``); bits 31:24 are written as its sign
+       and ignored on read
    * - 2
      - 15:0
      - phase fraction ``pf`` (16 fraction bits); bits 31:16 are zero
@@ -286,13 +287,14 @@ Write bypass
 ~~~~~~~~~~~~
 
 The next record of the same channel is 4 cycles behind and reads the slots at
-its cycle 3, before this record's write of cycle 9 lands. The selector keeps the
-last written slot set (channel, parity, four slot words) and forwards it to the
-compare of a record with the same channel and parity. An entry is valid for the
-4 cycles after its write is issued, which covers exactly the one record that
-read before the write landed. Entries are not cleared at the parity flip,
-because a record that read before the flip still needs the entry; the parity
-match already keeps a new-window record from using an old-window entry.
+its cycle 3, before this record's write of cycle 9 lands. Because records enter
+exactly 4 cycles apart, the record ahead always issues its write in the cycle in
+which this record's read data is captured (its cycle 5). The selector therefore
+forwards that one written word into the captured slot set when channel and
+parity match, and the forward lasts exactly that one cycle, so it can never
+reach a later record or a later window. Nothing is cleared at the parity flip,
+because a record that read before the flip still needs the forward; the parity
+match keeps a new-window record from using an old-window write.
 
 Window close and sweep
 ----------------------
@@ -319,8 +321,12 @@ The sweep ends when channel 255 has been written back.
 
 The sweep constant ``dx`` is the length of the previous window (the one before
 the window being closed) in x units, ``actual cycles >> (W-4)``, saturated at
-255. It is 16 unless a hold lengthened that window. It moves the fitted line and
-the sums from the previous window's origin to the closing window's origin.
+255. It is 16 unless a hold lengthened that window, and 0 for the first sweep
+after a core reset. It moves the fitted line and the sums from the previous
+window's origin to the closing window's origin. ``W`` is taken at each flip, so
+``x`` and ``dx`` use the ``W`` of the window being closed. Clearing
+``CONTROL.run`` stops the timer and restarts the window at count 0; a window
+cut short that way does not change ``dx``.
 
 Estimator
 ~~~~~~~~~
@@ -420,12 +426,26 @@ candidates, whatever its media time origin.
 Cycles per update
 ~~~~~~~~~~~~~~~~~
 
-An accepted window costs 26 multiplications of at most 24 by 24 bits (the
-squares of ``x`` come from a table, and ``dx*dx`` is formed once a sweep). The estimator issues them to
-``MULTIPLIERS`` pipelined multipliers (1 to 3, default 2) as their operands
-become ready. The 256 updates of a sweep must clear within 200 us, which is
-15,552 cycles, or 60 cycles a channel. The measured sweep lengths are in the
-README.
+Every window of an enabled channel costs 30 products of at most 24 by 24 bits
+(the squares of ``x`` come from a table, ``dx*dx`` is formed once a sweep, and
+the seed's division by ``nw`` is a shift-and-add of the constant). The
+estimator issues them in a fixed order to ``MULTIPLIERS`` pipelined multipliers
+(1 to 3, default 2) as their operands become ready, each product usable 3 cycles
+after issue. From two multipliers on, the chain of dependent products, not the
+number of multipliers, sets the time. The 256 updates of a sweep must clear
+within 200 us, which is 15,552 cycles, or 60 cycles a channel.
+
+.. list-table:: Cycles per update (estimator unit bench, 3,000 model vectors, update FIFO popped in 40% of cycles)
+   :header-rows: 1
+
+   * - ``MULTIPLIERS``
+     - Cycles per update
+   * - 1
+     - 47.0
+   * - 2
+     - 36.1
+   * - 3
+     - 35.5
 
 Clocks, resets and crossings
 ----------------------------
@@ -459,9 +479,21 @@ Bridge
 
 The hclk side holds address, write data and direction in registers and raises
 a level request. The core side synchronises it, acts only on a request that it
-has seen rise since its own reset, performs the access, holds the read data and
-raises a level acknowledge, which is synchronised back. The hclk side raises a
-request only while its synchronised acknowledge is low. The address, write data
+has seen rise since its own reset, performs the access with a one-cycle strobe
+to the register bank, holds the read data and raises a level acknowledge, which
+is synchronised back. The hclk side raises a request only while its
+synchronised acknowledge is low.
+
+The hclk domain's reset state reaches the core as a level, the link, through a
+two-flop synchroniser. ``hresetn`` clears the link, and the hclk side raises it
+again only after the core has reported, through the opposite synchroniser, that
+it has seen the link low. A request is raised only while the link is up and has
+been seen up by the core. Without this, an ``hresetn`` pulse shorter than the
+synchroniser's latency could leave the acknowledge synchroniser reading low
+while the core still holds an old acknowledge. A dropped link makes the core
+abandon an access it has not acknowledged. Until the link is up, the AHB slave
+takes a transfer as if the core were ready, and the bridge answers ERROR once
+it sees the core down. The address, write data
 and direction registers and the core's read data register have no reset and are
 loaded only in the cycle that raises the request or the acknowledge, so they
 are stable for as long as the other side may sample them, whatever reset

@@ -102,7 +102,7 @@ def estimate(enable, cands, sums, state, dx, window_exp, k, threshold, reacquire
     nw, sum_x, sum_xx, decayed = accumulate(cands, sums, k)
 
     p = state[0] & MASK32
-    f = sext(state[1], 32)
+    f = sext(state[1], 24)
     pf = state[2] & MASK16
     seeded = (state[3] >> 4) & 1
     rc = state[3] & 15
@@ -536,7 +536,7 @@ def locked_sums(rng, windows):
 def line_slots(rng, state, dx, noise, count=None):
     """Slots near the predicted line of a state, with given noise in ticks."""
     p = state[0]
-    f = sext(state[1], 32)
+    f = sext(state[1], 24)
     pf = state[2]
     phase48 = ((p << 16) + pf + f * dx) & MASK48
     count = rng.randrange(5) if count is None else count
