@@ -1,6 +1,6 @@
 // Adaptive clock recovery bank
 module acr_bank #(
-  parameter MULTIPLIERS = 2
+  parameter MULTIPLIERS = 1
 ) (
   input  wire        core_clk,
   input  wire        core_rst_n,

@@ -148,8 +148,7 @@ module acr_regs (
     end
 
   // Payload class table
-  wire         class_clk;
-  reg  [159:0] class_table;
+  wire class_clk;
 
   acr_clock_gate class_gate (
     .clk         (clk),
@@ -158,11 +157,25 @@ module acr_regs (
     .gclk        (class_clk)
   );
 
-  always @(posedge class_clk or negedge rst_n)
-    if (!rst_n)
-      class_table <= 160'd0;
-    else if (class_write)
-      class_table[index[2:0] * 20 +: 20] <= reg_wdata[19:0];
+  wire [19:0] class_word [0:7];
+  wire [19:0] class_read;
+
+  assign class_read = class_word[index[2:0]];
+
+  genvar class_index;
+  generate
+    for (class_index = 0; class_index < 8; class_index = class_index + 1) begin : class_entry
+      reg [19:0] ticks;
+
+      assign class_word[class_index] = ticks;
+
+      always @(posedge class_clk or negedge rst_n)
+        if (!rst_n)
+          ticks <= 20'd0;
+        else if (class_write && index[2:0] == class_index)
+          ticks <= reg_wdata[19:0];
+    end
+  endgenerate
 
   // Channel table, one clock gate per group of 16 entries
   wire [1023:0] channel_table;
@@ -213,7 +226,7 @@ module acr_regs (
 
   assign ch_enable_a = channel_a[0];
   assign ch_class_a = channel_a[3:1];
-  assign class_ticks_a = class_table[ch_class_a * 20 +: 20];
+  assign class_ticks_a = class_word[ch_class_a];
 
   // Channel table read port for the estimator
   assign ch_enable_b = channel_table[{ch_index_b, 2'b00}];
@@ -404,7 +417,7 @@ module acr_regs (
       IND_WDATA:    low_word = ind_wdata;
       IND_RDATA:    low_word = ind_rdata;
       IND_STATUS:   low_word = {30'd0, error, busy};
-      default:      low_word = index[4:3] == 2'b10 ? {12'd0, class_table[index[2:0] * 20 +: 20]} : 32'd0;
+      default:      low_word = index[4:3] == 2'b10 ? {12'd0, class_read} : 32'd0;
     endcase
 
   always @(posedge clk)

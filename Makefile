@@ -1,0 +1,53 @@
+# acr_bank build
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+BLOCK := acr_bank
+KIT_DIR := build/kit
+BLOCK_DIR ?= build/$(BLOCK)
+MULTIPLIERS ?= 1
+
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.v))
+
+KIT_SOURCES := $(wildcard flow/kit/*) \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_*kbyte_1rw1r_32x*.lef) \
+	$(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*kbyte_1rw1r_32x*.lib) \
+	$(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
+	$(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.tech \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+# Write a checksum of the inputs, touching the file only when it changes
+define checksum
+	@mkdir -p $(@D)
+	@new=$@.$$$$; { sha1sum $(1); echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "make: inputs of $(@F) changed"; fi
+endef
+
+.PHONY: all kit synth clean FORCE
+all: synth
+
+# Technology set-up
+kit: $(KIT_DIR)/kit.done
+
+$(KIT_DIR)/inputs.sha1: FORCE
+	$(call checksum,$(KIT_SOURCES))
+
+$(KIT_DIR)/kit.done: $(KIT_DIR)/inputs.sha1
+	tclsh flow/kit/build_kit.tcl $(KIT_DIR)
+	touch $@
+
+# Synthesis
+synth: $(BLOCK_DIR)/1_synth.v
+
+$(BLOCK_DIR)/synth.sha1: $(KIT_DIR)/kit.done FORCE
+	$(call checksum,$(RTL_FILES) flow/synth.tcl $(KIT_DIR)/dont_use.txt $(wildcard $(KIT_DIR)/sram/*.lib),MULTIPLIERS=$(MULTIPLIERS))
+
+$(BLOCK_DIR)/1_synth.v: $(BLOCK_DIR)/synth.sha1
+	SYNTH_TOP=$(BLOCK) SYNTH_OUT=$(BLOCK_DIR) KIT_DIR=$(KIT_DIR) MULTIPLIERS=$(MULTIPLIERS) \
+	SYNTH_FILES="$(RTL_FILES)" yosys -q -l $(BLOCK_DIR)/synth.log -c flow/synth.tcl
+
+clean:
+	rm -rf $(KIT_DIR) $(BLOCK_DIR)

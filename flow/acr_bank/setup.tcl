@@ -1,0 +1,43 @@
+# acr_bank flow settings
+
+# Block
+set ::block acr_bank
+set ::kit_dir build/kit
+set ::block_dir build/acr_bank
+set ::func_sdc constraints/acr_bank.func.sdc
+set ::shift_sdc constraints/acr_bank.shift.sdc
+set ::threads 4
+set_thread_count $::threads
+source flow/lib/kit.tcl
+
+# Read scan_en and test_mode free, so that shift paths are timed and repaired too
+set ::test_ports_free 1
+
+# Floorplan
+set ::core_utilization 0.45
+set ::aspect_ratio [expr {1.0 / 1.5}]
+set ::macro_channel 60.0
+set ::macro_halo 30.0
+set ::min_routing_layer met1
+set ::max_routing_layer met4
+set ::pin_layer_horizontal met3
+set ::pin_layer_vertical met2
+
+# Placement
+set ::place_density 0.50
+set ::conb_padding 1
+
+# Clock tree
+set ::clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set ::clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set ::clock_layers {met3 met4}
+
+# Timing repair
+set ::hold_margin 0.05
+set ::slew_margin 20
+set ::cap_margin 20
+
+# Global route
+# Reserve more of the lower layers, where pin access and the macro pin
+# corners crowd, and little of met3 and met4, which carry the long nets.
+set ::route_adjustment {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
