@@ -7,7 +7,7 @@ import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from acr_model import (Bank, CHANNEL, CLASS, CONTROL, DROPPED, FORGET, ID, IND_CMD, IND_RDATA,  # noqa: E402
+from acr_model import (ACCEPTED, Bank, CHANNEL, CLASS, CONTROL, DROPPED, FORGET, ID, IND_CMD, IND_RDATA,  # noqa: E402
                        IND_STATUS, IND_WDATA, MASK16, MASK27, MASK32, OVERRUNS, REACQUIRE, RECORDS,
                        REJECTS, STATUS, SWEEP_CYCLES, TARGET_CANDIDATE, TARGET_STATE, TARGET_SUMS,
                        TARGET_TRACKING, THRESHOLD, WINDOW, extend_sequence, indirect_command, is_mapped,
@@ -147,8 +147,11 @@ def check_delay(case, got, want):
     assert got == want, "%s: model delay %s, generator %s" % (case.name, got, want)
 
 
-def stream_windows(case, sources, first, last, start=0, skip_units=()):
-    """Place each source's packets by local arrival time, one window at a time, x certain."""
+def stream_windows(case, sources, first, last, start=0, skip_units=(), extra=None):
+    """Place each source's packets by local arrival time, one window at a time, x certain.
+
+    extra maps (window, x) to (jitter, source, delay) records placed ahead of that unit's packets."""
+    extra = extra or {}
     length = case.length
     for window in range(first, last + 1):
         events = []
@@ -167,8 +170,14 @@ def stream_windows(case, sources, first, last, start=0, skip_units=()):
             if x in skip_units:
                 continue
             by_unit.setdefault(x, []).append((time, source))
-        for x in sorted(by_unit):
-            group = by_unit[x]
+        units = set(by_unit) | {x for w, x in extra if w == window}
+        for x in sorted(units):
+            group = by_unit.get(x, [])
+            placed = sorted(extra.get((window, x), []), key=lambda item: item[0])
+            for jitter, source, delay in placed:
+                assert jitter + 4 <= -4 * len(group)
+                word, want = source.next_record(0, delay=delay)
+                check_delay(case, case.rec(start + case.position(window, x, jitter), word, x), want)
             for index, (time, source) in enumerate(group):
                 jitter = 8 * index - 4 * len(group)
                 word, delay = source.next_record(time)
@@ -225,6 +234,80 @@ def gen_workload(root):
     case.write(root)
 
 
+# estimator and selector corners in window 1
+def window_one_corners(case, rng, first_channel):
+    """Channels whose window 1 reaches rare selector and estimator cases.
+
+    Return the channel table entries, the indirect presets and the records by (window, x)."""
+    channels = {}
+    presets = []
+    extra = {}
+    seeded_word3 = state_word3(0, ACCEPTED, 1, 0)
+    names = []
+
+    def add(name):
+        channel = first_channel + len(channels)
+        channels[channel] = 1
+        names.append((channel, name))
+        return Source(rng, channel, 1000, 0, rng.getrandbits(16))
+
+    def put(source, x, delay):
+        records = extra.setdefault((1, x), [])
+        records.append((-200 + 4 * len(records), source, delay & MASK27))
+
+    # write forward between two records 4 cycles apart, one slot and polarity each
+    pairs = []
+    for slot in range(4):
+        for pattern in (0x2AAAAAA, 0x5555555):
+            for step in (64, -64):
+                source = add("forward slot %d %07x %+d" % (slot, pattern, step))
+                for index in range(4):
+                    put(source, 1 + index, pattern + 4096 if index == slot else pattern - 2048 - 16 * index)
+                pairs.append((source, pattern, step))
+    for source, pattern, step in pairs:
+        put(source, 6, pattern)
+        put(source, 6, pattern + step)
+
+    # seeded channels with preset sums and phase
+    def preset(name, sums, spots):
+        source = add(name)
+        phase = rng.getrandbits(32)
+        presets.append((TARGET_STATE, source.channel, 0, phase))
+        presets.append((TARGET_STATE, source.channel, 3, seeded_word3))
+        for word, value in enumerate(sums):
+            if value:
+                presets.append((TARGET_SUMS, source.channel, word, value & MASK32))
+        for x, offset in spots:
+            put(source, x, phase + offset)
+
+    # count operand beyond 24 bits or negative
+    spread = ((2, 40), (7, -30), (10, 120), (14, -90))
+    for count in (0x7FFFFFF0, 0x04000000, -(1 << 31) + 16, -64):
+        preset("count %08x" % (count & MASK32), [count, 0, 0, 0, 0], spread)
+
+    # determinants below 1024 and with the leading one at bit 10 to 12, from cleared sums
+    for spots in (((5, 300),), ((12, -2000),), ((4, 500), (7, 400)), ((9, -700), (9, -650)),
+                  ((2, 80), (3, -60), (4, 200)), ((2, 100), (14, 900)), ((3, -400), (11, 350)),
+                  ((0, 10), (8, 600), (15, -300)), ((1, -50), (6, 250), (14, 700)),
+                  ((5, 0), (6, 90), (7, -90), (15, 500))):
+        count = len(spots)
+        xs = [x for x, _ in spots]
+        determinant = 16 * (count * sum(x * x for x in xs) - sum(xs) ** 2)
+        preset("determinant %d" % determinant, [0] * 5, spots)
+
+    # seeds of three candidates whose spread sum has bits 12 and 14 unequal
+    for total in (5000, 20000, -5000, 70000, -70000):
+        assert (total >> 12 & 1) != (total >> 14 & 1)
+        source = add("seed spread %d" % total)
+        floor = rng.getrandbits(27)
+        first = rng.randrange(-400, 400)
+        put(source, 3, floor + first)
+        put(source, 8, floor + first + total // 3)
+        put(source, 12, floor + first + total - total // 3)
+
+    return channels, presets, extra, names
+
+
 # track
 def gen_track(root):
     case = Case("track")
@@ -243,16 +326,28 @@ def gen_track(root):
         source = Source(rng, channel, classes[klass], rng.getrandbits(32), first, ppm=ppm, pdv=6, tracking=tracking)
         source.next_time = rng.uniform(0, source.ticks)
         sources.append(source)
+    corners, corner_presets, extra, corner_names = window_one_corners(case, random.Random(212), 128)
+    channels.update(corners)
     case.comment("8 channels from -50 to +50 ppm; two tracking words preset below 2^24 and 2^32")
+    case.comment("channels %d to %d have records in window 1 only: same-channel pairs 4 cycles apart," %
+                 (min(corners), max(corners)))
+    case.comment("seeded channels with preset sums, small determinants and seeds of three candidates")
     case.setup(classes, channels, forget=2)
     for index, tracking in presets.items():
         case.ind_write(TARGET_TRACKING, sources[index].channel, 0, tracking)
         case.ind_read(TARGET_TRACKING, sources[index].channel, 0)
+    for target, channel, word, value in corner_presets:
+        case.ind_write(target, channel, word, value)
     case.run()
 
     windows = 10
-    for window in stream_windows(case, sources, 1, windows):
+    for window in stream_windows(case, sources, 1, windows, extra=extra):
         case.flip()
+        if window == 1:
+            for channel, name in corner_names:
+                outcome = case.bank.outcomes[channel]
+                assert outcome == ("SEEDED" if name.startswith(("forward", "seed")) else "ACCEPTED"), name
+                print("gen_cases: track corner %3d %-28s %s" % (channel, name, outcome))
     for index in presets:
         assert (sources[index].extended - presets[index]) & MASK32 > 40
     case.stop(windows * case.length + 300)
