@@ -51,3 +51,20 @@ $(BLOCK_DIR)/1_synth.v: $(BLOCK_DIR)/synth.sha1
 
 clean:
 	rm -rf $(KIT_DIR) $(BLOCK_DIR)
+
+# Floorplan, placement and trial clock tree
+include flow/acr_bank/stages.mk
+
+# The README's test command: function checks, the flow through placement,
+# the early sign-off run on the placed database and the floorplan check
+.PHONY: ci
+ci:
+	signoff run signoff/acr_bank.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function
+	$(MAKE) place
+	signoff run signoff/acr_bank.toml --early $(BLOCK_DIR)/3_place.odb --out build/signoff/ci_early
+	$(MAKE) check_floorplan
+
+# Four-state simulation: no control output is unknown after reset
+.PHONY: xcheck
+xcheck:
+	tests/xcheck/run.sh

@@ -332,6 +332,7 @@ def gen_track(root):
     case.comment("channels %d to %d have records in window 1 only: same-channel pairs 4 cycles apart," %
                  (min(corners), max(corners)))
     case.comment("seeded channels with preset sums, small determinants and seeds of three candidates")
+    case.comment("window 11 held 16 windows behind a stalled sweep; after a restart, window 12 sweeps with dx 255")
     case.setup(classes, channels, forget=2)
     for index, tracking in presets.items():
         case.ind_write(TARGET_TRACKING, sources[index].channel, 0, tracking)
@@ -341,7 +342,11 @@ def gen_track(root):
     case.run()
 
     windows = 10
+    length = case.length
     for window in stream_windows(case, sources, 1, windows, extra=extra):
+        if window == windows:
+            case.wait(windows * length - 300)
+            case.ready("0")
         case.flip()
         if window == 1:
             for channel, name in corner_names:
@@ -350,8 +355,36 @@ def gen_track(root):
                 print("gen_cases: track corner %3d %-28s %s" % (channel, name, outcome))
     for index in presets:
         assert (sources[index].extended - presets[index]) & MASK32 > 40
-    case.stop(windows * case.length + 300)
-    case.wait(windows * case.length + 15600)
+
+    # Hold window 11 past 256 x units behind the stalled sweep, so that the sweep after it moves by dx = 255.
+    # Window 11 has no records, and the run is restarted after its held flip, so the next window starts at a
+    # known T0 and keeps the saturated dx.
+    held_until = (windows + 16) * length + 200
+    case.bank.sweep_running = 1
+    case.wait((windows + 1) * length + 200)
+    case.bank.hold()
+    case.ar(STATUS, 0xF)
+    case.ar(OVERRUNS)
+    case.wait(held_until)
+    case.ready("1")
+    case.bank.sweep_running = 0
+    case.flip(length=held_until - windows * length, held=True)
+    case.bank.sweep_running = 1
+    case.poll(STATUS, case.bank.parity << 3, 8)
+    case.aw(CONTROL, 0)
+    case.ar(SWEEP_CYCLES, value=0xFFFF)
+    case.poll(STATUS, 0, 4)
+    case.bank.sweep_running = 0
+    case.ar(STATUS)
+    case.ar(OVERRUNS)
+    case.run()
+    for _ in stream_windows(case, sources, windows + 1, windows + 1, start=-windows * length):
+        case.flip()
+    assert case.bank.outcomes[sources[0].channel] == "ACCEPTED"
+    print("gen_cases: track after dx = 255: %s" % " ".join(
+        "%d:%s" % (s.channel, case.bank.outcomes[s.channel][:3]) for s in sources))
+    case.stop(length + 300)
+    case.wait(length + 15600)
     for source in sources:
         frequency = sext(case.bank.state[source.channel][1], 32)
         true = source.ppm * 1e-6 * case.unit * 65536
@@ -992,7 +1025,8 @@ def gen_indirect(root):
             case.rec(offset, word, x, apply=False)
 
     case.comment("window 1: channel 60 disabled, 61 enabled and 62 moved to class 2 with records on both")
-    case.comment("sides; tracking word of channel 50 written among skip records; refused commands")
+    case.comment("sides; tracking word of channel 50 written among skip records, then its channel entry rewritten")
+    case.comment("unchanged; refused commands")
     case.comment("sweep of window 3: upd_ready low from before the flip, indirect writes while it stalls;")
     case.comment("channels 8 to 11 may be held, so each has two expected updates and two read values")
     case.setup(classes, channels, threshold=8192, reacquire=4)
@@ -1031,6 +1065,11 @@ def gen_indirect(root):
     case.wait(10 * unit + 300)
     take_until(case, pending, 10 * unit + 360)
     case.ind_write(TARGET_TRACKING, 50, 0, base)
+
+    # rewrite channel 50's entry unchanged while its record sits in the intake, for the same-edge forward
+    case.wait(10 * unit + 480)
+    for _ in range(2):
+        case.aw(CHANNEL + 4 * 50, channels[50])
 
     # tracking word and candidate slots with no record in flight
     case.wait(11 * unit + 100)

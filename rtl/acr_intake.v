@@ -64,7 +64,10 @@ module acr_intake (
   wire [15:0] sequence_step;
   wire [15:0] upper_up;
   wire [15:0] upper_down;
-  reg  [15:0] sequence_upper;
+  wire        step_up;
+  wire        step_down;
+  wire        step_none;
+  wire [15:0] sequence_upper;
   wire [31:0] sequence_extended;
   wire        unused;
   wire [27 * 65 - 1:0] tree;
@@ -153,14 +156,12 @@ module acr_intake (
   assign upper_up = trk_dout_q[31:16] + 16'd1;
   assign upper_down = trk_dout_q[31:16] - 16'd1;
 
-  always @* begin
-    if (sequence_borrow && !sequence_step[15])
-      sequence_upper = upper_up;
-    else if (!sequence_borrow && sequence_step[15])
-      sequence_upper = upper_down;
-    else
-      sequence_upper = trk_dout_q[31:16];
-  end
+  // Select with AND-OR terms so that synthesis keeps the three candidates in parallel
+  // rather than sharing one adder behind the select.
+  assign step_up = sequence_borrow && !sequence_step[15];
+  assign step_down = !sequence_borrow && sequence_step[15];
+  assign step_none = sequence_borrow == sequence_step[15];
+  assign sequence_upper = ({16{step_up}} & upper_up) | ({16{step_down}} & upper_down) | ({16{step_none}} & trk_dout_q[31:16]);
 
   assign sequence_extended = {sequence_upper, record_sequence};
 
