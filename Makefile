@@ -55,6 +55,9 @@ clean:
 # Floorplan, placement and trial clock tree
 include flow/acr_bank/stages.mk
 
+# The project's own checks of targets that sign-off does not measure
+include scripts/checks.mk
+
 # The README's test command: function checks, the flow through placement,
 # the early sign-off run on the placed database and the floorplan check
 .PHONY: ci

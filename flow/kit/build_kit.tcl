@@ -170,7 +170,7 @@ set rc "# $generated\n"
 append rc "# Capacitance in pF/um and resistance in kohm/um from the kit's *.calibre OpenRCX rules, which sign-off extracts with.\n"
 append rc "# The spef_extractor rules have no coupling capacitance, so they are not used.\n"
 set contexts [read_table $here/layer_rc.tsv 5]
-foreach {corner rules variants} {slow max {(hrhc),(hrlc)} fast min {(lrhc),(lrlc)}} {
+foreach {corner rules variants} {slow max {(),(orig),(si)} fast min {(),(orig),(si)}} {
     set tables [read_rules $rules_dir/rules.openrcx.sky130A.$rules.calibre]
     if {![dict size $tables]} { error "no tables read from rules.openrcx.sky130A.$rules.calibre" }
     append rc "\n# $corner corner: rules.openrcx.sky130A.$rules.calibre\n"
@@ -182,16 +182,22 @@ foreach {corner rules variants} {slow max {(hrhc),(hrlc)} fast min {(lrhc),(lrlc
         if {![dict exists $tables $context]} { error "no rule table for $name: $context" }
         set pitch [dict get $routing $name pitch]
         set spacing [expr {($tracks + 1) * $pitch - [dict get $routing $name width]}]
-        lassign [rules_at [dict get $tables $context] $spacing] side resistance
+        lassign [rules_at [dict get $tables $context] $spacing] side
         set capacitance [expr {2.0 * $side}]
+
+        # Take the resistance from the table that extraction applies to every wire
+        set table "Metal $index RESOVER 0"
+        if {![dict exists $tables $table]} { error "no resistance table for $name: $table" }
+        set resistance [lindex [lindex [dict get $tables $table] 0] 3]
         append rc "# $name over $over, under $under, neighbours at [format %.2f $spacing] um: $reason\n"
         append rc [format "set_layer_rc -corner %s -layer %s -capacitance %.5e -resistance %.5e\n" \
             $corner $name $capacitance $resistance]
     }
 
-    # Vias have no rules of their own; the kit's corner resistance per cut is used
+    # Vias have no rules of their own. Sign-off extracts them with the kit's nominal
+    # resistance per cut, at every corner, so the table uses that value too.
     set vias [via_ohms $magic_tech $variants]
-    append rc "# vias: the kit's $variants contact resistance per cut\n"
+    append rc "# vias: the kit's nominal contact resistance per cut\n"
     foreach {via contact} {mcon mcon via m2c via2 m3c via3 via3} {
         if {![dict exists $vias $contact]} { error "no $variants resistance for $contact in sky130A.tech" }
         append rc [format "set_layer_rc -corner %s -via %s -resistance %.5e\n" \

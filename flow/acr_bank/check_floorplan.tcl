@@ -1,0 +1,182 @@
+# acr_bank floorplan check
+
+source flow/acr_bank/setup.tcl
+source flow/lib/physical.tcl
+read_kit
+set database $::block_dir/3_place.odb
+if {[info exists ::env(CHECK_DB)]} {
+  set database $::env(CHECK_DB)
+}
+read_db $database
+puts "check: $database"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+proc result {ok text} {
+  if {$ok} {
+    puts "check: pass  $text"
+  } else {
+    puts "check: FAIL  $text"
+    incr ::failures
+  }
+}
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+# Check the starting utilization and the aspect ratio of the core
+set core [$block getCoreArea]
+set core_width [um [expr {[$core xMax] - [$core xMin]}]]
+set core_height [um [expr {[$core yMax] - [$core yMin]}]]
+set core_area [expr {$core_width * $core_height}]
+set macro_area 0.0
+foreach inst [block_macros] {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+}
+set property [odb::dbDoubleProperty_find $block synth_cell_area_um2]
+if {$property eq "NULL"} {
+  result 0 "synthesized cell area recorded by the floorplan"
+} else {
+  set starting [expr {([$property getValue] + $macro_area) / $core_area}]
+  result [expr {abs($starting - $::core_utilization) <= 0.005}] \
+    [format "starting utilization %.1f%% (target %.1f%%)" [expr {100 * $starting}] [expr {100 * $::core_utilization}]]
+}
+set aspect [expr {$core_height / $core_width}]
+result [expr {abs($aspect / $::aspect_ratio - 1) <= 0.01}] \
+  [format "core %.1f x %.1f um, height/width %.3f (target %.3f)" $core_width $core_height $aspect $::aspect_ratio]
+set placed_area $macro_area
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isFiller]} {
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+puts [format "check: placed utilization %.1f%%" [expr {100 * $placed_area / $core_area}]]
+
+# Check the macros: all ten, unrotated and fixed
+set macros [block_macros]
+result [expr {[llength $macros] == 10}] "[llength $macros] macros"
+foreach inst $macros {
+  result [expr {[$inst getOrient] eq "R0" && [$inst getPlacementStatus] in {FIRM LOCKED}}] \
+    "[$inst getName] [$inst getOrient] [$inst getPlacementStatus]"
+}
+
+# Check the channels between macros and to the core edge
+foreach a $macros {
+  set box [$a getBBox]
+  set edge [expr {min([$box xMin] - [$core xMin], [$box yMin] - [$core yMin],
+    [$core xMax] - [$box xMax], [$core yMax] - [$box yMax])}]
+  result [expr {[um $edge] >= $::macro_channel}] [format "%s to the core edge %.1f um" [$a getName] [um $edge]]
+  foreach b $macros {
+    if {[$a getId] >= [$b getId]} {
+      continue
+    }
+    set other [$b getBBox]
+    set gap_x [expr {max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax])}]
+    set gap_y [expr {max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax])}]
+    set gap [um [expr {max($gap_x, $gap_y)}]]
+    if {$gap < 2 * $::macro_channel} {
+      result [expr {$gap >= $::macro_channel}] [format "%s to %s %.1f um" [$a getName] [$b getName] $gap]
+    }
+  }
+}
+
+# Check the keep-outs: no cell within a macro halo, no cell in the north-east corner
+set corner_x [odb::dbIntProperty_find $block north_east_corner_x]
+set corner_y [odb::dbIntProperty_find $block north_east_corner_y]
+set halo [expr {round($::macro_halo * $dbu) - 1}]
+set in_halo 0
+set in_corner 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr in_halo
+    }
+  }
+  if {$corner_x ne "NULL" && [$box xMax] > [$corner_x getValue] && [$box yMax] > [$corner_y getValue]} {
+    incr in_corner
+  }
+}
+result [expr {$in_halo == 0}] "$in_halo cells within the $::macro_halo um macro halo"
+result [expr {$corner_x ne "NULL" && $in_corner == 0}] "$in_corner cells in the north-east corner"
+
+# Check that the read-data registers of each SRAM sit under its data pins
+set reach [expr {round(($::macro_halo + 40) * $dbu)}]
+foreach macro $macros {
+  set count 0
+  set far 0
+  foreach iterm [$macro getITerms] {
+    if {![string match dout0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+        lassign [$load getAvgXY] found load_x load_y
+        incr count
+        if {abs($load_x - $x) + abs($load_y - $y) > $reach} {
+          incr far
+        }
+      }
+    }
+  }
+  result [expr {$count > 0 && $far == 0}] \
+    "[$macro getName]: $far of $count read-data registers beyond [um $reach] um of their pins"
+}
+
+# Check the ports: edge, span and layer
+proc port_edges {pattern edge from to} {
+  set core [[ord::get_db_block] getDieArea]
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp $pattern [$bterm getName]]} {
+      continue
+    }
+    incr count
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set layer [[$box getTechLayer] getName]
+        switch $edge {
+          west  { set ok [expr {[$box xMin] == [$core xMin] && $y >= $from && $y <= $to}] }
+          south { set ok [expr {[$box yMin] == [$core yMin] && $x >= $from && $x <= $to}] }
+          north { set ok [expr {[$box yMax] == [$core yMax] && $x >= $from && $x <= $to}] }
+        }
+        set ok [expr {$ok && $layer in [list $::pin_layer_horizontal $::pin_layer_vertical]}]
+        if {!$ok} {
+          result 0 [format "%s at %.1f %.1f on %s, not on the %s edge between %g and %g um" \
+            [$bterm getName] $x $y $layer $edge $from $to]
+        }
+      }
+    }
+  }
+  result [expr {$count > 0}] "$count ports $pattern checked on the $edge edge"
+}
+set die_width [um [[$block getDieArea] xMax]]
+port_edges {^rec_} west 100 900
+port_edges {^upd_} south 100 1000
+port_edges {^(core_clk|core_rst_n)$} south 0 100
+port_edges {^(h[a-z]+|test_mode|scan_en|scan_in|scan_out)(\[|$)} north 0 $die_width
+
+# Check the routing layer settings
+set top_signal [[$block getTech] findLayer $::max_routing_layer]
+set met4 [[$block getTech] findLayer met4]
+result [expr {[$top_signal getRoutingLevel] <= [$met4 getRoutingLevel]}] "signal layers up to $::max_routing_layer"
+foreach layer $::clock_layers {
+  result [expr {[[[$block getTech] findLayer $layer] getRoutingLevel] <= [$met4 getRoutingLevel]}] "clock layer $layer"
+}
+
+if {$failures} {
+  puts "check: $failures failures"
+  exit 1
+}
+puts "check: floorplan targets met"

@@ -1,0 +1,77 @@
+# acr_bank placement
+
+source flow/acr_bank/setup.tcl
+source flow/lib/physical.tcl
+read_kit
+read_db $::block_dir/2_floorplan.odb
+read_sdc $::func_sdc
+apply_kit
+
+# Give every constant its own tie cell
+set tie_library [get_name [get_property [lindex [get_lib_cells */sky130_fd_sc_hd__conb_1] 0] library]]
+repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/HI
+
+# Buffer the ports, so that the chip sees one buffer at each pin
+buffer_ports
+
+# Place timing-driven
+set start [clock seconds]
+global_placement -timing_driven -density $::place_density -pad_left 1 -pad_right 1
+
+# Move each SRAM's read-data registers under its data pins, just outside the halo
+# Read data arrives half a cycle after the edge, so its register sits beside the pins and the
+# long wire to the logic is on the registered side, with a whole cycle.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach macro [block_macros] {
+  set bottom [expr {[[$macro getBBox] yMin] - round($::macro_halo * $dbu)}]
+  set moved 0
+  foreach iterm [$macro getITerms] {
+    if {![string match dout0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set x [lindex [$iterm getAvgXY] 1]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+        [$load getInst] setLocation $x [expr {$bottom - (1 + $moved % 2) * $row_height}]
+        incr moved
+      }
+    }
+  }
+  puts "place: $moved read-data registers of [$macro getName] moved under its pins"
+}
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, then legalize
+repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::conb_padding -right $::conb_padding
+detailed_placement
+optimize_mirroring
+check_placement
+puts [format "place: placement took %d s" [expr {[clock seconds] - $start}]]
+write_db $::block_dir/3_place.odb
+write_def $::block_dir/3_place.def
+
+# Report setup at the slow corner, raw and after the stage margin
+estimate_parasitics -placement
+report_design_area
+foreach clock {core_clk hclk} {
+  set worst 1e9
+  set total 0.0
+  foreach pin [sta::endpoints] {
+    set slack [sta::endpoint_slack $pin $clock max]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  puts [format "place: %s WNS %.3f ns, TNS %.3f ns, WNS after the %.2f ns margin %.3f ns" \
+    $clock $worst $total $::stage_margin(place) [expr {$worst - $::stage_margin(place)}]]
+  report_checks -path_group $clock -path_delay max -scenes slow -group_path_count 10 -format end
+  report_checks -path_group $clock -path_delay max -scenes slow -fields {slew cap input_pin fanout}
+}
+report_worst_slack -max
+report_tns -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
