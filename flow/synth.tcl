@@ -45,8 +45,11 @@ yosys hierarchy -check -top $top
 # Elaborate flat, with Booth multipliers and Kogge-Stone carry lookahead.
 # FSM extraction is skipped: it does not finish on the estimator's exponent
 # register, and recoding would rename state registers for equivalence.
+# Registers are kept out of ROM read ports (-nordff): merged, the SRAM
+# read-data registers in front of the x-squared tables moved behind them and
+# left logic between the macro pins and the first flip-flop.
 puts "synth: elaborating $top"
-yosys synth -top $top -flatten -nofsm -booth -noabc -extra-map +/choices/kogge-stone.v
+yosys synth -top $top -flatten -nofsm -nordff -booth -noabc -extra-map +/choices/kogge-stone.v
 yosys stat
 
 # Name each flip-flop after its register bit, so that equivalence matches them
