@@ -31,7 +31,7 @@ still to come.
 | 256 updates of a sweep | 15,552 cycles (200 us) | 11,304 | ci-65aad5c, bench `workload` |
 | Bench, ten runs | all pass | all pass (11.9 s) | ci-65aad5c |
 | Mutants | 85% of 30, 70% of 20 | 93.3%, 80.0% | ci-65aad5c |
-| Coverage | 90% lines and branches | 100% lines, 99.03% branches | coverage run on b0037aa |
+| Coverage | 90% lines and branches | 100% lines, 99.03% branches | cov-781abbf |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
