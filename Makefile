@@ -55,6 +55,9 @@ clean:
 # Floorplan, placement and trial clock tree
 include flow/acr_bank/stages.mk
 
+# Routing, final database, GDS and hand-off views
+include flow/acr_bank/route.mk
+
 # The project's own checks of targets that sign-off does not measure
 include scripts/checks.mk
 

@@ -68,12 +68,13 @@ set_input_delay {*}$ahb_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ahb_outside -max [expr {$ahb_period / 2}] [get_ports {scan_out[7]}]
 set_output_delay {*}$ahb_outside -min 0.0 [get_ports {scan_out[7]}]
 
-# Test controls reach registers of both clocks
+# Test controls
+# They reach registers of both clocks but are timed on core_clk alone. An
+# hclk-referenced copy met the one-period crossing bound on every core flop and
+# left 2.9 ns for the block; on core_clk the hclk flops keep 6.4 ns of it.
 set test_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_outside -max [expr {$core_period / 2}] $test_controls
 set_input_delay {*}$core_outside -min 0.0 $test_controls
-set_input_delay {*}$ahb_outside -max [expr {$ahb_period / 2}] $test_controls -add_delay
-set_input_delay {*}$ahb_outside -min 0.0 $test_controls -add_delay
 
 # Clock crossings
 # Bound every path between the asynchronous clocks to one core_clk period,

@@ -33,3 +33,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement; the RTL has the ports with outputs tied low"
+
+# Clock-domain crossings of the bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.link", "u_bridge.ack", "u_bridge.ready_core", "u_bridge.unlinked"]
+reason = "the four-phase handshake's request and acknowledge, and each domain's reset and ready state, cross as levels through two-flop synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_addr", "u_bridge.hold_write", "u_bridge.hold_wdata"]
+reason = "held from the request's rise until the acknowledge; the core samples them only after the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_rdata"]
+reason = "loaded in the cycle that raises the acknowledge and held until the next access; hclk samples it only after the synchronised acknowledge rises"
+
+# Core reset: asserted asynchronously, released through the reset synchroniser
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "an outside pin, released through acr_reset_sync"
+
+# In scan shift the reset synchroniser is bypassed, so the pin drives the flops
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers in scan shift, and the tester holds the reset pin steady while it shifts"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "a test pin held by case analysis in each mode"
+
+# SRAM pins whose kit slew limit no cell meets
+[[timing.macro_pin]]
+name = ["u_*.macro/addr0*", "u_*.macro/wmask0*", "u_*.macro/addr1*"]
+reason = "the kit's 0.04 ns limit on the SRAM address and mask pins is met by no cell at the slow corner; the run-time Liberty leaves it out and the SDC's 0.75 ns holds them"

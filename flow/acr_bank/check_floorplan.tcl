@@ -175,6 +175,49 @@ foreach layer $::clock_layers {
   result [expr {[[[$block getTech] findLayer $layer] getRoutingLevel] <= [$met4 getRoutingLevel]}] "clock layer $layer"
 }
 
+# Check the macros' legality: inside the core, on the manufacturing grid, apart
+set core [$block getCoreArea]
+set grid [expr {round(0.005 * $dbu)}]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  result [expr {$inside && $on_grid}] "[$inst getName] inside the core and on the grid"
+  foreach other $boxes {
+    lassign $other name x0 y0 x1 y1
+    set apart [expr {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1}]
+    if {!$apart} {
+      result 0 "[$inst getName] overlaps $name"
+    }
+  }
+  lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Check that every supply pin of every instance is on its supply net
+set open 0
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    set type [[$term getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    set net [$term getNet]
+    set wanted [expr {$type eq "POWER" ? "VPWR" : "VGND"}]
+    if {$net eq "NULL" || [$net getName] ne $wanted} {
+      incr open
+      if {$open <= 5} {
+        puts "check: [$inst getName]/[[$term getMTerm] getName] is not on $wanted"
+      }
+    }
+  }
+}
+result [expr {$open == 0}] "supply pins on VPWR and VGND ($open off)"
+
+# Check that each supply net is one grid that reaches its pins
+foreach net {VPWR VGND} {
+  result [expr {![catch {check_power_grid -net $net} message]}] "$net grid connected"
+}
+
 if {$failures} {
   puts "check: $failures failures"
   exit 1

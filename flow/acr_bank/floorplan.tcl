@@ -191,6 +191,28 @@ set_io_pin_constraint -region top:100-1000 -group -order \
   -pin_names [ports_matching {^(test_mode|scan_en|scan_in|scan_out)(\[|$)}]
 place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical
 
+# Swap every flip-flop for its scan twin, the enable flip-flops for sedfxtp
+# scan_replace picks the variants with a second output (sdfrbp, sedfxbp), which are larger, so
+# each flop is made again from the scan master of its own name. Scan pins stay open until the
+# chains are stitched by location after placement.
+set db [ord::get_db]
+set swapped {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $name -> flop]} {
+    continue
+  }
+  set scan [$db findMaster sky130_fd_sc_hd__s$flop]
+  if {$scan eq "NULL"} {
+    error "floorplan: no scan master for $name"
+  }
+  replace_master $inst $scan
+  dict incr swapped "$name -> [$scan getName]"
+}
+dict for {pair count} $swapped {
+  puts [format "floorplan: %5d %s" $count $pair]
+}
+
 # Build the power grid
 source flow/acr_bank/pdn.tcl
 

@@ -50,6 +50,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::conb_padding -ri
 detailed_placement
 optimize_mirroring
 check_placement
+global_connect
 puts [format "place: placement took %d s" [expr {[clock seconds] - $start}]]
 write_db $::block_dir/3_place.odb
 write_def $::block_dir/3_place.def
@@ -74,4 +75,8 @@ foreach clock {core_clk hclk} {
 }
 report_worst_slack -max
 report_tns -max
+
+# Keep the endpoint slacks for the margin check
+source scripts/endpoint_slacks.tcl
+write_endpoint_slacks $::block_dir/place.endpoints.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators

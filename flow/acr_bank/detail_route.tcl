@@ -1,0 +1,73 @@
+# acr_bank detailed route
+
+source flow/acr_bank/setup.tcl
+if {[info exists ::env(BLOCK_DIR)]} {
+  set ::block_dir $::env(BLOCK_DIR)
+}
+read_kit
+read_db $::block_dir/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc $::func_sdc
+apply_kit
+set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+  -clock [lindex $::clock_layers 0]-[lindex $::clock_layers end]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::conb_padding -right $::conb_padding
+
+# Report setup at the slow corner and hold over both corners
+proc report_stage {stage} {
+  foreach clock {core_clk hclk} {
+    set worst 1e9
+    set total 0.0
+    foreach pin [sta::endpoints] {
+      set slack [sta::endpoint_slack $pin $clock max]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+    puts [format "route: %-10s %-8s setup WNS %.3f ns, TNS %.3f ns" $stage $clock $worst $total]
+  }
+  puts [format "route: %-10s hold WNS %.3f ns" $stage [sta::worst_slack -min]]
+  report_tns -max
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+}
+
+# Route in detail
+set_thread_count 8
+set start [clock seconds]
+detailed_route -output_drc $::block_dir/5_route_drc.rpt \
+  -save_guide_updates -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts [format "route: detailed route took %d s, %d violations" [expr {[clock seconds] - $start}] $violations]
+
+# Repair antennas the detailed routes still break, and route those nets again
+# Each round reruns the router, so it runs only when the check finds a net.
+set remaining [check_antennas]
+puts "route: antenna nets after detailed route: $remaining"
+if {$remaining > 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  check_placement
+  detailed_route -output_drc $::block_dir/5_route_drc.rpt \
+    -save_guide_updates -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set remaining [check_antennas]
+  puts "route: after a second round, $violations violations and $remaining antenna nets"
+}
+set_thread_count $::threads
+
+report_wire_length -detailed_route -summary
+write_db $::block_dir/5_route.odb
+
+# Report timing on the routes extracted with the slow rules
+# Extraction drops the router's patches from the database, so it comes after the write.
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+write_spef $::block_dir/5_route.slow.spef
+read_spef -corner slow $::block_dir/5_route.slow.spef
+report_stage extracted
+
+if {$violations > 0 || $remaining > 0} {
+  puts "route: $violations router violations and $remaining antenna nets remain"
+  exit 1
+}

@@ -1,0 +1,118 @@
+# acr_bank routing
+
+source flow/acr_bank/setup.tcl
+source flow/lib/physical.tcl
+source scripts/endpoint_slacks.tcl
+if {[info exists ::env(BLOCK_DIR)]} {
+  set ::block_dir $::env(BLOCK_DIR)
+}
+set input $::block_dir/4_cts.odb
+if {[info exists ::env(ROUTE_INPUT)]} {
+  set input $::env(ROUTE_INPUT)
+}
+read_kit
+read_db $input
+set ::clock_tree_built 1
+read_sdc $::func_sdc
+apply_kit
+puts "route: routing $input into $::block_dir"
+
+# Report setup at the slow corner and hold over both corners
+proc report_stage {stage} {
+  foreach clock {core_clk hclk} {
+    set worst 1e9
+    set total 0.0
+    foreach pin [sta::endpoints] {
+      set slack [sta::endpoint_slack $pin $clock max]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+    puts [format "route: %-10s %-8s setup WNS %.3f ns, TNS %.3f ns" $stage $clock $worst $total]
+  }
+  puts [format "route: %-10s hold WNS %.3f ns" $stage [sta::worst_slack -min]]
+  report_tns -max
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+}
+
+# Set the routing layers and the capacity kept free on each
+# met1 and met2 lose most to pin access and to the SRAM pin rows, while met3 and met4
+# carry the long nets between the macro channels. These apply to routing alone: the
+# placer never reads them.
+set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+  -clock [lindex $::clock_layers 0]-[lindex $::clock_layers end]
+set layer_adjustment {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+dict for {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::conb_padding -right $::conb_padding
+
+# Take the non-default rule off the clock trunks
+# Global routing charges a net with that rule 200 tracks on every gcell edge that it
+# crosses, so its overflow never clears. The trunks are routed at the default width.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "route: non-default rule taken off $ruled nets"
+
+# Route globally and stop on any overflow
+set start [clock seconds]
+set congestion $::block_dir/5_1_congestion.rpt
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion -congestion_report_iter_step 5 -verbose} message]} {
+  puts "route: global route failed: $message"
+  write_db $::block_dir/5_1_grt_failed.odb
+  exit 1
+}
+puts [format "route: global route took %d s" [expr {[clock seconds] - $start}]]
+estimate_parasitics -global_routing
+report_stage global
+report_checks -path_delay max -scenes slow -fields {slew cap input_pin fanout} -format full_clock_expanded
+report_wire_length -global_route -summary
+
+# Annotate the global-route parasitics and repair on them
+# With global-route parasitics as the source, the resizer reroutes globally after every
+# repaired net, which ran for over 20 minutes without a progress line. The routes' parasitics
+# are read back as SPEF instead, so that only the nets a repair changes get placement
+# estimates, and the incremental router routes those nets at the end.
+estimate_parasitics -global_routing -spef_file $::block_dir/5_1_grt.spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set spef [lindex [glob -nocomplain $::block_dir/5_1_grt*$corner*.spef] 0]
+  if {$spef eq ""} {
+    set spef $::block_dir/5_1_grt.spef
+  }
+  read_spef -corner $corner $spef
+  puts "route: $corner corner parasitics from $spef"
+}
+
+# Repair design rules and setup with the global-route margin, then hold
+set start [clock seconds]
+global_route -start_incremental
+repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+repair_timing -setup -setup_margin $::stage_margin(grt)
+repair_hold $::hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $congestion
+puts [format "route: repair after global route took %d s" [expr {[clock seconds] - $start}]]
+estimate_parasitics -global_routing
+
+# Count antenna violations on the global routes, then add diodes
+set before [check_antennas]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement
+set after [check_antennas]
+puts "route: antenna nets after global route: $before before repair, $after after"
+
+# Keep the global-route slack for the margin check
+estimate_parasitics -global_routing
+report_stage repaired
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_endpoint_slacks $::block_dir/grt.endpoints.tsv
+write_db $::block_dir/5_1_grt.odb
