@@ -25,7 +25,7 @@ repair_hold $::hold_margin
 puts [format "cts: hold repair took %d s" [expr {[clock seconds] - $start}]]
 
 # Legalize the repairs
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::conb_padding -right $::conb_padding
+pad_cells
 detailed_placement
 optimize_mirroring
 check_placement

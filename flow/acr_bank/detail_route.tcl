@@ -1,6 +1,7 @@
 # acr_bank detailed route
 
 source flow/acr_bank/setup.tcl
+source flow/lib/physical.tcl
 if {[info exists ::env(BLOCK_DIR)]} {
   set ::block_dir $::env(BLOCK_DIR)
 }
@@ -11,7 +12,7 @@ read_sdc $::func_sdc
 apply_kit
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
   -clock [lindex $::clock_layers 0]-[lindex $::clock_layers end]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::conb_padding -right $::conb_padding
+pad_cells
 
 # Report setup at the slow corner and hold over both corners
 proc report_stage {stage} {
@@ -36,7 +37,8 @@ proc report_stage {stage} {
 # Route in detail
 set_thread_count 8
 set start [clock seconds]
-detailed_route -output_drc $::block_dir/5_route_drc.rpt \
+# A marker report is written after every iteration, so that a run that stalls shows where.
+detailed_route -output_drc $::block_dir/5_route_drc.rpt -drc_report_iter_step 1 \
   -save_guide_updates -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts [format "route: detailed route took %d s, %d violations" [expr {[clock seconds] - $start}] $violations]
