@@ -10,6 +10,11 @@ set ::clock_tree_built 1
 read_sdc $::func_sdc
 estimate_parasitics -placement
 
+# Keep clock cells out of the data repairs
+# Setup repair resized three hold buffers into clkbuf_4 and clkbuf_8 (drt-6b8a6ff), which
+# the hold list does not allow. The tree is built, so nothing else needs them.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv_*}]
+
 # Repair slew and capacitance, above all on the enables of the new gate copies
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
 

@@ -95,7 +95,9 @@ foreach corner {slow fast} {
 }
 
 # Repair design rules and setup with the global-route margin, then hold
+# Clock cells stay out of these repairs, as after the tree.
 set start [clock seconds]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv_*}]
 global_route -start_incremental
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
 # Buffer removal is left out: an unbuffered net crashed the incremental router (GRT-0013)
