@@ -183,7 +183,7 @@ clock_tree_synthesis -clk_nets hclk -root_buf $::clock_root_buffer -buf_list $::
   -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
   -distance_between_buffers 400 -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
-pad_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::conb_padding -right $::conb_padding
 detailed_placement
 estimate_parasitics -placement
 

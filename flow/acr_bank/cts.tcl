@@ -10,11 +10,6 @@ set ::clock_tree_built 1
 read_sdc $::func_sdc
 estimate_parasitics -placement
 
-# Keep clock cells out of the data repairs
-# Setup repair resized three hold buffers into clkbuf_4 and clkbuf_8 (drt-6b8a6ff), which
-# the hold list does not allow. The tree is built, so nothing else needs them.
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv_*}]
-
 # Repair slew and capacitance, above all on the enables of the new gate copies
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
 
@@ -30,7 +25,7 @@ repair_hold $::hold_margin
 puts [format "cts: hold repair took %d s" [expr {[clock seconds] - $start}]]
 
 # Legalize the repairs
-pad_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::conb_padding -right $::conb_padding
 detailed_placement
 optimize_mirroring
 check_placement

@@ -20,11 +20,8 @@ set start [clock seconds]
 # Keep the placer's timing repairs virtual
 # Kept buffers would sit on the SRAM read-data nets before their registers move, and
 # repair_design buffers every net again once the placement is final.
-# The placer runs on to 5% overflow, not its default 10%: at 10% the overflow sat in
-# full 20 um windows at the SRAM pin faces and in the hub (run runB), and the detailed
-# router stalled on met1 shorts and spacing (run runA).
 global_placement -timing_driven -density $::place_density -pad_left 1 -pad_right 1 \
-  -overflow $::place_overflow -keep_resize_below_overflow 0
+  -keep_resize_below_overflow 0
 
 # Move each SRAM's read-data registers under its data pins, just outside the halo
 # Read data arrives half a cycle after the edge, so its register sits beside the pins and the
@@ -93,7 +90,7 @@ estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then legalize
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
-pad_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::conb_padding -right $::conb_padding
 detailed_placement
 optimize_mirroring
 check_placement

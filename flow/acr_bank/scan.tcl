@@ -246,7 +246,7 @@ global_connect
 estimate_parasitics -placement
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
 global_connect
-pad_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::conb_padding -right $::conb_padding
 detailed_placement
 optimize_mirroring
 check_placement

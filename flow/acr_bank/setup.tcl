@@ -33,8 +33,6 @@ set ::pin_layer_vertical met2
 
 # Placement
 set ::place_density 0.50
-set ::place_overflow 0.05
-set ::cell_padding 1
 set ::conb_padding 1
 
 # Clock tree

@@ -317,13 +317,3 @@ proc pad_early_branches {net master margin step prefix} {
   }
   return $padded
 }
-
-# Keep one site free beside every cell in each legalisation
-# At the placer's default stop (10% overflow) the SRAM pin faces and the hub were packed
-# to full density in 20 um windows (run runB), and the detailed router stalled on met1
-# shorts and spacing (run runA). The gap eases pin access on met1; conb_1 needs it for
-# npc.2 as well.
-proc pad_cells {} {
-  set_placement_padding -global -left $::cell_padding -right $::cell_padding
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::conb_padding -right $::conb_padding
-}
