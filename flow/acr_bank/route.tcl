@@ -50,7 +50,7 @@ set layer_adjustment {met1 0.30 met2 0.25 met3 0.05 met4 0.05}
 dict for {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-pad_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::conb_padding -right $::conb_padding
 
 # Take the non-default rule off the clock trunks
 # Global routing charges a net with that rule 200 tracks on every gcell edge that it
