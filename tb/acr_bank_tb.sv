@@ -14,6 +14,7 @@ module acr_bank_tb;
   localparam int END_QUIET_CYCLES = 16;
   localparam int FAIL_LIMIT = 20;
   localparam longint FLIP_UNCERTAINTY = 24;
+  localparam int ACK_CLEAR_HCLK = 8;
 
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h018;
@@ -93,6 +94,7 @@ module acr_bank_tb;
     logic [71:0] b;
     logic [31:0] c;
     longint n;
+    int tag;
     int line;
   endclass
 
@@ -100,6 +102,8 @@ module acr_bank_tb;
     logic [71:0] first;
     logic [71:0] second;
     bit either;
+    bit optional;
+    int tag;
     int segment;
     int line;
   endclass
@@ -131,12 +135,28 @@ module acr_bank_tb;
   longint watchdog_cycles = 0;
   int either_first = 0;
   int either_second = 0;
+  int tag_choice[int];
+  int tag_line[int];
+  real address_time = 0.0;
+  real data_end_time = -1.0e9;
+  longint run_start = -1;
 
   // Failure report
   function automatic void fail(string message);
     failures++;
     if (failures <= FAIL_LIMIT)
       $display("FAIL %0.2f ns core %0d line %0d: %s", $realtime, core_cycle, current_line, message);
+  endfunction
+
+  // Lines that share a tag must all take the same alternative, 0 for the first and 1 for the second
+  function automatic void choose(int tag, int choice, int line);
+    if (!tag_choice.exists(tag)) begin
+      tag_choice[tag] = choice;
+      tag_line[tag] = line;
+    end else if (tag_choice[tag] != choice) begin
+      fail($sformatf("line %0d took alternative %0d of tag %0d, but line %0d took alternative %0d", line, choice, tag,
+                     tag_line[tag], tag_choice[tag]));
+    end
   endfunction
 
   task automatic finish_run();
@@ -230,7 +250,7 @@ module acr_bank_tb;
     return value;
   endfunction
 
-  // Field layout of each kind: h hex, d decimal, t w/r, c CORE/AHB, k null kind, s name, y READY mode
+  // Field layout of each kind: h hex, d decimal, g decimal tag, t w/r, c CORE/AHB, k null kind, s name, y READY mode
   function automatic string event_layout(string kind);
     case (kind)
       "PARAM": return "sd";
@@ -238,6 +258,7 @@ module acr_bank_tb;
       "ARS": return "h";
       "AR", "ARP", "POLL": return "hhh";
       "ARX": return "hhhh";
+      "ARXT": return "hhhhg";
       "AE", "AES": return "hth";
       "AEZ": return "htdh";
       "AN": return "hthk";
@@ -246,6 +267,8 @@ module acr_bank_tb;
       "WAIT", "HWAIT", "CWAIT": return "d";
       "UPD": return "h";
       "UPDX": return "hh";
+      "UPDT": return "hg";
+      "T0FLIP": return "d";
       "READY": return "y";
       "RESET", "RESETS": return "cd";
       "RUN", "END", "T0HERE", "WAITINIT", "UPDCUT": return "";
@@ -310,6 +333,13 @@ module acr_bank_tb;
             return 0;
           end
           ev.n = dec_value(tokens[i + 1]);
+        end
+        "g": begin
+          if (!is_dec(tokens[i + 1]) || dec_value(tokens[i + 1]) < 0) begin
+            why = {"(not a tag: ", tokens[i + 1], ")"};
+            return 0;
+          end
+          ev.tag = int'(dec_value(tokens[i + 1]));
         end
         "t": begin
           if (tokens[i + 1] != "w" && tokens[i + 1] != "r") begin
@@ -399,11 +429,13 @@ module acr_bank_tb;
       end
 
       // Split the expected list at every core reset
-      if (kind == "UPD" || kind == "UPDX") begin
+      if (kind == "UPD" || kind == "UPDX" || kind == "UPDT") begin
         update = new();
         update.first = ev.a;
         update.second = (kind == "UPDX") ? ev.b : ev.a;
         update.either = (kind == "UPDX");
+        update.optional = (kind == "UPDT");
+        update.tag = ev.tag;
         update.segment = segment;
         update.line = line_no;
         expected.push_back(update);
@@ -440,6 +472,10 @@ module acr_bank_tb;
       case (events[i].kind)
         "RUN", "T0HERE": begin
           bound += epoch_max;
+          epoch_max = 0;
+        end
+        "T0FLIP": begin
+          bound += epoch_max + window;
           epoch_max = 0;
         end
         "REC", "WAIT": if (events[i].n > epoch_max) epoch_max = events[i].n;
@@ -540,6 +576,16 @@ module acr_bank_tb;
       if (core_cycle >= t0_first_run - FLIP_UNCERTAINTY + (longint'(1) << window_exp) &&
           core_cycle < t0_first_run - FLIP_UNCERTAINTY + (longint'(2) << window_exp))
         sweep_end_cycle = core_cycle;
+    end
+
+    // An optional update that does not match is taken as absent
+    while (expected.size() > 0 && expected[0].optional) begin
+      head = expected.pop_front();
+      if (upd_data === head.first) begin
+        choose(head.tag, 0, head.line);
+        return;
+      end
+      choose(head.tag, 1, head.line);
     end
 
     if (expected.size() == 0) begin
@@ -698,6 +744,18 @@ module acr_bank_tb;
     end
   end
 
+  // Core cycle at whose end a write is performed, from the bridge timing: the request is registered
+  // at the first edge of the data phase, the core sees it through its two-flop synchroniser from the
+  // second core_clk edge after that (cycle 0), and the register bank performs the write at the end of cycle 1.
+  // Rising edge n of core_clk lies at n - 0.5 periods and starts the cycle that core_cycle numbers n.
+  function automatic longint landing_cycle(real taken_time);
+    real request_time;
+    longint first_edge;
+    request_time = taken_time + HCLK_PERIOD;
+    first_edge = longint'($floor(request_time / core_period + 0.5)) + 1;
+    return first_edge + 2;
+  endfunction
+
   // AHB master
 
   int ahb_pending = 0;
@@ -751,6 +809,7 @@ module acr_bank_tb;
       if (!hresetn) break;
       if (hready) begin
         taken = 1'b1;
+        address_time = $realtime;
         break;
       end
     end
@@ -779,6 +838,7 @@ module acr_bank_tb;
       end
       waits++;
     end
+    data_end_time = $realtime;
   endtask
 
   // Blocking single transfer
@@ -899,6 +959,14 @@ module acr_bank_tb;
     end
   endtask
 
+  function automatic int required_updates();
+    int count;
+    count = 0;
+    foreach (expected[i])
+      if (!expected[i].optional) count++;
+    return count;
+  endfunction
+
   // Event driver
 
   task automatic run_event(bench_event ev);
@@ -907,16 +975,27 @@ module acr_bank_tb;
     bit aborted;
     int waits;
     longint start;
+    real previous_end;
     queued_record record;
 
     current_line = ev.line;
     case (ev.kind)
-      "PARAM", "UPD", "UPDX", "UPDCUT": ;
+      "PARAM", "UPD", "UPDX", "UPDT", "UPDCUT": ;
 
       "AW": ahb_write(ev.a[11:0], ev.b[31:0]);
 
+      // The bridge raises a request only once the previous acknowledge has cleared, which takes
+      // fewer than ACK_CLEAR_HCLK cycles, so only a RUN after such a gap has a known start.
       "RUN": begin
+        previous_end = data_end_time;
         ahb_write(ADDR_CONTROL, 32'h1);
+        if (address_time - previous_end >= ACK_CLEAR_HCLK * HCLK_PERIOD) begin
+          run_start = landing_cycle(address_time) + 1;
+          $display("RUN: CONTROL.run set from core cycle %0d", run_start);
+        end else begin
+          run_start = -1;
+          $display("RUN: within %0d hclk cycles of the previous transfer, so its start is not known", ACK_CLEAR_HCLK);
+        end
         t0 = core_cycle;
         if (t0_first_run < 0) t0_first_run = t0;
         $display("RUN: T0 = core cycle %0d", t0);
@@ -928,6 +1007,19 @@ module acr_bank_tb;
           fail($sformatf("read %03h ended with ERROR", ev.a[11:0]));
         else if ((data & ev.c) !== (ev.b[31:0] & ev.c))
           fail($sformatf("read %03h gave %08h, expected %08h under mask %08h", ev.a[11:0], data, ev.b[31:0], ev.c));
+      end
+
+      "ARXT": begin
+        ahb_read(ev.a[11:0], data, error);
+        if (error)
+          fail($sformatf("read %03h ended with ERROR", ev.a[11:0]));
+        else if ((data & ev.n[31:0]) === (ev.b[31:0] & ev.n[31:0]))
+          choose(ev.tag, 0, ev.line);
+        else if ((data & ev.n[31:0]) === (ev.c & ev.n[31:0]))
+          choose(ev.tag, 1, ev.line);
+        else
+          fail($sformatf("read %03h gave %08h, expected %08h or %08h under mask %08h", ev.a[11:0], data, ev.b[31:0],
+                         ev.c, ev.n[31:0]));
       end
 
       "ARX": begin
@@ -1010,6 +1102,17 @@ module acr_bank_tb;
         $display("T0 = core cycle %0d", t0);
       end
 
+      // Count from the first cycle of window n+1 after the last RUN, so no window before it may be held
+      "T0FLIP": begin
+        if (run_start < 0 || window_exp <= 0) begin
+          fail("T0FLIP without PARAM W, or after a RUN whose start is not known");
+        end else begin
+          t0 = run_start + ev.n * (longint'(1) << window_exp);
+          if (core_cycle >= t0) fail($sformatf("T0FLIP %0d reached at core cycle %0d, after the flip", ev.n, core_cycle));
+          $display("T0 = core cycle %0d, the flip that closes window %0d", t0, ev.n);
+        end
+      end
+
       "READY": begin
         if (ev.word == "R") begin
           ready_mode = 2;
@@ -1049,9 +1152,13 @@ module acr_bank_tb;
       "WAITINIT": wait_init();
 
       "END": begin
-        while (records.size() > 0 || record_offered || expected.size() > 0 || ahb_pending != 0)
+        while (records.size() > 0 || record_offered || required_updates() > 0 || ahb_pending != 0)
           @(posedge core_clk);
         repeat (END_QUIET_CYCLES) @(posedge core_clk);
+        while (expected.size() > 0) begin
+          choose(expected[0].tag, 1, expected[0].line);
+          void'(expected.pop_front());
+        end
       end
 
       default: fail({"no action for event ", ev.kind});
