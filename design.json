@@ -13,6 +13,7 @@
     "rtl/acr_est_multiplier.v",
     "rtl/acr_estimator.v",
     "rtl/acr_update_port.v",
+    "rtl/acr_counter.v",
     "rtl/acr_regs.v",
     "rtl/acr_ahb_slave.v",
     "rtl/acr_bridge.v",

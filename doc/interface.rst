@@ -200,9 +200,9 @@ zero-wait OKAY response.
 A legal transfer waits for the core through the bridge. Its wait states are
 bounded by the handshake alone and never by the sweep, the update port or an
 indirect access. The handshake takes about 4 ``hclk`` cycles (request register,
-acknowledge synchroniser and response) and 6 ``core_clk`` cycles (request
+acknowledge synchroniser and response) and 7 ``core_clk`` cycles (request
 synchroniser and the core's access, from its start to the acknowledge's rise in
-4 cycles). Reads and writes take the same time.
+5 cycles). Reads and writes take the same time.
 
 These transfers end with the two-cycle ERROR response, and change nothing:
 

@@ -352,8 +352,10 @@ Sweep reads
 The accumulator starts a channel in a phase-3 cycle once the job register is
 free, and the table counts from the phase-0 cycle that follows. The state and
 sums macros stand more than 2 mm from the hub, so their words pass a second
-register after the macro's own read register before any logic uses them. The
-candidate macros in ring 1 take no second register.
+register after the macro's own read register. The state words enter it
+unchanged. The sums words are decayed (``S - asr(S, k)``) on their way into
+it, because the wire from it to the job takes most of a cycle. The candidate
+macros in ring 1 take no second register.
 
 .. list-table::
    :header-rows: 1
@@ -371,15 +373,15 @@ candidate macros in ring 1 take no second register.
        registered beside the macros at the end of the cycle
    * - 2
      - 2
-     - slots written empty; slots and their share (``nw``, ``X``, ``XX``)
-       registered into the job; first half in the second register, second
-       half beside the macros
+     - slots written empty; slots registered into the job; first half
+       (sums decayed) in the second register, second half beside the macros
    * - 3
      - 3
-     - first half decayed into the job; second half in the second register
+     - share of the slots (``nw``, ``X``, ``XX``) and first half into the
+       job; second half (sums decayed) in the second register
    * - 4
      - 0
-     - second half decayed into the job
+     - second half into the job
    * - 5
      - 1
      - job offered to the estimator
@@ -500,9 +502,15 @@ the seed's division by ``nw`` is a shift-and-add of the constant). The
 estimator issues them in a fixed order to ``MULTIPLIERS`` pipelined multipliers
 (1 to 3, default 2) as their operands become ready, each product usable 3 cycles
 after issue. From two multipliers on, the chain of dependent products, not the
-number of multipliers, sets the time. The 256 updates of a sweep must clear
+number of multipliers, sets the time. Each wide sum is registered before it is
+saturated, and sums of four terms are added in pairs, so a step between two
+products takes one or two cycles. The estimator takes the next job in the cycle
+after the last write or push of the current one, and it pushes the update a
+cycle after the final values are formed. The 256 updates of a sweep must clear
 within 200 us, which is 15,552 cycles, or 60 cycles a channel. The bench run
-``workload`` measures 11,304 cycles from the flip to the last update.
+``workload`` measures 12,326 cycles from the flip to the last update with
+``MULTIPLIERS`` = 1. The table below was measured on the estimator of commit
+c50efa0, before the split steps, which add about 4 cycles an update.
 
 .. list-table:: Cycles per update (estimator unit bench, 3,000 model vectors, update FIFO popped in 40% of cycles)
    :header-rows: 1
@@ -568,15 +576,18 @@ the address, so reads and writes take the same time.
      - The synchronised request is seen. Address, write data and direction are
        copied at the end of the cycle.
    * - 1
-     - Strobe. A write is performed at the end of the cycle, and every channel
-       group registers its entry at the copied address.
+     - The register bank decodes the copied address and registers the decode.
    * - 2
-     - The read data is selected across the groups, or from the configuration
-       and status registers, and registered.
+     - Strobe. A write is performed at the end of the cycle. Every channel
+       group registers its entry at the copied address, and the configuration
+       or status word at that address is registered too.
    * - 3
+     - The read data is selected from the group entries or the registered
+       word, and registered.
+   * - 4
      - The read data is copied for hclk, and the acknowledge is raised at the
        end of the cycle.
-   * - 4
+   * - 5
      - The acknowledge is high.
 
 The wait states that this gives at the AHB port are stated in
@@ -629,6 +640,27 @@ that commit has 0.407 mm2 of cells, so the core is 3244.38 x 2162.40 um
 (7.016 mm2) and the die, with a margin of 22 sites and 4 rows for the pins, is
 3264.62 x 2184.16 um (7.130 mm2). A later change to the RTL needs a reason from
 a report, a review or a failing test.
+
+The pipeline changes below came after the freeze, each for paths that the
+placement report of run runC showed missing setup by up to 3.64 ns (976
+endpoints, TNS -720 ns). They keep every record and update bit-exact and the
+outline unchanged. The tables of this document show the pipeline with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Paths it answers
+   * - Estimator: local copies of its configuration, one-hot product tags, wide sums added in pairs and registered before saturation, seed mean and offsets in stages of their own, shifts from the leading one, the update word registered before the push, and the next job taken only when the estimator is idle
+     - ``slot_delay``, ``corrected_y``, ``corrected_xy``, ``seed_error``, ``seed_residual``, ``spread``, ``full_sum``, ``slope_num``, ``moved_xx``, ``share_sum_x``, ``upd_word``
+   * - Intake: the media-time carry-save tree registered after four levels
+     - ``product_sum``, ``product_carry``
+   * - Accumulator: a local copy of the forget shift, the decay in the second read register, the window share from the captured job
+     - ``job_sums`` (from ``u_regs.forget_k``), ``job_xx``
+   * - Register bank: event counters in two 16-bit halves, the address decode and the configuration read word registered, and the bridge's strobe a cycle later
+     - ``rejects``, ``dropped``, ``reg_rdata``, register writes from ``u_bridge.access_addr``
+   * - Window: the window end compared with the limit, without an incrementer
+     - ``window_end``
 
 The logic sits in a hub at the south-west corner beside the clock pin, the
 record pins (west edge) and the update pins (south edge, west half). The

@@ -131,23 +131,36 @@ module acr_accumulator (
     sum_x = 6'd0;
     sum_xx = 10'd0;
     for (i = 0; i < 4; i = i + 1) begin
-      if (cand_dout_q[32*i+31]) begin
+      if (job_cand[32*i+31]) begin
         count = count + 3'd1;
-        sum_x = sum_x + {2'd0, cand_dout_q[32*i+27 +: 4]};
-        sum_xx = sum_xx + {2'd0, square(cand_dout_q[32*i+27 +: 4])};
+        sum_x = sum_x + {2'd0, job_cand[32*i+27 +: 4]};
+        sum_xx = sum_xx + {2'd0, square(job_cand[32*i+27 +: 4])};
       end
     end
   end
 
-  // Register the sums and state words once more
-  // Give the wire from these macros, more than 2 mm away, a cycle of its own.
-  reg [95:0] sums_read;
+  // Copy the forgetting shift beside the decay
+  // The register bank sits across the hub, and its output fanned out to every decay mux.
+  reg [1:0] forget_shift;
+
+  // Register the state words once more, and the sums decayed
+  // Give the wire from these macros, more than 2 mm away, a cycle of its own. The decay goes
+  // into this cycle because the wire on to the job register takes most of the next one.
+  reg [95:0] sums_decayed;
   reg [63:0] state_read;
 
   always @(posedge clk) begin
-    sums_read <= sums_dout_q;
+    sums_decayed[31:0] <= decay(sums_dout_q[31:0], forget_shift);
+    sums_decayed[63:32] <= decay(sums_dout_q[63:32], forget_shift);
+    sums_decayed[95:64] <= decay(sums_dout_q[95:64], forget_shift);
     state_read <= state_dout_q;
   end
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      forget_shift <= 2'd2;
+    else
+      forget_shift <= forget_k;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -158,24 +171,25 @@ module acr_accumulator (
       job_valid <= 1'b0;
   end
 
-  // Capture the slots, then half 0, then half 1
+  // Capture the slots, then half 0 with the window's share, then half 1
+  // The share is formed from the captured slots, because the candidate read registers
+  // stand beside their macros in ring 1.
   always @(posedge clk) begin
-    if (read_step[2]) begin
+    if (read_step[2])
       job_cand <= cand_dout_q;
+    if (read_step[3]) begin
       job_nw <= count;
       job_x <= sum_x;
       job_xx <= sum_xx;
-    end
-    if (read_step[3]) begin
-      job_sums[31:0] <= decay(sums_read[31:0], forget_k);
-      job_sums[95:64] <= decay(sums_read[63:32], forget_k);
-      job_sums[159:128] <= decay(sums_read[95:64], forget_k);
+      job_sums[31:0] <= sums_decayed[31:0];
+      job_sums[95:64] <= sums_decayed[63:32];
+      job_sums[159:128] <= sums_decayed[95:64];
       job_state[31:0] <= state_read[31:0];
       job_state[95:64] <= state_read[63:32];
     end
     if (read_step[4]) begin
-      job_sums[63:32] <= decay(sums_read[31:0], forget_k);
-      job_sums[127:96] <= decay(sums_read[63:32], forget_k);
+      job_sums[63:32] <= sums_decayed[31:0];
+      job_sums[127:96] <= sums_decayed[63:32];
       job_state[63:32] <= state_read[31:0];
       job_state[127:96] <= state_read[63:32];
     end

@@ -34,6 +34,7 @@ module acr_bridge (
   reg        ready_core;
   reg        unlinked;
   reg        armed;
+  reg        decoding;
   reg        performed;
   reg        answer;
   reg        ack;
@@ -171,14 +172,17 @@ module acr_bridge (
   assign reg_write = access_write;
   assign reg_wdata = access_wdata;
 
-  // Strobe the register bank, then wait for its two read steps
+  // Strobe the register bank a cycle after the copy, then wait for its two read steps
+  // The spare cycle lets the register bank register its address decode.
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      decoding <= 1'b0;
       reg_req <= 1'b0;
       performed <= 1'b0;
       answer <= 1'b0;
     end else begin
-      reg_req <= start;
+      decoding <= start;
+      reg_req <= decoding;
       performed <= reg_req;
       answer <= performed;
     end

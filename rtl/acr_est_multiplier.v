@@ -7,8 +7,7 @@ module acr_est_multiplier (
   input  wire [4:0]  tag_in,
   input  wire [23:0] a,
   input  wire [23:0] b,
-  output reg         done,
-  output reg  [4:0]  tag_out,
+  output reg  [30:0] hit,
   output reg  [47:0] product
 );
 
@@ -19,8 +18,7 @@ module acr_est_multiplier (
   reg [4:0]  operand_tag;
   reg [23:0] multiplicand;
   reg [23:0] multiplier_bits;
-  reg        tree_valid;
-  reg [4:0]  tree_tag;
+  reg [30:0] tree_hit;
   reg [47:0] tree_sum;
   reg [47:0] tree_carry;
 
@@ -40,15 +38,17 @@ module acr_est_multiplier (
   endfunction
 
   // Register the operands
+  // The tag is decoded to one bit per product a stage early, so that the estimator's
+  // product routing starts from flip-flops.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
-      tree_valid <= 1'b0;
-      done <= 1'b0;
+      tree_hit <= 31'd0;
+      hit <= 31'd0;
     end else begin
       operand_valid <= start;
-      tree_valid <= operand_valid;
-      done <= tree_valid;
+      tree_hit <= operand_valid ? 31'd1 << operand_tag : 31'd0;
+      hit <= tree_hit;
     end
   end
 
@@ -99,15 +99,12 @@ module acr_est_multiplier (
   wire [95:0] level5_0 = compress(level4_0[47:0], level4_0[95:48], level3_1[95:48]);
 
   always @(posedge clk) begin
-    tree_tag <= operand_tag;
     tree_sum <= level5_0[47:0];
     tree_carry <= level5_0[95:48];
   end
 
   // Add the final two rows
-  always @(posedge clk) begin
-    tag_out <= tree_tag;
+  always @(posedge clk)
     product <= tree_sum + tree_carry;
-  end
 
 endmodule

@@ -145,6 +145,23 @@ module acr_estimator #(
     end
   endfunction
 
+  // Copy the configuration beside the estimator
+  // A write lands a cycle later, which the bridge crossing already hides.
+  reg  [4:0]  update_exp;
+  reg  [18:0] outlier_limit;
+  reg  [3:0]  reacquire_count;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      update_exp <= 5'd20;
+      outlier_limit <= 19'd8192;
+      reacquire_count <= 4'd4;
+    end else begin
+      update_exp <= window_exp;
+      outlier_limit <= threshold;
+      reacquire_count <= reacquire;
+    end
+
   // Channel control
   wire        gclk;
   reg         busy;
@@ -161,13 +178,14 @@ module acr_estimator #(
   wire square_ready = square_state == 2'd2;
   wire write_low_now = busy && computed && !written_low && slot == 2'd1;
   wire write_high_now = busy && computed && !written_high && slot == 2'd2;
-  wire push_now = busy && computed && enabled && !pushed && !fifo_full && !upd_push;
+  reg         final_ready;
+  wire push_now = busy && final_ready && enabled && !pushed && !fifo_full && !upd_push;
   wire low_finished = written_low || write_low_now;
   wire high_finished = written_high || write_high_now;
   wire push_finished = pushed || push_now || !enabled;
   wire complete_now = busy && computed && low_finished && high_finished && push_finished;
 
-  assign job_take = job_valid && square_ready && (!busy || complete_now);
+  assign job_take = job_valid && square_ready && !busy;
   assign est_ch_index = job_channel;
   assign held_valid = busy;
   assign held_channel = channel;
@@ -238,8 +256,7 @@ module acr_estimator #(
   reg  [5:0]               issue_index;
   reg  [PRODUCTS-1:0]      operands_ready;
   wire [MULTIPLIERS-1:0]   lane_issue;
-  wire [MULTIPLIERS-1:0]   lane_done;
-  wire [5*MULTIPLIERS-1:0] lane_tag;
+  wire [31*MULTIPLIERS-1:0] lane_hit;
   wire [48*MULTIPLIERS-1:0] lane_product;
   wire square_issue = sweep_active && square_state == 2'd0 && !busy;
 
@@ -305,7 +322,7 @@ module acr_estimator #(
     product_of = {48*PRODUCTS{1'b0}};
     for (tag_index = 0; tag_index < PRODUCTS; tag_index = tag_index + 1) begin
       for (lane = 0; lane < MULTIPLIERS; lane = lane + 1) begin
-        if (lane_done[lane] && lane_tag[5*lane +: 5] == tag_index[4:0]) begin
+        if (lane_hit[31*lane + tag_index]) begin
           hit[tag_index] = 1'b1;
           product_of[48*tag_index +: 48] = product_of[48*tag_index +: 48] | lane_product[48*lane +: 48];
         end
@@ -393,6 +410,8 @@ module acr_estimator #(
   wire [79:0]  residual;
   wire [111:0] full_residual;
   wire [3:0]   split_fire;
+  wire [3:0]   full_fire;
+  wire [3:0]   full_done;
   wire [3:0]  residual_fire;
 
   generate
@@ -402,6 +421,7 @@ module acr_estimator #(
       reg  signed [12:0] slope_offset;
       reg  signed [19:0] residual_value;
       reg  signed [27:0] full_value;
+      reg                full_ready;
       wire signed [28:0] slope_with_fraction = {slope_term[27], slope_term} + {13'd0, predicted_fraction};
       wire        unused_fraction = &{1'b0, slope_with_fraction[15:0]};
       wire signed [27:0] delay_wide = {delay_offset[26], delay_offset};
@@ -409,7 +429,9 @@ module acr_estimator #(
       wire signed [27:0] residual_wide = delay_wide - slope_wide;
 
       assign split_fire[j] = predict_ready && slope_ready[j] && !split_ready[j];
-      assign residual_fire[j] = split_ready[j] && !residual_ready[j];
+      assign full_fire[j] = split_ready[j] && !full_ready;
+      assign residual_fire[j] = full_ready && !residual_ready[j];
+      assign full_done[j] = full_ready;
       assign residual[20*j +: 20] = residual_value;
       assign full_residual[28*j +: 28] = full_value;
 
@@ -420,11 +442,19 @@ module acr_estimator #(
           delay_offset <= slot_delay[27*j +: 27] - predicted_phase[26:0];
           slope_offset <= slope_with_fraction[28:16];
         end
-        if (residual_fire[j]) begin
-          residual_value <= slot_valid[j] ? sat20({{3{residual_wide[27]}}, residual_wide}) : 20'd0;
+        if (full_fire[j])
           full_value <= slot_valid[j] ? residual_wide : 28'd0;
-        end
+        if (residual_fire[j])
+          residual_value <= sat20({{3{full_value[27]}}, full_value});
       end
+
+      always @(posedge gclk or negedge rst_n)
+        if (!rst_n)
+          full_ready <= 1'b0;
+        else if (job_take)
+          full_ready <= 1'b0;
+        else if (full_fire[j])
+          full_ready <= 1'b1;
     end
   endgenerate
 
@@ -439,30 +469,47 @@ module acr_estimator #(
   wire signed [23:0] moment1 = moment[47:24];
   wire signed [23:0] moment2 = moment[71:48];
   wire signed [23:0] moment3 = moment[95:72];
-  wire residual_sum_fire = &residual_ready && !residual_sum_ready;
-  wire moment_sum_fire = &moment_ready && !moment_sum_ready;
+  reg  signed [20:0] residual_pair0;
+  reg  signed [20:0] residual_pair1;
+  reg  signed [24:0] moment_pair0;
+  reg  signed [24:0] moment_pair1;
+  reg  residual_pair_ready;
+  reg  moment_pair_ready;
+  wire residual_pair_fire = &residual_ready && !residual_pair_ready;
+  wire residual_sum_fire = residual_pair_ready && !residual_sum_ready;
+  wire moment_pair_fire = &moment_ready && !moment_pair_ready;
+  wire moment_sum_fire = moment_pair_ready && !moment_sum_ready;
 
+  // Add the four terms in pairs, then the pairs
   always @(posedge gclk) begin
+    if (residual_pair_fire) begin
+      residual_pair0 <= {residual0[19], residual0} + {residual1[19], residual1};
+      residual_pair1 <= {residual2[19], residual2} + {residual3[19], residual3};
+    end
     if (residual_sum_fire)
-      residual_sum <= {{2{residual0[19]}}, residual0} + {{2{residual1[19]}}, residual1} + {{2{residual2[19]}}, residual2} + {{2{residual3[19]}}, residual3};
+      residual_sum <= {residual_pair0[20], residual_pair0} + {residual_pair1[20], residual_pair1};
     for (moment_index = 0; moment_index < 4; moment_index = moment_index + 1) begin
       if (hit[10 + moment_index])
         moment[24*moment_index +: 24] <= product_of[48*(10 + moment_index) +: 24];
     end
+    if (moment_pair_fire) begin
+      moment_pair0 <= {moment0[23], moment0} + {moment1[23], moment1};
+      moment_pair1 <= {moment2[23], moment2} + {moment3[23], moment3};
+    end
     if (moment_sum_fire)
-      moment_sum <= {{2{moment0[23]}}, moment0} + {{2{moment1[23]}}, moment1} + {{2{moment2[23]}}, moment2} + {{2{moment3[23]}}, moment3};
+      moment_sum <= {moment_pair0[24], moment_pair0} + {moment_pair1[24], moment_pair1};
   end
 
   // Innovation and outcome
   reg [2:0] outcome;
   wire signed [24:0] innovation_wide = {{2{innovation[22]}}, innovation};
-  wire signed [24:0] threshold_wide = {6'd0, threshold};
+  wire signed [24:0] threshold_wide = {6'd0, outlier_limit};
   wire signed [24:0] above_high = threshold_wide - innovation_wide;
   wire signed [24:0] above_low = innovation_wide + threshold_wide;
   wire outside = above_high[24] || above_low[24];
   wire unused_compare = &{1'b0, above_high[23:0], above_low[23:0]};
   wire [4:0] rejections_next = {1'b0, rejections_in} + 5'd1;
-  wire reacquire_due = rejections_next >= {1'b0, reacquire};
+  wire reacquire_due = rejections_next >= {1'b0, reacquire_count};
   wire outcome_fire = innovation_ready && !outcome_ready;
 
   always @(posedge gclk) begin
@@ -485,7 +532,6 @@ module acr_estimator #(
   // Seed from the full residuals
   reg [115:0] spread;
   reg signed [30:0] full_sum;
-  reg signed [27:0] full_first;
   reg signed [29:0] seed_error;
   reg [31:0] seed_phase;
   reg [31:0] seed_y;
@@ -500,31 +546,52 @@ module acr_estimator #(
   wire signed [19:0] seed_residual1 = seed_residual[39:20];
   wire signed [19:0] seed_residual2 = seed_residual[59:40];
   wire signed [19:0] seed_residual3 = seed_residual[79:60];
+  reg  signed [27:0] first_full;
+  reg  signed [30:0] full_pair0;
+  reg  signed [30:0] full_pair1;
+  reg  signed [29:0] seed_mean;
+  reg  [123:0] seed_offset;
+  reg  signed [20:0] seed_y_pair0;
+  reg  signed [20:0] seed_y_pair1;
+  reg  signed [24:0] seed_xy_pair0;
+  reg  signed [24:0] seed_xy_pair1;
+  reg  first_ready;
+  reg  full_pair_ready;
+  reg  seed_mean_ready;
+  reg  seed_offset_ready;
+  reg  seed_y_pair_ready;
+  reg  seed_xy_pair_ready;
   wire signed [23:0] seed_moment0 = seed_moment[23:0];
   wire signed [23:0] seed_moment1 = seed_moment[47:24];
   wire signed [23:0] seed_moment2 = seed_moment[71:48];
   wire signed [23:0] seed_moment3 = seed_moment[95:72];
-  wire signed [21:0] seed_y_sum = {{2{seed_residual0[19]}}, seed_residual0} + {{2{seed_residual1[19]}}, seed_residual1} + {{2{seed_residual2[19]}}, seed_residual2} + {{2{seed_residual3[19]}}, seed_residual3};
-  wire signed [25:0] seed_xy_sum = {{2{seed_moment0[23]}}, seed_moment0} + {{2{seed_moment1[23]}}, seed_moment1} + {{2{seed_moment2[23]}}, seed_moment2} + {{2{seed_moment3[23]}}, seed_moment3};
+  wire signed [21:0] seed_y_sum = {seed_y_pair0[20], seed_y_pair0} + {seed_y_pair1[20], seed_y_pair1};
+  wire signed [25:0] seed_xy_sum = {seed_xy_pair0[24], seed_xy_pair0} + {seed_xy_pair1[24], seed_xy_pair1};
   wire signed [30:0] seed_offset0 = {{3{full0[27]}}, full0} - {{1{seed_error[29]}}, seed_error};
   wire signed [30:0] seed_offset1 = {{3{full1[27]}}, full1} - {{1{seed_error[29]}}, seed_error};
   wire signed [30:0] seed_offset2 = {{3{full2[27]}}, full2} - {{1{seed_error[29]}}, seed_error};
   wire signed [30:0] seed_offset3 = {{3{full3[27]}}, full3} - {{1{seed_error[29]}}, seed_error};
   wire signed [27:0] first_valid = slot_valid[0] ? full0 : slot_valid[1] ? full1 : slot_valid[2] ? full2 : full3;
-  wire signed [28:0] spread_next0 = slot_valid[0] ? {full0[27], full0} - {first_valid[27], first_valid} : 29'd0;
-  wire signed [28:0] spread_next1 = slot_valid[1] ? {full1[27], full1} - {first_valid[27], first_valid} : 29'd0;
-  wire signed [28:0] spread_next2 = slot_valid[2] ? {full2[27], full2} - {first_valid[27], first_valid} : 29'd0;
-  wire signed [28:0] spread_next3 = slot_valid[3] ? {full3[27], full3} - {first_valid[27], first_valid} : 29'd0;
+  wire signed [28:0] spread_next0 = slot_valid[0] ? {full0[27], full0} - {first_full[27], first_full} : 29'd0;
+  wire signed [28:0] spread_next1 = slot_valid[1] ? {full1[27], full1} - {first_full[27], first_full} : 29'd0;
+  wire signed [28:0] spread_next2 = slot_valid[2] ? {full2[27], full2} - {first_full[27], first_full} : 29'd0;
+  wire signed [28:0] spread_next3 = slot_valid[3] ? {full3[27], full3} - {first_full[27], first_full} : 29'd0;
   wire signed [28:0] spread0 = spread[28:0];
   wire signed [28:0] spread1 = spread[57:29];
   wire signed [28:0] spread2 = spread[86:58];
   wire signed [28:0] spread3 = spread[115:87];
-  wire spread_fire = &residual_ready && !spread_ready;
-  wire full_sum_fire = spread_ready && !full_sum_ready;
-  wire seed_error_fire = full_sum_ready && !seed_error_ready;
-  wire seed_split_fire = seed_error_ready && !seed_split_ready;
-  wire seed_y_fire = seed_split_ready && !seed_y_ready;
-  wire seed_xy_fire = &seed_moment_ready && !seed_xy_ready;
+  wire first_fire = &full_done && !first_ready;
+  wire spread_fire = first_ready && !spread_ready;
+  wire full_pair_fire = spread_ready && !full_pair_ready;
+  wire full_sum_fire = full_pair_ready && !full_sum_ready;
+  wire seed_mean_fire = full_sum_ready && !seed_mean_ready;
+  wire seed_error_fire = seed_mean_ready && !seed_error_ready;
+  wire seed_offset_fire = seed_error_ready && !seed_offset_ready;
+  wire seed_split_fire = seed_offset_ready && !seed_split_ready;
+  wire seed_y_pair_fire = seed_split_ready && !seed_y_pair_ready;
+  wire seed_y_fire = seed_y_pair_ready && !seed_y_ready;
+  wire seed_xy_pair_fire = &seed_moment_ready && !seed_xy_pair_ready;
+  wire seed_xy_fire = seed_xy_pair_ready && !seed_xy_ready;
 
   // Scale the spread sum by 1366/4096 as shifted terms in carry-save form
   wire [42:0] third_a = {{2{full_sum[30]}}, full_sum, 10'd0};
@@ -551,28 +618,44 @@ module acr_estimator #(
   wire signed [30:0] spread_mean = share_n == 3'd1 ? full_sum : share_n == 3'd2 ? spread_half : share_n == 3'd3 ? third_total[42:12] : share_n == 3'd4 ? spread_quarter : 31'd0;
   wire unused_third = &{1'b0, third_total[11:0], spread_mean[30]};
 
-  // Register the spreads ahead of their sum to keep the first-slot select out of the adder's cycle
+  // Select the first valid slot, then the spreads, then their sum in pairs
   always @(posedge gclk) begin
-    if (spread_fire) begin
+    if (first_fire)
+      first_full <= first_valid;
+    if (spread_fire)
       spread <= {spread_next3, spread_next2, spread_next1, spread_next0};
-      full_first <= first_valid;
+    if (full_pair_fire) begin
+      full_pair0 <= {{2{spread0[28]}}, spread0} + {{2{spread1[28]}}, spread1};
+      full_pair1 <= {{2{spread2[28]}}, spread2} + {{2{spread3[28]}}, spread3};
     end
     if (full_sum_fire)
-      full_sum <= {{2{spread0[28]}}, spread0} + {{2{spread1[28]}}, spread1} + {{2{spread2[28]}}, spread2} + {{2{spread3[28]}}, spread3};
+      full_sum <= full_pair0 + full_pair1;
+    if (seed_mean_fire)
+      seed_mean <= spread_mean[29:0];
     if (seed_error_fire)
-      seed_error <= {{2{full_first[27]}}, full_first} + spread_mean[29:0];
+      seed_error <= {{2{first_full[27]}}, first_full} + seed_mean;
+    if (seed_offset_fire)
+      seed_offset <= {seed_offset3, seed_offset2, seed_offset1, seed_offset0};
     if (seed_split_fire) begin
       seed_phase <= predicted_phase + {{2{seed_error[29]}}, seed_error};
-      seed_residual[19:0] <= slot_valid[0] ? sat20(seed_offset0) : 20'd0;
-      seed_residual[39:20] <= slot_valid[1] ? sat20(seed_offset1) : 20'd0;
-      seed_residual[59:40] <= slot_valid[2] ? sat20(seed_offset2) : 20'd0;
-      seed_residual[79:60] <= slot_valid[3] ? sat20(seed_offset3) : 20'd0;
+      seed_residual[19:0] <= slot_valid[0] ? sat20(seed_offset[30:0]) : 20'd0;
+      seed_residual[39:20] <= slot_valid[1] ? sat20(seed_offset[61:31]) : 20'd0;
+      seed_residual[59:40] <= slot_valid[2] ? sat20(seed_offset[92:62]) : 20'd0;
+      seed_residual[79:60] <= slot_valid[3] ? sat20(seed_offset[123:93]) : 20'd0;
+    end
+    if (seed_y_pair_fire) begin
+      seed_y_pair0 <= {seed_residual0[19], seed_residual0} + {seed_residual1[19], seed_residual1};
+      seed_y_pair1 <= {seed_residual2[19], seed_residual2} + {seed_residual3[19], seed_residual3};
     end
     if (seed_y_fire)
       seed_y <= {{6{seed_y_sum[21]}}, seed_y_sum, 4'd0};
     for (seed_index = 0; seed_index < 4; seed_index = seed_index + 1) begin
       if (hit[19 + seed_index])
         seed_moment[24*seed_index +: 24] <= product_of[48*(19 + seed_index) +: 24];
+    end
+    if (seed_xy_pair_fire) begin
+      seed_xy_pair0 <= {seed_moment0[23], seed_moment0} + {seed_moment1[23], seed_moment1};
+      seed_xy_pair1 <= {seed_moment2[23], seed_moment2} + {seed_moment3[23], seed_moment3};
     end
     if (seed_xy_fire)
       seed_xy <= {{2{seed_xy_sum[25]}}, seed_xy_sum, 4'd0};
@@ -596,9 +679,18 @@ module acr_estimator #(
   wire signed [43:0] moved_xx_wide = move_xx_sum + {move_xx_majority, 1'b1};
   wire signed [34:0] moved_x_wide = {{3{decayed_x[31]}}, decayed_x} - {move_n[31], move_n, 2'd0};
   wire signed [34:0] moved_xy_wide = {{3{decayed_xy[31]}}, decayed_xy} - {move_y[31], move_y, 2'd0};
-  wire moved_x_fire = move_n_ready && !moved_x_ready;
-  wire moved_xx_fire = move_x_ready && move_nn_ready && !moved_xx_ready;
-  wire moved_xy_fire = move_y_ready && !moved_xy_ready;
+  reg  signed [34:0] moved_x_total;
+  reg  signed [43:0] moved_xx_total;
+  reg  signed [34:0] moved_xy_total;
+  reg  moved_x_total_ready;
+  reg  moved_xx_total_ready;
+  reg  moved_xy_total_ready;
+  wire moved_x_total_fire = move_n_ready && !moved_x_total_ready;
+  wire moved_xx_total_fire = move_x_ready && move_nn_ready && !moved_xx_total_ready;
+  wire moved_xy_total_fire = move_y_ready && !moved_xy_total_ready;
+  wire moved_x_fire = moved_x_total_ready && !moved_x_ready;
+  wire moved_xx_fire = moved_xx_total_ready && !moved_xx_ready;
+  wire moved_xy_fire = moved_xy_total_ready && !moved_xy_ready;
 
   always @(posedge gclk) begin
     if (hit[P_MOVE_X])
@@ -609,12 +701,18 @@ module acr_estimator #(
       move_y <= product_of[48*P_MOVE_Y +: 32];
     if (hit[P_MOVE_NN])
       move_nn <= product_of[48*P_MOVE_NN +: 40];
+    if (moved_x_total_fire)
+      moved_x_total <= moved_x_wide;
+    if (moved_xx_total_fire)
+      moved_xx_total <= moved_xx_wide;
+    if (moved_xy_total_fire)
+      moved_xy_total <= moved_xy_wide;
     if (moved_x_fire)
-      moved_x <= sat32({{17{moved_x_wide[34]}}, moved_x_wide});
+      moved_x <= sat32({{17{moved_x_total[34]}}, moved_x_total});
     if (moved_xx_fire)
-      moved_xx <= sat32({{8{moved_xx_wide[43]}}, moved_xx_wide});
+      moved_xx <= sat32({{8{moved_xx_total[43]}}, moved_xx_total});
     if (moved_xy_fire)
-      moved_xy <= sat32({{17{moved_xy_wide[34]}}, moved_xy_wide});
+      moved_xy <= sat32({{17{moved_xy_total[34]}}, moved_xy_total});
   end
 
   // Add the window's share
@@ -623,23 +721,48 @@ module acr_estimator #(
   wire signed [32:0] share_y_wide = {decayed_y[31], decayed_y} + {{7{residual_sum[21]}}, residual_sum, 4'd0};
   wire signed [32:0] share_xx_wide = {moved_xx[31], moved_xx} + {19'd0, share_xx, 4'd0};
   wire signed [32:0] share_xy_wide = {moved_xy[31], moved_xy} + {{3{moment_sum[25]}}, moment_sum, 4'd0};
-  wire share_n_fire = busy && !share_n_ready;
-  wire share_x_fire = moved_x_ready && !share_x_ready;
-  wire share_y_fire = residual_sum_ready && !share_y_ready;
-  wire share_xx_fire = moved_xx_ready && !share_xx_ready;
-  wire share_xy_fire = moved_xy_ready && moment_sum_ready && !share_xy_ready;
+  reg  signed [32:0] share_n_total;
+  reg  signed [32:0] share_x_total;
+  reg  signed [32:0] share_y_total;
+  reg  signed [32:0] share_xx_total;
+  reg  signed [32:0] share_xy_total;
+  reg  share_n_total_ready;
+  reg  share_x_total_ready;
+  reg  share_y_total_ready;
+  reg  share_xx_total_ready;
+  reg  share_xy_total_ready;
+  wire share_n_total_fire = busy && !share_n_total_ready;
+  wire share_x_total_fire = moved_x_ready && !share_x_total_ready;
+  wire share_y_total_fire = residual_sum_ready && !share_y_total_ready;
+  wire share_xx_total_fire = moved_xx_ready && !share_xx_total_ready;
+  wire share_xy_total_fire = moved_xy_ready && moment_sum_ready && !share_xy_total_ready;
+  wire share_n_fire = share_n_total_ready && !share_n_ready;
+  wire share_x_fire = share_x_total_ready && !share_x_ready;
+  wire share_y_fire = share_y_total_ready && !share_y_ready;
+  wire share_xx_fire = share_xx_total_ready && !share_xx_ready;
+  wire share_xy_fire = share_xy_total_ready && !share_xy_ready;
 
   always @(posedge gclk) begin
+    if (share_n_total_fire)
+      share_n_total <= share_n_wide;
+    if (share_x_total_fire)
+      share_x_total <= share_x_wide;
+    if (share_y_total_fire)
+      share_y_total <= share_y_wide;
+    if (share_xx_total_fire)
+      share_xx_total <= share_xx_wide;
+    if (share_xy_total_fire)
+      share_xy_total <= share_xy_wide;
     if (share_n_fire)
-      share_sum_n <= sat32({{19{share_n_wide[32]}}, share_n_wide});
+      share_sum_n <= sat32({{19{share_n_total[32]}}, share_n_total});
     if (share_x_fire)
-      share_sum_x <= sat32({{19{share_x_wide[32]}}, share_x_wide});
+      share_sum_x <= sat32({{19{share_x_total[32]}}, share_x_total});
     if (share_y_fire)
-      share_sum_y <= sat32({{19{share_y_wide[32]}}, share_y_wide});
+      share_sum_y <= sat32({{19{share_y_total[32]}}, share_y_total});
     if (share_xx_fire)
-      share_sum_xx <= sat32({{19{share_xx_wide[32]}}, share_xx_wide});
+      share_sum_xx <= sat32({{19{share_xx_total[32]}}, share_xx_total});
     if (share_xy_fire)
-      share_sum_xy <= sat32({{19{share_xy_wide[32]}}, share_xy_wide});
+      share_sum_xy <= sat32({{19{share_xy_total[32]}}, share_xy_total});
   end
 
   // Determinant and numerators, each pair held until its second product returns
@@ -649,9 +772,13 @@ module acr_estimator #(
   reg [47:0] determinant;
   reg [47:0] slope_num;
   reg [47:0] phase_num;
+  reg [47:0] slope_nxy;
+  reg [47:0] phase_xxy2;
+  reg        slope_nxy_ready;
+  reg        phase_xxy2_ready;
+  wire slope_num_fire = slope_nxy_ready && !slope_num_ready;
+  wire phase_num_fire = phase_xxy2_ready && !phase_num_ready;
   wire [47:0] det_nxx = hit[P_DET_NXX] ? product_of[48*P_DET_NXX +: 48] : hold_first;
-  wire [47:0] slope_xy = hit[P_SLOPE_XY] ? product_of[48*P_SLOPE_XY +: 48] : hold_second;
-  wire [47:0] phase_xxy = hit[P_PHASE_XXY] ? product_of[48*P_PHASE_XXY +: 48] : hold_third;
 
   always @(posedge gclk) begin
     if (hit[P_DET_NXX])
@@ -667,15 +794,20 @@ module acr_estimator #(
     if (hit[P_DET_XX])
       determinant <= det_nxx - product_of[48*P_DET_XX +: 48];
     if (hit[P_SLOPE_NXY])
-      slope_num <= product_of[48*P_SLOPE_NXY +: 48] - slope_xy;
+      slope_nxy <= product_of[48*P_SLOPE_NXY +: 48];
     if (hit[P_PHASE_XXY2])
-      phase_num <= phase_xxy - product_of[48*P_PHASE_XXY2 +: 48];
+      phase_xxy2 <= product_of[48*P_PHASE_XXY2 +: 48];
+    if (slope_num_fire)
+      slope_num <= slope_nxy - hold_second;
+    if (phase_num_fire)
+      phase_num <= hold_third - phase_xxy2;
   end
 
   // Leading one of the determinant
   reg [47:0] leading_above;
   reg [47:0] leading_one;
-  reg [5:0]  leading_position;
+  reg [5:0]  leading_slope;
+  reg [5:0]  leading_phase;
   reg [4:0]  leading_bits;
   always @(*) begin
     leading_above[47] = 1'b0;
@@ -683,23 +815,27 @@ module acr_estimator #(
       leading_above[bit_index] = leading_above[bit_index+1] | determinant[bit_index+1];
     for (bit_index = 0; bit_index < 48; bit_index = bit_index + 1)
       leading_one[bit_index] = determinant[bit_index] & !leading_above[bit_index] & !determinant[47];
-    leading_position = 6'd0;
+    leading_slope = 6'd0;
+    leading_phase = 6'd0;
     leading_bits = 5'd0;
     for (bit_index = 5; bit_index < 48; bit_index = bit_index + 1) begin
-      leading_position = leading_position | ({6{leading_one[bit_index]}} & bit_index[5:0]);
+      leading_slope = leading_slope | ({6{leading_one[bit_index]}} & (bit_index[5:0] - 6'd10));
+      leading_phase = leading_phase | ({6{leading_one[bit_index]}} & (bit_index[5:0] - 6'd9));
       leading_bits = leading_bits | ({5{leading_one[bit_index]}} & determinant[bit_index-5 +: 5]);
     end
   end
 
   reg        small_determinant;
-  reg [5:0]  exponent;
+  reg [5:0]  slope_shift;
+  reg [5:0]  phase_shift;
   reg [4:0]  mantissa;
   wire exponent_fire = determinant_ready && !exponent_ready;
 
   always @(posedge gclk) begin
     if (exponent_fire) begin
       small_determinant <= determinant[47] || determinant[46:10] == 37'd0;
-      exponent <= leading_position;
+      slope_shift <= leading_slope;
+      phase_shift <= leading_phase;
       mantissa <= leading_bits;
     end
   end
@@ -744,8 +880,8 @@ module acr_estimator #(
   end
 
   // Shift the slope numerator by E-15 as a left shift by 5 and a right shift by E-10
-  wire [5:0] slope_shift = exponent - 6'd10;
-  wire [5:0] phase_shift = exponent - 6'd9;
+  // Both shifts are formed with the leading one. With no leading one the determinant is small
+  // and the scaled numerators are not used.
   wire signed [52:0] slope_shifted = $signed({slope_num, 5'd0}) >>> slope_shift;
   wire signed [47:0] phase_shifted = $signed(phase_num) >>> phase_shift;
   wire scale_fire = exponent_ready && slope_num_ready && phase_num_ready && !scale_ready;
@@ -763,6 +899,9 @@ module acr_estimator #(
   reg signed [38:0] phase_gain;
   reg [23:0] corrected_frequency;
   reg [47:0] corrected_phase;
+  reg signed [26:0] frequency_total;
+  reg        frequency_ready;
+  wire frequency_fire = correct_ready && !frequency_ready;
   wire [25:0] slope_gain_product = product_of[48*P_SLOPE_GAIN+14 +: 26];
   wire [31:0] phase_gain_product = product_of[48*P_PHASE_GAIN+8 +: 32];
   wire signed [30:0] phase_step_wide = phase_gain[38:8];
@@ -777,9 +916,11 @@ module acr_estimator #(
     if (correct_fire) begin
       phase_step <= sat24({{25{phase_step_wide[30]}}, phase_step_wide});
       slope_step <= {{6{slope_gain[25]}}, slope_gain[25:8]};
-      corrected_frequency <= sat24({{29{frequency_wide[26]}}, frequency_wide});
+      frequency_total <= frequency_wide;
       corrected_phase <= predicted + {{9{phase_gain[38]}}, phase_gain};
     end
+    if (frequency_fire)
+      corrected_frequency <= sat24({{29{frequency_total[26]}}, frequency_total});
   end
 
   // Move Sy and Sxy onto the corrected line
@@ -790,7 +931,6 @@ module acr_estimator #(
   wire [49:0] corr_y_c = ~{{2{product_of[48*P_MOVE_Y_X+47]}}, product_of[48*P_MOVE_Y_X +: 48]};
   wire [49:0] corr_y_sum = corr_y_a ^ corr_y_b ^ corr_y_c;
   wire [48:0] corr_y_majority = (corr_y_a[48:0] & corr_y_b[48:0]) | (corr_y_a[48:0] & corr_y_c[48:0]) | (corr_y_b[48:0] & corr_y_c[48:0]);
-  wire [50:0] corr_y_total = {corr_y_sum, 1'b1} + {corr_y_majority, 1'b1, 1'b1};
 
   wire [47:0] hold_second_now_xy = hit[P_MOVE_XY_X] ? product_of[48*P_MOVE_XY_X +: 48] : hold_second;
   wire [49:0] corr_xy_a = {{12{share_sum_xy[31]}}, share_sum_xy, 6'b111111};
@@ -798,16 +938,33 @@ module acr_estimator #(
   wire [49:0] corr_xy_c = ~{{2{product_of[48*P_MOVE_XY_XX+47]}}, product_of[48*P_MOVE_XY_XX +: 48]};
   wire [49:0] corr_xy_sum = corr_xy_a ^ corr_xy_b ^ corr_xy_c;
   wire [48:0] corr_xy_majority = (corr_xy_a[48:0] & corr_xy_b[48:0]) | (corr_xy_a[48:0] & corr_xy_c[48:0]) | (corr_xy_b[48:0] & corr_xy_c[48:0]);
-  wire [50:0] corr_xy_total = {corr_xy_sum, 1'b1} + {corr_xy_majority, 1'b1, 1'b1};
 
   reg [31:0] corrected_y;
   reg [31:0] corrected_xy;
+  reg [49:0] corr_y_rows_sum;
+  reg [48:0] corr_y_rows_majority;
+  reg [49:0] corr_xy_rows_sum;
+  reg [48:0] corr_xy_rows_majority;
+  reg        corr_y_rows_ready;
+  reg        corr_xy_rows_ready;
+  wire corrected_y_fire = corr_y_rows_ready && !corrected_y_ready;
+  wire corrected_xy_fire = corr_xy_rows_ready && !corrected_xy_ready;
+  wire [50:0] corr_y_total = {corr_y_rows_sum, 1'b1} + {corr_y_rows_majority, 1'b1, 1'b1};
+  wire [50:0] corr_xy_total = {corr_xy_rows_sum, 1'b1} + {corr_xy_rows_majority, 1'b1, 1'b1};
   wire unused_total = &{1'b0, corr_y_total[6:0], corr_xy_total[6:0]};
 
   always @(posedge gclk) begin
-    if (hit[P_MOVE_Y_X])
+    if (hit[P_MOVE_Y_X]) begin
+      corr_y_rows_sum <= corr_y_sum;
+      corr_y_rows_majority <= corr_y_majority;
+    end
+    if (hit[P_MOVE_XY_XX]) begin
+      corr_xy_rows_sum <= corr_xy_sum;
+      corr_xy_rows_majority <= corr_xy_majority;
+    end
+    if (corrected_y_fire)
       corrected_y <= sat32({{8{corr_y_total[50]}}, corr_y_total[50:7]});
-    if (hit[P_MOVE_XY_XX])
+    if (corrected_xy_fire)
       corrected_xy <= sat32({{8{corr_xy_total[50]}}, corr_xy_total[50:7]});
   end
 
@@ -945,9 +1102,9 @@ module acr_estimator #(
         share_xy_ready <= 1'b1;
       if (hit[P_DET_XX])
         determinant_ready <= 1'b1;
-      if (hit[P_SLOPE_NXY])
+      if (slope_num_fire)
         slope_num_ready <= 1'b1;
-      if (hit[P_PHASE_XXY2])
+      if (phase_num_fire)
         phase_num_ready <= 1'b1;
       if (exponent_fire)
         exponent_ready <= 1'b1;
@@ -959,16 +1116,112 @@ module acr_estimator #(
         phase_gain_ready <= 1'b1;
       if (correct_fire)
         correct_ready <= 1'b1;
-      if (hit[P_MOVE_Y_X])
+      if (corrected_y_fire)
         corrected_y_ready <= 1'b1;
-      if (hit[P_MOVE_XY_XX])
+      if (corrected_xy_fire)
         corrected_xy_ready <= 1'b1;
     end
   end
 
+  // Flags of the split stages
+  always @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_pair_ready <= 1'b0;
+      moment_pair_ready <= 1'b0;
+      first_ready <= 1'b0;
+      full_pair_ready <= 1'b0;
+      seed_mean_ready <= 1'b0;
+      seed_offset_ready <= 1'b0;
+      seed_y_pair_ready <= 1'b0;
+      seed_xy_pair_ready <= 1'b0;
+      moved_x_total_ready <= 1'b0;
+      moved_xx_total_ready <= 1'b0;
+      moved_xy_total_ready <= 1'b0;
+      share_n_total_ready <= 1'b0;
+      share_x_total_ready <= 1'b0;
+      share_y_total_ready <= 1'b0;
+      share_xx_total_ready <= 1'b0;
+      share_xy_total_ready <= 1'b0;
+      slope_nxy_ready <= 1'b0;
+      phase_xxy2_ready <= 1'b0;
+      frequency_ready <= 1'b0;
+      corr_y_rows_ready <= 1'b0;
+      corr_xy_rows_ready <= 1'b0;
+      final_ready <= 1'b0;
+    end else if (job_take) begin
+      residual_pair_ready <= 1'b0;
+      moment_pair_ready <= 1'b0;
+      first_ready <= 1'b0;
+      full_pair_ready <= 1'b0;
+      seed_mean_ready <= 1'b0;
+      seed_offset_ready <= 1'b0;
+      seed_y_pair_ready <= 1'b0;
+      seed_xy_pair_ready <= 1'b0;
+      moved_x_total_ready <= 1'b0;
+      moved_xx_total_ready <= 1'b0;
+      moved_xy_total_ready <= 1'b0;
+      share_n_total_ready <= 1'b0;
+      share_x_total_ready <= 1'b0;
+      share_y_total_ready <= 1'b0;
+      share_xx_total_ready <= 1'b0;
+      share_xy_total_ready <= 1'b0;
+      slope_nxy_ready <= 1'b0;
+      phase_xxy2_ready <= 1'b0;
+      frequency_ready <= 1'b0;
+      corr_y_rows_ready <= 1'b0;
+      corr_xy_rows_ready <= 1'b0;
+      final_ready <= 1'b0;
+    end else begin
+      if (residual_pair_fire)
+        residual_pair_ready <= 1'b1;
+      if (moment_pair_fire)
+        moment_pair_ready <= 1'b1;
+      if (first_fire)
+        first_ready <= 1'b1;
+      if (full_pair_fire)
+        full_pair_ready <= 1'b1;
+      if (seed_mean_fire)
+        seed_mean_ready <= 1'b1;
+      if (seed_offset_fire)
+        seed_offset_ready <= 1'b1;
+      if (seed_y_pair_fire)
+        seed_y_pair_ready <= 1'b1;
+      if (seed_xy_pair_fire)
+        seed_xy_pair_ready <= 1'b1;
+      if (moved_x_total_fire)
+        moved_x_total_ready <= 1'b1;
+      if (moved_xx_total_fire)
+        moved_xx_total_ready <= 1'b1;
+      if (moved_xy_total_fire)
+        moved_xy_total_ready <= 1'b1;
+      if (share_n_total_fire)
+        share_n_total_ready <= 1'b1;
+      if (share_x_total_fire)
+        share_x_total_ready <= 1'b1;
+      if (share_y_total_fire)
+        share_y_total_ready <= 1'b1;
+      if (share_xx_total_fire)
+        share_xx_total_ready <= 1'b1;
+      if (share_xy_total_fire)
+        share_xy_total_ready <= 1'b1;
+      if (hit[P_SLOPE_NXY])
+        slope_nxy_ready <= 1'b1;
+      if (hit[P_PHASE_XXY2])
+        phase_xxy2_ready <= 1'b1;
+      if (frequency_fire)
+        frequency_ready <= 1'b1;
+      if (hit[P_MOVE_Y_X])
+        corr_y_rows_ready <= 1'b1;
+      if (hit[P_MOVE_XY_XX])
+        corr_xy_rows_ready <= 1'b1;
+      if (busy && computed)
+        final_ready <= 1'b1;
+    end
+  end
+
   assign computed = !enabled || (outcome_ready && seed_y_ready && seed_xy_ready && share_n_ready &&
-                    share_x_ready && share_xx_ready && correct_ready && corrected_y_ready &&
-                    corrected_xy_ready);
+                    share_x_ready && share_xx_ready && correct_ready && frequency_ready &&
+                    corrected_y_ready && corrected_xy_ready);
 
   // Multiplier lanes and their operand selection
   generate
@@ -1120,8 +1373,7 @@ module acr_estimator #(
         .tag_in  (tag),
         .a       (operand_a),
         .b       (operand_b),
-        .done    (lane_done[j]),
-        .tag_out (lane_tag[5*j +: 5]),
+        .hit     (lane_hit[31*j +: 31]),
         .product (lane_product[48*j +: 48])
       );
     end
@@ -1205,11 +1457,15 @@ module acr_estimator #(
 
   // Scale the frequency word to 2^-32 units of a tick
   wire signed [43:0] frequency_extended = {{20{final_frequency[23]}}, final_frequency};
-  wire signed [43:0] frequency_left = frequency_extended <<< (5'd20 - window_exp);
-  wire signed [43:0] frequency_right = frequency_extended >>> (window_exp - 5'd20);
-  wire signed [43:0] frequency_scaled = (window_exp < 5'd20) ? frequency_left : frequency_right;
+  wire signed [43:0] frequency_left = frequency_extended <<< (5'd20 - update_exp);
+  wire signed [43:0] frequency_right = frequency_extended >>> (update_exp - 5'd20);
+  wire signed [43:0] frequency_scaled = (update_exp < 5'd20) ? frequency_left : frequency_right;
 
   // Write back and push
+  // The scaled frequency is registered in every cycle and pushed once the final values have
+  // stood for a cycle.
+  reg [31:0] update_frequency;
+
   always @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -1268,8 +1524,9 @@ module acr_estimator #(
       sums_wdata <= {32'd0, final_xx, final_x};
       state_wdata <= {final_word3_written, {8{final_frequency[23]}}, final_frequency};
     end
+    update_frequency <= sat32({{8{frequency_scaled[43]}}, frequency_scaled});
     if (push_now)
-      upd_word <= {channel, sat32({{8{frequency_scaled[43]}}, frequency_scaled}), final_phase[23:0], final_word3[7:0]};
+      upd_word <= {channel, update_frequency, final_phase[23:0], final_word3[7:0]};
   end
 
 endmodule

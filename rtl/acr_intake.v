@@ -52,9 +52,9 @@ module acr_intake (
   reg  [26:0] media_sequence;
 
   // Media time and delay, one step per cycle
+  reg  [27 * 5 - 1:0] product_rows;
   reg  [26:0] product_sum;
   reg  [26:0] product_carry;
-  reg  [26:0] media_time;
   reg  [26:0] delay;
 
   wire        handshake;
@@ -71,7 +71,8 @@ module acr_intake (
   wire [15:0] sequence_upper;
   wire [31:0] sequence_extended;
   wire        unused;
-  wire [27 * 65 - 1:0] tree;
+  wire [27 * 56 - 1:0] tree;
+  wire [27 * 14 - 1:0] late_tree;
 
   genvar row;
   genvar level;
@@ -193,13 +194,14 @@ module acr_intake (
     end
 
   // Reduce the 20 partial products of the media time to two rows in carry-save form.
-  // Only the low 27 bits reach the delay, so every row is cut to 27 bits.
+  // Only the low 27 bits reach the delay, so every row is cut to 27 bits. The five rows
+  // left after four levels are registered in cycle 4, and the last three levels run in cycle 5.
   generate
     for (row = 0; row < 20; row = row + 1) begin : partial
       assign tree[27 * row +: 27] = ticks[row] ? (media_sequence << row) : 27'd0;
     end
 
-    for (level = 0; level < 7; level = level + 1) begin : reduce
+    for (level = 0; level < 4; level = level + 1) begin : reduce
       localparam integer COUNT = level_rows(level);
       localparam integer GROUPS = COUNT / 3;
       localparam integer BASE = level_base(level);
@@ -219,18 +221,42 @@ module acr_intake (
         assign tree[27 * (NEXT + row - GROUPS) +: 27] = tree[27 * (BASE + row) +: 27];
       end
     end
+
+    assign late_tree[0 +: 27 * 5] = product_rows;
+
+    for (level = 4; level < 7; level = level + 1) begin : reduce_late
+      localparam integer COUNT = level_rows(level);
+      localparam integer GROUPS = COUNT / 3;
+      localparam integer BASE = level_base(level) - level_base(4);
+      localparam integer NEXT = level_base(level + 1) - level_base(4);
+
+      for (group = 0; group < GROUPS; group = group + 1) begin : compress
+        wire [26:0] first = late_tree[27 * (BASE + 3 * group) +: 27];
+        wire [26:0] second = late_tree[27 * (BASE + 3 * group + 1) +: 27];
+        wire [26:0] third = late_tree[27 * (BASE + 3 * group + 2) +: 27];
+        wire [25:0] majority = (first[25:0] & second[25:0]) | (first[25:0] & third[25:0]) | (second[25:0] & third[25:0]);
+
+        assign late_tree[27 * (NEXT + 2 * group) +: 27] = first ^ second ^ third;
+        assign late_tree[27 * (NEXT + 2 * group + 1) +: 27] = {majority, 1'b0};
+      end
+
+      for (row = 3 * GROUPS; row < COUNT; row = row + 1) begin : pass
+        assign late_tree[27 * (NEXT + row - GROUPS) +: 27] = late_tree[27 * (BASE + row) +: 27];
+      end
+    end
   endgenerate
 
+  always @(posedge clk)
+    product_rows <= tree[27 * 51 +: 27 * 5];
+
   always @(posedge clk) begin
-    product_sum <= tree[27 * 63 +: 27];
-    product_carry <= tree[27 * 64 +: 27];
+    product_sum <= late_tree[27 * 12 +: 27];
+    product_carry <= late_tree[27 * 13 +: 27];
   end
 
+  // Subtract both rows of the media time from the arrival in cycle 6
   always @(posedge clk)
-    media_time <= product_sum + product_carry;
-
-  always @(posedge clk)
-    delay <= media_arrival - media_time;
+    delay <= media_arrival - product_sum - product_carry;
 
   // Compare request
   assign cmp_valid = usable && slot == 2'd3;

@@ -82,24 +82,43 @@ module acr_regs (
   localparam [1:0] SUMS       = 2'd2;
   localparam [1:0] STATE      = 2'd3;
 
-  // Address decode
-  wire       low_space;
-  wire       channel_space;
-  wire [4:0] index;
-  wire       write;
-  wire       low_write;
-  wire       channel_write;
-  wire       config_write;
-  wire       class_write;
+  // Register the address decode
+  // The bridge strobes a cycle after it copies the address, and holds the copy until the
+  // access ends, so the decode is settled by the strobe.
+  wire [4:0] address_index;
+  reg        low_space;
+  reg        channel_space;
+  reg        config_space;
+  reg        class_space;
+  reg  [4:0] index;
+  reg  [3:0] group_index;
+  wire [3:0] entry_index;
 
-  assign low_space = reg_addr[11:7] == 5'd0;
-  assign channel_space = reg_addr[11:10] == 2'b01;
-  assign index = reg_addr[6:2];
+  assign address_index = reg_addr[6:2];
+  assign entry_index = index[3:0];
+
+  always @(posedge clk) begin
+    low_space <= reg_addr[11:7] == 5'd0;
+    channel_space <= reg_addr[11:10] == 2'b01;
+    config_space <= reg_addr[11:7] == 5'd0
+                 && ((address_index >= CONTROL && address_index <= REACQUIRE) || address_index == IND_WDATA);
+    class_space <= reg_addr[11:7] == 5'd0 && address_index[4:3] == 2'b10;
+    index <= address_index;
+    group_index <= reg_addr[9:6];
+  end
+
+  // Qualify the decode with the strobe
+  wire write;
+  wire low_write;
+  wire channel_write;
+  wire config_write;
+  wire class_write;
+
   assign write = reg_req && reg_write;
   assign low_write = write && low_space;
   assign channel_write = write && channel_space;
-  assign config_write = low_write && ((index >= CONTROL && index <= REACQUIRE) || index == IND_WDATA);
-  assign class_write = low_write && index[4:3] == 2'b10;
+  assign config_write = write && config_space;
+  assign class_write = write && class_space;
 
   // Clamp written configuration values
   wire [4:0] window_value;
@@ -190,7 +209,7 @@ module acr_regs (
       wire group_write;
       wire group_clk;
 
-      assign group_write = channel_write && reg_addr[9:6] == group;
+      assign group_write = channel_write && group_index == group;
 
       acr_clock_gate gate (
         .clk         (clk),
@@ -205,7 +224,7 @@ module acr_regs (
         always @(posedge group_clk or negedge rst_n)
           if (!rst_n)
             value <= 4'd0;
-          else if (group_write && reg_addr[5:2] == entry)
+          else if (group_write && entry_index == entry)
             value <= reg_wdata[3:0];
 
         assign channel_table[(group * 16 + entry) * 4 +: 4] = value;
@@ -220,8 +239,8 @@ module acr_regs (
       reg  [3:0]  read_ahb;
 
       assign entries = channel_table[group * 64 +: 64];
-      assign forward_a = group_write && reg_addr[5:2] == ch_index_a[3:0];
-      assign forward_b = group_write && reg_addr[5:2] == ch_index_b[3:0];
+      assign forward_a = group_write && entry_index == ch_index_a[3:0];
+      assign forward_b = group_write && entry_index == ch_index_b[3:0];
 
       always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -233,7 +252,7 @@ module acr_regs (
         end
 
       always @(posedge clk)
-        read_ahb <= entries[{reg_addr[5:2], 2'b00} +: 4];
+        read_ahb <= entries[{entry_index, 2'b00} +: 4];
 
       assign group_read_a[group * 4 +: 4] = read_a;
       assign group_read_b[group] = read_b;
@@ -271,7 +290,7 @@ module acr_regs (
   wire enable_forward;
   reg  enable_b;
 
-  assign enable_forward = channel_write && reg_addr[9:2] == ch_index_b;
+  assign enable_forward = channel_write && {group_index, entry_index} == ch_index_b;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -284,9 +303,9 @@ module acr_regs (
   // Status and counters
   reg        overrun;
   reg [15:0] overruns;
-  reg [31:0] records;
-  reg [31:0] dropped;
-  reg [31:0] rejects;
+  wire [31:0] records;
+  wire [31:0] dropped;
+  wire [31:0] rejects;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -302,23 +321,26 @@ module acr_regs (
     else if (overrun_event && !(&overruns))
       overruns <= overruns + 16'd1;
 
-  always @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      records <= 32'd0;
-    else if (rec_taken)
-      records <= records + 32'd1;
+  acr_counter records_counter (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .count (rec_taken),
+    .value (records)
+  );
 
-  always @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      dropped <= 32'd0;
-    else if (rec_dropped)
-      dropped <= dropped + 32'd1;
+  acr_counter dropped_counter (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .count (rec_dropped),
+    .value (dropped)
+  );
 
-  always @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      rejects <= 32'd0;
-    else if (reject_event)
-      rejects <= rejects + 32'd1;
+  acr_counter rejects_counter (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .count (reject_event),
+    .value (rejects)
+  );
 
   // Indirect command state
   reg        busy;
@@ -448,10 +470,12 @@ module acr_regs (
       error <= refused;
 
   // Register the read data one cycle after the strobe.
-  // A channel entry comes through its group's register, taken at the end of the strobe cycle from
-  // the bridge's stable address. The table cannot change meanwhile, because only the bridge writes it.
+  // A channel entry comes through its group's register, and every other word through low_read,
+  // both taken at the end of the strobe cycle from the bridge's stable address. The table cannot
+  // change meanwhile, because only the bridge writes it.
   reg        read_step;
   reg [31:0] low_word;
+  reg [31:0] low_read;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -480,8 +504,10 @@ module acr_regs (
     endcase
 
   always @(posedge clk)
+    low_read <= low_space ? low_word : 32'd0;
+
+  always @(posedge clk)
     if (read_step)
-      reg_rdata <= channel_space ? {28'd0, group_read_ahb[{reg_addr[9:6], 2'b00} +: 4]} :
-                   low_space ? low_word : 32'd0;
+      reg_rdata <= channel_space ? {28'd0, group_read_ahb[{group_index, 2'b00} +: 4]} : low_read;
 
 endmodule

@@ -29,6 +29,7 @@ module acr_window (
 
   reg         window_end;
   wire [23:0] limit;
+  wire [23:0] end_count;
   wire        flip;
   wire [4:0]  unit_shift;
   wire [28:0] length_next;
@@ -66,18 +67,20 @@ module acr_window (
       exponent <= window_exp;
 
   assign limit = ~(24'hffffff << exponent);
+  assign end_count = limit ^ 24'd1;
   assign flip = run && window_end && !sweep_active;
 
   // Flag the end of the window a cycle ahead
   // Keep the compare off the flip, which enables registers across the whole core.
-  // A restarted count is below the limit because W is at least 14.
+  // A restarted count is below the limit because W is at least 14. The count before the last
+  // is the limit with bit 0 cleared, which needs no incrementer.
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       window_end <= 1'b0;
     else if (!run || flip)
       window_end <= 1'b0;
     else
-      window_end <= window_end || count + 24'd1 == limit;
+      window_end <= window_end || count == end_count;
 
   // Window timer, held at its last value while a sweep runs
   always @(posedge clk or negedge rst_n)
