@@ -95,7 +95,8 @@ foreach corner {slow fast} {
 }
 
 # Repair design rules and setup with the global-route margin, then hold
-# Clock cells stay out of these repairs, as after the tree.
+# Clock cells stay out of these repairs: setup repair here had resized three hold buffers
+# into clkbuf_4 and clkbuf_8 (drt-6b8a6ff), which the hold list does not allow.
 set start [clock seconds]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv_*}]
 global_route -start_incremental
@@ -109,12 +110,12 @@ global_route -end_incremental -congestion_report_file $congestion
 puts [format "route: repair after global route took %d s" [expr {[clock seconds] - $start}]]
 estimate_parasitics -global_routing
 
-# Count antenna violations on the global routes, then add diodes
+# Count antenna violations on the global routes
+# Repair is left out for now. After its first 2,105 diodes the repair's reroute of the
+# changed nets had not ended after 90 minutes (run runD), nor after 15 with
+# -allow_congestion (run runE), so the nets are left to sign-off's antenna check.
 set before [check_antennas]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_placement
-set after [check_antennas]
-puts "route: antenna nets after global route: $before before repair, $after after"
+puts "route: antenna nets after global route: $before, not repaired"
 
 # Keep the global-route slack for the margin check
 estimate_parasitics -global_routing
