@@ -14,3 +14,11 @@ runB,17d4f45 (make signoff on a clean clone),global route,"54,347 synthesized; 6
 ci-17d4f45,17d4f45,.ci/run on a clean clone,"54,347 synthesized",,,,,,,README.md
 xcheck-c50efa0,c50efa0,tests/xcheck (Icarus four-state) and tests/scan on runB's clock tree,,,,,,,,README.md
 ci-eaf622a,eaf622a,.ci/run on a clean clone (25 min 30 s),"54,347 synthesized",,,,,,45.0 start,README.md
+runC,6200137 (make signoff on a clean clone),"global route, stopped","54,347 synthesized",-3.636 placed; -1.303 after tree,-720.0 placed; -274.3 after tree,+0.048 (ff) after tree,"3,891 congested gcells after 20 extra iterations, stopped at 29",not reached,49 placed,2026-12-22-routing.rst
+runD,"runB's products through the tree, bdc5ca8 from global route","antenna repair after global route, stopped","54,347 synthesized",-2.079 global route before repair,-2257.8 global route,-0.036 global route before repair,0 (235 s),not reached,49 after tree,2026-12-22-routing.rst
+runE,"as runD, repair_antennas -allow_congestion","antenna repair after global route, stopped","54,347 synthesized",,,,0,not reached,,2026-12-22-routing.rst
+runF,"as runD, antenna repair left out (as commit 4e79237)",detailed route to iteration 12,"54,347 synthesized",-3.239 after repair (global-route parasitics),-2703.3,+0.051,0 (237 s); 882 antenna nets not repaired,"66,920 after iteration 0; 851 after iteration 11",49 after tree,2026-12-22-routing.rst
+timing-1,working tree on f74ee29 (first pipelining round),placement,"57,307 synthesized",-4.656 placed,-49.9,not run,not run,not run,50 placed,2026-12-22-pipelining.rst
+timing-2,working tree on d3c43c5 (second round),placement,"57,587 synthesized",-3.298 placed,-9.6,not run,not run,not run,,2026-12-22-pipelining.rst
+timing-3,working tree on d3c43c5 (third round),placement,"56,826 synthesized",-2.686 placed,-19.7,not run,not run,not run,,2026-12-22-pipelining.rst
+ciG,5166277 (.ci/run on a clean clone; 30 min 26 s),"placement and --early; failed at check_floorplan (starting utilization 45.7%)","56,906 synthesized",-8.195 placed (u_accumulator.sums_decayed),-51.2,not run,not run,not run,50 placed,2026-12-22-pipelining.rst

@@ -10,13 +10,17 @@ clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 ![Routed layout of the first routed database (drt-6b8a6ff): met1 blue, met2 pink, met3 green, met4 orange, met5 purple](runs/routed-drt-6b8a6ff.png)
 
 The block is **not signed off**. Scan, the clock tree, global and detailed
-routing, the GDS and one whole sign-off run have been done on an earlier
-database (runs drt-6b8a6ff and signoff-trial), and the failures that run found
-are fixed in the flow and the RTL. The current design has been placed, its
-clock tree built and its global route taken to no overflow (runs runB and
-runA), but its detailed route had not converged when this state was recorded,
-so no whole sign-off run of the current design exists. The RTL is frozen from
-commit c50efa0; the outline is 3264.62 x 2184.16 um (die, 7.130 mm2).
+routing, the GDS and one whole sign-off run were done on an earlier database
+(runs drt-6b8a6ff and signoff-trial), and the failures that run found are
+fixed in the flow and the RTL. The RTL of commit c50efa0 has been routed
+globally with no overflow and in detail to 851 markers after 11 iterations
+(run runF), with 882 antenna nets not repaired; it has no GDS or whole
+sign-off run yet. Since then the RTL has been pipelined on the placement
+report's paths (commit 5166277), which took core_clk TNS at placement from
+-720 ns to -51 ns but leaves one stage, the accumulator's sums decay, at
+-8.195 ns (run ciG). The RTL is frozen from commit c50efa0, with the changes
+listed in the specification's floorplan section; the outline is
+3264.62 x 2184.16 um (die, 7.130 mm2).
 
 ## Targets
 
@@ -26,26 +30,26 @@ not on extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, core_clk | 12.86 ns | -2.382 ns placed (ideal clocks); -0.839 ns (TNS -104.4 ns) after the clock tree; -2.079 ns at global route before repair | runB |
-| Setup, hclk | 20 ns | +5.927 ns after the clock tree | runB |
+| Setup, core_clk | 12.86 ns | -8.195 ns placed, TNS -51.2 ns, 18 endpoints (pipelined RTL); -3.636 ns placed, TNS -720.0 ns (RTL of c50efa0, spread placement); -0.839 ns after the clock tree and -3.239 ns after global-route repair (RTL of c50efa0) | ciG, runC, runB, runF |
+| Setup, hclk | 20 ns | +6.316 ns placed (pipelined RTL) | ciG |
 | Setup, extracted | no violation | -3.636 ns, 252 endpoints (an earlier database; the path is fixed in the RTL) | signoff-trial |
 | Hold at ss and ff | no violation | +0.372 ns (ss), +0.046 ns (ff) after the clock tree; +0.012 ns extracted on the earlier database | runB, signoff-trial |
 | Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc and constrained pass | signoff-trial, ci-17d4f45 (`--early`) |
 | core_clk insertion delay | at most 3.5 ns | 3.789 ns by `make check_clock` (miss) | runB |
 | core_clk skew | at most 0.6 ns | 0.291 ns by `make check_clock` | runB |
 | Static IR drop | 3% of 1.8 V | not run: the workload failed on the earlier final netlist (bench fault, fixed) | signoff-trial |
-| Routing, DRC, LVS | no marker, clean | routing, drc and lvs pass; 57 antenna nets | signoff-trial |
+| Routing, DRC, LVS | no marker, clean | routing, drc and lvs pass; 57 antenna nets (earlier database). Current RTL of c50efa0: global route 0 overflow, 851 router markers after iteration 11, 882 antenna nets not repaired | signoff-trial, runF |
 | Cell lists on the routed netlist | kit-derived lists | fail on the earlier routed database: 65 antenna diodes on core_clk nets, 3 hold buffers resized to clock buffers | drt-6b8a6ff |
 | Layer RC against extraction | 5% C, 10% R | fail on the earlier routed database: slow-corner C +16.9%, +9.2%, +13.3%, -4.1% on met1 to met4, R within 3%, vias far off | drt-6b8a6ff |
 | Stage margins | within 0.2 ns of sign-off | not run: no extracted run of the current design | |
 | Scan | 8 chains, core_clk chains within 5% | chains 0 to 6 of 978 or 979 flip-flops, chain 7 of 101 hclk flip-flops; `make scan_test` shifts every chain of the clock-tree netlist | runB |
 | No unknown control output after reset | four-state simulation | `make xcheck` passes on the frozen RTL | xcheck-c50efa0 |
-| Cells as placed | about 38,000 | 54,347 synthesized, 64,982 placed and 67,000 after the clock tree (taps aside), `MULTIPLIERS = 1` | runB |
-| Sustained record rate | 4 cycles a record | 4.000 | ci-17d4f45, bench `workload` |
-| 256 updates of a sweep | 15,552 cycles (200 us) | 11,304 | ci-17d4f45, bench `workload` |
-| Bench, ten runs | all pass | all pass | ci-17d4f45 |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 85.0% | ci-17d4f45 |
-| Coverage | 90% lines and branches | 100% lines, 99.05% branches | ci-17d4f45 |
+| Cells as placed | about 38,000 | 54,347 synthesized, 64,982 placed and 67,000 after the clock tree (taps aside), `MULTIPLIERS = 1`; 56,906 synthesized on the pipelined RTL | runB, ciG |
+| Sustained record rate | 4 cycles a record | 4 (pipelined RTL) | ciG, bench `workload` |
+| 256 updates of a sweep | 15,552 cycles (200 us) | 12,326 (pipelined RTL); 11,304 before | ciG, ci-17d4f45, bench `workload` |
+| Bench, ten runs | all pass | all pass on the pipelined RTL | ciG |
+| Mutants | 85% of 30, 70% of 20 | pass (group checks 2 of 2); survivors listed below | ciG |
+| Coverage | 90% lines and branches | pass (3 of 3) | ciG |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
@@ -54,23 +58,40 @@ needed.
 
 ### Open
 
-- Setup is missed by about 2 ns at placement. The worst paths are long wires
-  across a logic hub of about 1.6 x 1.1 mm and out to the SRAM rings, for
-  example `u_regs.forget_k` through the accumulator's add chain to
-  `u_accumulator.job_sums` (-2.38 ns, runB).
+- Setup. On the pipelined RTL the only misses at placement are the
+  accumulator's sums decay (`u_accumulator.sums_decayed`, -8.195 ns) and one
+  channel-table register (ciG): the forget shift fans out through 3.7 ns of
+  buffers and the subtract strings along the repeated wire towards the job
+  registers. Trial placements of nearly the same RTL read -2.7 to -3.3 ns
+  there (runs/2026-12-22-pipelining.rst). Equivalence, crossings and
+  gate-level simulation have not been run on the pipelined RTL.
+- Routing. Antenna repair after global route is left out: its reroute after
+  2,105 diodes did not end in 90 minutes (runD), so 882 nets are left to the
+  antenna check. The detailed router stops after iteration 12; on runF it had
+  851 markers after iteration 11 (runs/2026-12-22-routing.rst). Spreading the
+  placement to 5% overflow did not help: the global route then overflowed in
+  the hub (runC).
+- No GDS, whole sign-off run, own checks on a routed netlist or `make views`
+  of the current design exist; the last ones are of drt-6b8a6ff.
 - Insertion delay is 0.29 ns over its budget: the trunk to the farthest
   register, about 3.75 mm from the clock pin, costs about 1.9 ns at ss.
-- Detailed routing of the current design converges slowly with the global
-  route's lower layer adjustments (463 markers after 11 iterations, runA).
 - On the earlier routed database, antenna repair put 65 diodes on clock nets,
-  timing repair resized 3 hold buffers into clock buffers, and the layer RC
-  table overstated the slow corner's met1 to met3 capacitance by 9 to 17%
-  (runs/2026-12-22-own-checks.rst).
-- The channel-table forwarding in `acr_regs` is not exercised by the bench:
-  removing any of the three forwards leaves every run passing. Four mutants
-  in `acr_estimator` survive (`determinant[0]`, `written_low`,
-  `written_high`, `lane_multiplier.start`); they are judged by reading to
-  change only timing or nothing, and have no test.
+  and the layer RC table overstated the slow corner's met1 to met3
+  capacitance by 9 to 17% (runs/2026-12-22-own-checks.rst). The own RC check
+  cannot judge vias: the kit's extraction rules and technology LEF carry no
+  via resistance.
+- The floorplan check's change to the frozen outline was seen to pass on a
+  placed database of the pipelined RTL but has not been seen to fail on a bad
+  one.
+- Mutants that survive without a test: `determinant[0]`, `written_high` and
+  the multiplier's `start` change no output by reading (no proof), and
+  `written_low` stuck at 0 only slows the sweep (12,323 cycles, inside the
+  limit). The pipelined RTL adds `seed_y_pair_ready` never reset, which every
+  job take clears before use. The bench's `indirect` run now fails when any of
+  the channel table's three forwards is removed; its timing of a write
+  against a flip rests on a reading of the bridge table (the request is
+  registered at the first hclk edge of the data phase), which the
+  specification does not state outright.
 
 ## Building and testing
 
@@ -80,8 +101,8 @@ The test command, which `.ci/run` calls, is
 
 It runs `signoff run signoff/acr_bank.toml --only lock,design,bench,coverage,mutants`,
 then the flow through synthesis, floorplan and placement, `signoff run --early`
-on the placed database, and the floorplan check. It took 27 minutes on a clean
-clone of commit 17d4f45 (run ci-17d4f45), 16 of them in placement.
+on the placed database, and the floorplan check. It took 30 minutes on a clean
+clone of commit 5166277 (run ciG), 24 of them in placement.
 
 Other targets: `make kit` (the run-time technology set-up under `build/kit`),
 `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`,
@@ -116,4 +137,5 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 - `doc/integration.rst`: what the chip level provides and receives.
 
 The RTL is frozen from commit c50efa0. A later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test; the pipelining of commit 5166277 answers
+the placement report of run runC.
