@@ -99,8 +99,53 @@ before it, and hold +0.051 ns.
      - 1,513
      - 851
 
-The route took about 8 to 10 minutes an iteration with 8 threads, while other
-runs shared the machine. It had not ended when this record was written, so
-the GDS, the whole sign-off run, the own checks on the routed netlist and the
-hand-off views of the current design were not made. The marker reports of each
-iteration were not read.
+The router ended after iteration 12 with 665 markers, in 6,108 s with 8
+threads while other runs shared the machine, and 802 antenna nets. With the
+flow's own extraction at the slow corner, core_clk WNS was -2.393 ns. Filler,
+supply connection and the GDS (123 MB) followed, and the whole sign-off run of
+the next section ran on them. The marker reports of each iteration were not
+read.
+
+Whole sign-off run on runF
+--------------------------
+
+``signoff run signoff/acr_bank.toml --record -j 12`` ran on runF's final
+database and GDS, with the configuration and bench of commit bdc5ca8 (RTL of
+c50efa0). Its check lines:
+
+::
+
+    FAIL  electrical   11 of 19 items passed
+    FAIL  slack        47 of 49 items passed
+    FAIL  antenna      0 of 1 items passed
+    FAIL  clocks       14 of 17 items passed
+    FAIL  routing      4 of 11 items passed
+    PASS  design, size, bench, structure, crossings, equiv, parasitics, grid,
+          corners, macros, placement, constrained, coverage, exceptions, sdc,
+          gatesim, power, mutants, ir, rtl
+
+- slack: setup in func at ss -2.4065 ns, ``u_regs.forget_k[0]`` to
+  ``u_accumulator.job_sums[35]``, 43 of 18,124 endpoints missing by 20.41 ns
+  in all; setup in shift and hold at every corner pass. The pending rows for
+  shift setup and for port skew were stale (nothing fails under them).
+- routing: all 591 marker places lie between (1100, 800) and (1400, 1100) um,
+  277 of them in the 100 um square at (1200, 900), where runB's placement had
+  20 um windows at full density. 348 are met1 shorts, 3 of
+  them with VGND.
+- antenna: 802 nets, for example ``_01575_`` on met3 at
+  ``u_estimator.slots[2].residual_value[14]`` (ratio 1696.55, at most 400).
+- electrical: 350 pins over the 0.75 ns slew limit at ss (worst 3.283 ns at
+  ``_62796_/B1``) and one pin over its capacitance limit.
+- clocks: clock-pin slew at tt 226.35 ps at
+  ``u_regs.class_entry[3].ticks[10]``, 1,366 of 6,948 pins over 150 ps.
+- lvs: 71 shorts, for example VGND with ``_38754_`` at ``_85292_/Y``
+  (1298.35, 907.12) um, among the router's markers.
+
+Own checks on runF, run by hand with sign-off's ss parasitics:
+``make check_cells`` passes (47 hold buffers, all delay gates or buffers; no
+diodes, since antennas were not repaired); ``make check_clock`` fails with
+insertion 4.179 ns at ``u_regs.channel_group[0].read_ahb[0]`` and skew
+0.942 ns; ``make scan_test`` shifts all 8 chains of the final netlist;
+``make check_margins`` fails because 96 of the clock-tree stage's and 93 of
+the global-route stage's 100 worst endpoints are scan-enable pins, which have
+no sign-off slack. The layer RC check and ``make views`` were not run.

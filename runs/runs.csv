@@ -22,3 +22,4 @@ timing-1,working tree on f74ee29 (first pipelining round),placement,"57,307 synt
 timing-2,working tree on d3c43c5 (second round),placement,"57,587 synthesized",-3.298 placed,-9.6,not run,not run,not run,,2026-12-22-pipelining.rst
 timing-3,working tree on d3c43c5 (third round),placement,"56,826 synthesized",-2.686 placed,-19.7,not run,not run,not run,,2026-12-22-pipelining.rst
 ciG,5166277 (.ci/run on a clean clone; 30 min 26 s),"placement and --early; failed at check_floorplan (starting utilization 45.7%)","56,906 synthesized",-8.195 placed (u_accumulator.sums_decayed),-51.2,not run,not run,not run,50 placed,2026-12-22-pipelining.rst
+signoff-runF,bdc5ca8 configuration on runF's final database,"whole sign-off run (-j 12); slack, routing, antenna, electrical, clocks, lvs fail","54,347 synthesized",-2.4065 extracted (func ss),"43 of 18,124 endpoints, 20.41 in all",hold passes,0,"591 marker places, 71 LVS shorts, 802 antenna nets",76 with filler,2026-12-22-routing.rst

@@ -7,20 +7,19 @@ window close and sends one frequency and phase update per channel to the clock
 synthesizer's NCO bank. It is one flat sky130hd block with ten SRAM macros,
 clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 
-![Routed layout of the first routed database (drt-6b8a6ff): met1 blue, met2 pink, met3 green, met4 orange, met5 purple](runs/routed-drt-6b8a6ff.png)
+![Routed layout of the RTL of c50efa0 (run runF, 665 router markers left): met1 blue, met2 pink, met3 green, met4 orange, met5 purple](runs/routed-runF.png)
 
-The block is **not signed off**. Scan, the clock tree, global and detailed
-routing, the GDS and one whole sign-off run were done on an earlier database
-(runs drt-6b8a6ff and signoff-trial), and the failures that run found are
-fixed in the flow and the RTL. The RTL of commit c50efa0 has been routed
-globally with no overflow and in detail to 851 markers after 11 iterations
-(run runF), with 882 antenna nets not repaired; it has no GDS or whole
-sign-off run yet. Since then the RTL has been pipelined on the placement
-report's paths (commit 5166277), which took core_clk TNS at placement from
--720 ns to -51 ns but leaves one stage, the accumulator's sums decay, at
--8.195 ns (run ciG). The RTL is frozen from commit c50efa0, with the changes
-listed in the specification's floorplan section; the outline is
-3264.62 x 2184.16 um (die, 7.130 mm2).
+The block is **not signed off**. The RTL of commit c50efa0 has been routed
+(run runF: global route with no overflow, detailed route stopped after
+iteration 12 with 665 markers, all in the logic hub, 802 antenna nets not
+repaired), streamed to GDS and put through a whole sign-off run, which fails
+on slack, routing, antenna, electrical and clocks and passes the rest it
+reached (runs/2026-12-22-routing.rst). Since then the RTL has been pipelined
+on the placement report's paths (commit 5166277), which took core_clk TNS at
+placement from -720 ns to -51 ns but leaves one stage, the accumulator's sums
+decay, at -8.195 ns (run ciG); that RTL has not been routed. The RTL is frozen
+from commit c50efa0, with the changes listed in the specification's floorplan
+section; the outline is 3264.62 x 2184.16 um (die, 7.130 mm2).
 
 ## Targets
 
@@ -32,17 +31,17 @@ not on extraction.
 |---|---|---|---|
 | Setup, core_clk | 12.86 ns | -8.195 ns placed, TNS -51.2 ns, 18 endpoints (pipelined RTL); -3.636 ns placed, TNS -720.0 ns (RTL of c50efa0, spread placement); -0.839 ns after the clock tree and -3.239 ns after global-route repair (RTL of c50efa0) | ciG, runC, runB, runF |
 | Setup, hclk | 20 ns | +6.316 ns placed (pipelined RTL) | ciG |
-| Setup, extracted | no violation | -3.636 ns, 252 endpoints (an earlier database; the path is fixed in the RTL) | signoff-trial |
-| Hold at ss and ff | no violation | +0.372 ns (ss), +0.046 ns (ff) after the clock tree; +0.012 ns extracted on the earlier database | runB, signoff-trial |
-| Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc and constrained pass | signoff-trial, ci-17d4f45 (`--early`) |
-| core_clk insertion delay | at most 3.5 ns | 3.789 ns by `make check_clock` (miss) | runB |
-| core_clk skew | at most 0.6 ns | 0.291 ns by `make check_clock` | runB |
-| Static IR drop | 3% of 1.8 V | not run: the workload failed on the earlier final netlist (bench fault, fixed) | signoff-trial |
-| Routing, DRC, LVS | no marker, clean | routing, drc and lvs pass; 57 antenna nets (earlier database). Current RTL of c50efa0: global route 0 overflow, 851 router markers after iteration 11, 882 antenna nets not repaired | signoff-trial, runF |
-| Cell lists on the routed netlist | kit-derived lists | fail on the earlier routed database: 65 antenna diodes on core_clk nets, 3 hold buffers resized to clock buffers | drt-6b8a6ff |
+| Setup, extracted | no violation | func -2.4065 ns, 43 of 18,124 endpoints, 20.41 ns in all (RTL of c50efa0); shift passes | runF |
+| Hold at ss and ff | no violation | passes in both modes at every corner, extracted | runF |
+| Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc and constrained pass; port skew passes | runF, ciG (`--early`) |
+| core_clk insertion delay | at most 3.5 ns | 4.179 ns by `make check_clock` with sign-off's ss parasitics (miss); 3.789 ns with placement parasitics | runF, runB |
+| core_clk skew | at most 0.6 ns | 0.942 ns extracted (miss); 0.291 ns with placement parasitics | runF, runB |
+| Static IR drop | 3% of 1.8 V | ir passes | runF |
+| Routing, DRC, LVS | no marker, clean | routing fails: 591 marker places (met1 shorts 348), all in the hub; antenna fails on 802 nets; lvs fails on 71 shorts there; drc: see runs/2026-12-22-routing.rst | runF |
+| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes (no antenna repair, so no diodes on clock nets) | runF |
 | Layer RC against extraction | 5% C, 10% R | fail on the earlier routed database: slow-corner C +16.9%, +9.2%, +13.3%, -4.1% on met1 to met4, R within 3%, vias far off | drt-6b8a6ff |
-| Stage margins | within 0.2 ns of sign-off | not run: no extracted run of the current design | |
-| Scan | 8 chains, core_clk chains within 5% | chains 0 to 6 of 978 or 979 flip-flops, chain 7 of 101 hclk flip-flops; `make scan_test` shifts every chain of the clock-tree netlist | runB |
+| Stage margins | within 0.2 ns of sign-off | cannot judge: most of the stages' worst endpoints are scan-enable pins, which sign-off does not time (check fails) | runF |
+| Scan | 8 chains, core_clk chains within 5% | chains 0 to 6 of 978 or 979 flip-flops, chain 7 of 101 hclk flip-flops; `make scan_test` shifts every chain of the final netlist | runF |
 | No unknown control output after reset | four-state simulation | `make xcheck` passes on the frozen RTL | xcheck-c50efa0 |
 | Cells as placed | about 38,000 | 54,347 synthesized, 64,982 placed and 67,000 after the clock tree (taps aside), `MULTIPLIERS = 1`; 56,906 synthesized on the pipelined RTL | runB, ciG |
 | Sustained record rate | 4 cycles a record | 4 (pipelined RTL) | ciG, bench `workload` |
@@ -67,14 +66,20 @@ needed.
   gate-level simulation have not been run on the pipelined RTL.
 - Routing. Antenna repair after global route is left out: its reroute after
   2,105 diodes did not end in 90 minutes (runD), so 882 nets are left to the
-  antenna check. The detailed router stops after iteration 12; on runF it had
-  851 markers after iteration 11 (runs/2026-12-22-routing.rst). Spreading the
-  placement to 5% overflow did not help: the global route then overflowed in
-  the hub (runC).
-- No GDS, whole sign-off run, own checks on a routed netlist or `make views`
-  of the current design exist; the last ones are of drt-6b8a6ff.
-- Insertion delay is 0.29 ns over its budget: the trunk to the farthest
-  register, about 3.75 mm from the clock pin, costs about 1.9 ns at ss.
+  antenna check. The detailed router stops after iteration 12; on runF it left
+  665 markers, every one in the hub around (1200, 900) um, where the
+  placement packs 20 um windows to full density (runs/2026-12-22-routing.rst).
+  Spreading the placement to 5% overflow did not help: the global route then
+  overflowed in the hub (runC).
+- Sign-off on runF also fails on slew (350 pins over 0.75 ns at ss, worst
+  3.283 ns) and on clock-pin slew at tt (1,366 of 6,948 pins over 150 ps).
+- `make signoff` has not run from a clean checkout to its end: runF continued
+  runB's products through the clock tree and ran the later stages by hand, with
+  the global-route stage as in commit 4e79237. `make views` and the layer RC
+  check were not run on runF; the last ones are of drt-6b8a6ff.
+- Insertion delay and skew with extracted parasitics are 4.179 ns and
+  0.942 ns (runF). The stage-margin check cannot match its stage endpoints,
+  mostly scan-enable pins, to sign-off's slacks.
 - On the earlier routed database, antenna repair put 65 diodes on clock nets,
   and the layer RC table overstated the slow corner's met1 to met3
   capacitance by 9 to 17% (runs/2026-12-22-own-checks.rst). The own RC check
