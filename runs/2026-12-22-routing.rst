@@ -120,6 +120,10 @@ c50efa0). Its check lines:
     FAIL  antenna      0 of 1 items passed
     FAIL  clocks       14 of 17 items passed
     FAIL  routing      4 of 11 items passed
+    FAIL  lvs          10 of 11 items passed
+    FAIL  drc          3 of 7 items passed
+    FAIL  record       0 of 1 items passed (a stale pending row)
+    SIGNOFF FAIL acr_bank (not signed off): 21 passed
     PASS  design, size, bench, structure, crossings, equiv, parasitics, grid,
           corners, macros, placement, constrained, coverage, exceptions, sdc,
           gatesim, power, mutants, ir, rtl
@@ -138,6 +142,9 @@ c50efa0). Its check lines:
   ``_62796_/B1``) and one pin over its capacitance limit.
 - clocks: clock-pin slew at tt 226.35 ps at
   ``u_regs.class_entry[3].ticks[10]``, 1,366 of 6,948 pins over 150 ps.
+- drc: 95 met1 and 19 met2 spacing errors, 3 met3 spacing errors and one met1
+  area error, around (1260, 1000) um among the router's markers. The run took
+  27 minutes, drc alone 1,642 s.
 - lvs: 71 shorts, for example VGND with ``_38754_`` at ``_85292_/Y``
   (1298.35, 907.12) um, among the router's markers.
 

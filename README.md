@@ -13,8 +13,9 @@ The block is **not signed off**. The RTL of commit c50efa0 has been routed
 (run runF: global route with no overflow, detailed route stopped after
 iteration 12 with 665 markers, all in the logic hub, 802 antenna nets not
 repaired), streamed to GDS and put through a whole sign-off run, which fails
-on slack, routing, antenna, electrical and clocks and passes the rest it
-reached (runs/2026-12-22-routing.rst). Since then the RTL has been pipelined
+on slack, routing, antenna, drc, lvs, electrical, clocks and record (a stale
+pending row) and passes the other 21 checks (runs/2026-12-22-routing.rst,
+runs/signoff.csv). Since then the RTL has been pipelined
 on the placement report's paths (commit 5166277), which took core_clk TNS at
 placement from -720 ns to -51 ns but leaves one stage, the accumulator's sums
 decay, at -8.195 ns (run ciG); that RTL has not been routed. The RTL is frozen
@@ -37,7 +38,7 @@ not on extraction.
 | core_clk insertion delay | at most 3.5 ns | 4.179 ns by `make check_clock` with sign-off's ss parasitics (miss); 3.789 ns with placement parasitics | runF, runB |
 | core_clk skew | at most 0.6 ns | 0.942 ns extracted (miss); 0.291 ns with placement parasitics | runF, runB |
 | Static IR drop | 3% of 1.8 V | ir passes | runF |
-| Routing, DRC, LVS | no marker, clean | routing fails: 591 marker places (met1 shorts 348), all in the hub; antenna fails on 802 nets; lvs fails on 71 shorts there; drc: see runs/2026-12-22-routing.rst | runF |
+| Routing, DRC, LVS | no marker, clean | routing fails: 591 marker places (met1 shorts 348), all in the hub; antenna fails on 802 nets; drc fails on 118 spacing and area errors and lvs on 71 shorts, in the hub where the router left its markers (the places read) | runF |
 | Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes (no antenna repair, so no diodes on clock nets) | runF |
 | Layer RC against extraction | 5% C, 10% R | fail on the earlier routed database: slow-corner C +16.9%, +9.2%, +13.3%, -4.1% on met1 to met4, R within 3%, vias far off | drt-6b8a6ff |
 | Stage margins | within 0.2 ns of sign-off | cannot judge: most of the stages' worst endpoints are scan-enable pins, which sign-off does not time (check fails) | runF |
