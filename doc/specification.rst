@@ -354,8 +354,10 @@ free, and the table counts from the phase-0 cycle that follows. The state and
 sums macros stand more than 2 mm from the hub, so their words pass a second
 register after the macro's own read register. The state words enter it
 unchanged. The sums words are decayed (``S - asr(S, k)``) on their way into
-it, because the wire from it to the job takes most of a cycle. The candidate
-macros in ring 1 take no second register.
+it, because the wire from it to the job takes most of a cycle. Each sums word
+has its own copy of the forget shift, and its second register stands beside
+its macro, so that the decay is done there. The candidate macros in ring 1
+take no second register.
 
 .. list-table::
    :header-rows: 1
@@ -657,6 +659,8 @@ outline unchanged. The tables of this document show the pipeline with them.
      - ``product_sum``, ``product_carry``
    * - Accumulator: a local copy of the forget shift, the decay in the second read register, the window share from the captured job
      - ``job_sums`` (from ``u_regs.forget_k``), ``job_xx``
+   * - Accumulator: one copy of the forget shift for each sums word, and the second read register placed beside its sums macro (the placement report of run ciG)
+     - ``sums_decayed`` (-8.195 ns: the subtract spread along the wire to the hub)
    * - Register bank: event counters in two 16-bit halves, the address decode and the configuration read word registered, and the bridge's strobe a cycle later
      - ``rejects``, ``dropped``, ``reg_rdata``, register writes from ``u_bridge.access_addr``
    * - Window: the window end compared with the limit, without an incrementer

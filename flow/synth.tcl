@@ -49,6 +49,10 @@ yosys hierarchy -check -top $top
 # read-data registers in front of the x-squared tables moved behind them and
 # left logic between the macro pins and the first flip-flop.
 puts "synth: elaborating $top"
+# A register that the RTL marks (* keep *) passes the mark to its flip-flops, so that
+# equal copies of one register, meant to stand apart in the layout, are not merged.
+yosys proc
+yosys setattr -set keep 1 a:keep %ci1 c:* %i
 yosys synth -top $top -flatten -nofsm -nordff -booth -noabc -extra-map +/choices/kogge-stone.v
 yosys stat
 

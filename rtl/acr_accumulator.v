@@ -139,9 +139,12 @@ module acr_accumulator (
     end
   end
 
-  // Copy the forgetting shift beside the decay
-  // The register bank sits across the hub, and its output fanned out to every decay mux.
-  reg [1:0] forget_shift;
+  // Copy the forgetting shift beside each word's decay, one copy for each sums macro
+  // The register bank sits across the hub, and one copy fanned out through 3.7 ns of buffers
+  // to the decay muxes of all three words. The copies are kept apart in synthesis.
+  (* keep *) reg [1:0] forget_shift0;
+  (* keep *) reg [1:0] forget_shift1;
+  (* keep *) reg [1:0] forget_shift2;
 
   // Register the state words once more, and the sums decayed
   // Give the wire from these macros, more than 2 mm away, a cycle of its own. The decay goes
@@ -150,17 +153,22 @@ module acr_accumulator (
   reg [63:0] state_read;
 
   always @(posedge clk) begin
-    sums_decayed[31:0] <= decay(sums_dout_q[31:0], forget_shift);
-    sums_decayed[63:32] <= decay(sums_dout_q[63:32], forget_shift);
-    sums_decayed[95:64] <= decay(sums_dout_q[95:64], forget_shift);
+    sums_decayed[31:0] <= decay(sums_dout_q[31:0], forget_shift0);
+    sums_decayed[63:32] <= decay(sums_dout_q[63:32], forget_shift1);
+    sums_decayed[95:64] <= decay(sums_dout_q[95:64], forget_shift2);
     state_read <= state_dout_q;
   end
 
   always @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      forget_shift <= 2'd2;
-    else
-      forget_shift <= forget_k;
+    if (!rst_n) begin
+      forget_shift0 <= 2'd2;
+      forget_shift1 <= 2'd2;
+      forget_shift2 <= 2'd2;
+    end else begin
+      forget_shift0 <= forget_k;
+      forget_shift1 <= forget_k;
+      forget_shift2 <= forget_k;
+    end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -15,20 +15,16 @@ repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/HI
 # Buffer the ports, so that the chip sees one buffer at each pin
 buffer_ports
 
-# Place timing-driven
-set start [clock seconds]
-# Keep the placer's timing repairs virtual
-# Kept buffers would sit on the SRAM read-data nets before their registers move, and
-# repair_design buffers every net again once the placement is final.
-global_placement -timing_driven -density $::place_density -pad_left 1 -pad_right 1 \
-  -keep_resize_below_overflow 0
-
-# Move each SRAM's read-data registers under its data pins, just outside the halo
+# Place each SRAM's read-data registers under its data pins, just outside the halo
 # Read data arrives half a cycle after the edge, so its register sits beside the pins and the
-# long wire to the logic is on the registered side, with a whole cycle.
+# long wire to the logic is on the registered side, with a whole cycle. The registers stand
+# there, fixed, before global placement, so that the placer sees where the logic they feed
+# starts; detailed placement legalizes them afterwards.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set preplaced {}
+set read_macro [dict create]
 foreach macro [block_macros] {
   set bottom [expr {[[$macro getBBox] yMin] - round($::macro_halo * $dbu)}]
   set moved 0
@@ -41,15 +37,115 @@ foreach macro [block_macros] {
     set x [lindex [$iterm getAvgXY] 1]
     foreach load [[$iterm getNet] getITerms] {
       if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
-        [$load getInst] setLocation $x [expr {$bottom - (1 + $moved % 2) * $row_height}]
+        set register [$load getInst]
+        $register setLocation $x [expr {$bottom - (1 + $moved % 2) * $row_height}]
+        $register setPlacementStatus FIRM
+        lappend preplaced $register
+        dict set read_macro [$register getName] $macro
         incr moved
       }
     }
   }
-  puts "place: $moved read-data registers of [$macro getName] moved under its pins"
+  puts "place: $moved read-data registers of [$macro getName] placed under its pins"
   if {$moved != $pins} {
     error "place: [$macro getName] has $pins connected read-data pins but $moved registers on them"
   }
+}
+
+# Return whether an instance is a flip-flop, latch, clock gate or macro
+proc is_state {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] in {CLK GATE GATE_N}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Return the registers in the data fan-in cone of a register, through its logic
+proc fanin_registers {register} {
+  set found {}
+  set seen [dict create [$register getName] 1]
+  set queue [list $register]
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {$inst eq $register && [[$iterm getMTerm] getName] ni {D DE}} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[dict exists $seen [$source getName]]} {
+        continue
+      }
+      dict set seen [$source getName] 1
+      if {[is_state $source]} {
+        lappend found $source
+      } else {
+        lappend queue $source
+      }
+    }
+  }
+  return $found
+}
+
+# Place the registers named in the set-up beside the macro whose read data they take
+# Each stands a few rows below the read-data registers of its cone, so that its logic
+# stays at the macro and the long wire onwards has a cycle of its own.
+set beside 0
+foreach pattern $::macro_side_registers {
+  set matched 0
+  foreach register [$block getInsts] {
+    if {![string match $pattern [$register getName]] || ![is_state $register]} {
+      continue
+    }
+    incr matched
+    set macros {}
+    set xs {}
+    foreach source [fanin_registers $register] {
+      if {[dict exists $read_macro [$source getName]]} {
+        set macro [dict get $read_macro [$source getName]]
+        if {$macro ni $macros} {
+          lappend macros $macro
+        }
+        lappend xs [lindex [$source getLocation] 0]
+      }
+    }
+    if {[llength $macros] != 1} {
+      error "place: [$register getName] takes read data from [llength $macros] macros, not one"
+    }
+    set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    set bottom [expr {[[[lindex $macros 0] getBBox] yMin] - round($::macro_halo * $dbu)}]
+    $register setLocation $x [expr {$bottom - (5 + $beside % 3) * $row_height}]
+    $register setPlacementStatus FIRM
+    lappend preplaced $register
+    incr beside
+  }
+  if {$matched == 0} {
+    error "place: no register matches $pattern"
+  }
+}
+puts "place: $beside registers placed beside the macros they read"
+
+# Place timing-driven
+set start [clock seconds]
+# Keep the placer's timing repairs virtual
+# repair_design buffers every net again once the placement is final.
+global_placement -timing_driven -density $::place_density -pad_left 1 -pad_right 1 \
+  -keep_resize_below_overflow 0
+foreach register $preplaced {
+  $register setPlacementStatus PLACED
 }
 
 # Buffer each SRAM input beside its pin, just outside the halo

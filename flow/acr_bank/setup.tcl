@@ -34,6 +34,11 @@ set ::pin_layer_vertical met2
 # Placement
 set ::place_density 0.50
 set ::conb_padding 1
+# Registers placed beside the SRAM whose read data their logic takes, before global placement
+# The sums decay, placed freely, spread its subtract along the wire from the far sums macros
+# to the hub and missed setup by 8.2 ns (run ciG); beside the macros the wire onwards is
+# the next cycle's alone.
+set ::macro_side_registers {u_accumulator.sums_decayed*}
 
 # Clock tree
 set ::clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
