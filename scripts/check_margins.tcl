@@ -68,8 +68,22 @@ proc check {} {
     }
     set margin $::stage_margin($stage)
     set slacks [read_slacks $block_dir/$stage.endpoints.tsv]
-    set worst [lrange [lsort -real -stride 2 -index 1 $slacks] 0 [expr {2 * $count - 1}]]
+
+    # Leave out scan-enable pins, which sign-off holds constant in both modes by case
+    # analysis while the flow times them free; any other endpoint without an extracted
+    # slack fails the check
+    set held 0
+    set timed {}
+    dict for {endpoint slack} $slacks {
+      if {![dict exists $signoff $endpoint] && [string match */SCE $endpoint]} {
+        incr held
+      } else {
+        dict set timed $endpoint $slack
+      }
+    }
+    set worst [lrange [lsort -real -stride 2 -index 1 $timed] 0 [expr {2 * $count - 1}]]
     set compared [expr {[llength $worst] / 2}]
+    puts "margins: $stage: $held scan-enable endpoints left out, held constant in sign-off"
     set excess_max -1e9
     set over 0
     set absent {}
