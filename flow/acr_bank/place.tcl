@@ -138,11 +138,14 @@ foreach pattern $::macro_side_registers {
 }
 puts "place: $beside registers placed beside the macros they read"
 
-# Place timing-driven
+# Place timing- and routability-driven
+# Routability mode inflates the cells of congested tiles. With it the trial placement of
+# this RTL read core_clk +1.185 ns, against -0.315 ns without (runs T2 and T1); windows at
+# full density in the channel table stayed about as many (42 and 43 over 0.9).
 set start [clock seconds]
 # Keep the placer's timing repairs virtual
 # repair_design buffers every net again once the placement is final.
-global_placement -timing_driven -density $::place_density -pad_left 1 -pad_right 1 \
+global_placement -timing_driven -routability_driven -density $::place_density -pad_left 1 -pad_right 1 \
   -keep_resize_below_overflow 0
 foreach register $preplaced {
   $register setPlacementStatus PLACED
