@@ -145,8 +145,11 @@ puts "place: $beside registers placed beside the macros they read"
 set start [clock seconds]
 # Keep the placer's timing repairs virtual
 # repair_design buffers every net again once the placement is final.
+# The placer stops at 5% overflow. At its default of 10% the overflow gathered in the channel
+# table, whose 20 um windows stood at full density (T1, T2), and global route did not
+# converge there (F2: 1,324 congested gcells after 15 extra iterations, 4,674 after 25).
 global_placement -timing_driven -routability_driven -density $::place_density -pad_left 1 -pad_right 1 \
-  -keep_resize_below_overflow 0
+  -overflow 0.05 -keep_resize_below_overflow 0
 foreach register $preplaced {
   $register setPlacementStatus PLACED
 }

@@ -64,15 +64,34 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "route: non-default rule taken off $ruled nets"
 
-# Route globally and stop on any overflow
-set start [clock seconds]
-set congestion $::block_dir/5_1_congestion.rpt
-if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion -congestion_report_iter_step 5 -verbose} message]} {
-  puts "route: global route failed: $message"
-  write_db $::block_dir/5_1_grt_failed.odb
-  exit 1
+# Return the number of congested gcells in a global-route congestion report, 0 if none
+proc congested_gcells {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report r]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
 }
-puts [format "route: global route took %d s" [expr {[clock seconds] - $start}]]
+
+# Route globally
+# A route that keeps overflow after 100 extra iterations goes on, with a warning, to detailed
+# routing and sign-off, whose routing and drc checks then judge what is left; the run table
+# records the overflow.
+proc route_globally {congestion label} {
+  file delete -force $congestion
+  set start [clock seconds]
+  global_route -congestion_iterations 100 -congestion_report_file $congestion \
+    -congestion_report_iter_step 5 -allow_congestion -verbose
+  set left [congested_gcells $congestion]
+  puts [format "route: %s took %d s, %d congested gcells left" $label [expr {[clock seconds] - $start}] $left]
+  if {$left > 0} {
+    puts "route: warning: $label ends with $left congested gcells (report $congestion)"
+  }
+}
+set congestion $::block_dir/5_1_congestion.rpt
+route_globally $congestion "global route"
 estimate_parasitics -global_routing
 report_stage global
 report_checks -path_delay max -scenes slow -fields {slew cap input_pin fanout} -format full_clock_expanded
@@ -110,12 +129,22 @@ global_route -end_incremental -congestion_report_file $congestion
 puts [format "route: repair after global route took %d s" [expr {[clock seconds] - $start}]]
 estimate_parasitics -global_routing
 
-# Count antenna violations on the global routes
-# Repair is left out for now. After its first 2,105 diodes the repair's reroute of the
-# changed nets had not ended after 90 minutes (run runD), nor after 15 with
-# -allow_congestion (run runE), so the nets are left to sign-off's antenna check.
-set before [check_antennas]
-puts "route: antenna nets after global route: $before, not repaired"
+# Repair antennas by diodes, then route globally again from scratch
+# repair_antennas' own reroute of the changed nets did not end in 90 minutes after its
+# diodes (runD), nor in 15 with -allow_congestion (runE): the incremental maze router
+# finds no free path in the hub. A diode goes beside every gate pin that breaks a rule on
+# the global routes, and the whole design is routed again with them. Pins on clock nets
+# are left to the count, since only clock cells may stand on a clock net.
+set antenna_report $::block_dir/5_1_antenna.rpt
+set before [check_antennas -report_file $antenna_report]
+lassign [insert_antenna_diodes $antenna_report sky130_fd_sc_hd__diode_2 antenna_diode] diodes clock_pins
+puts "route: antenna nets after global route: $before; $diodes diodes inserted, $clock_pins clock-net pins left"
+detailed_placement
+check_placement
+global_connect
+route_globally $congestion "global route with the diodes"
+set after [check_antennas -report_file $antenna_report]
+puts "route: antenna nets after the diodes: $after"
 
 # Keep the global-route slack for the margin check
 estimate_parasitics -global_routing

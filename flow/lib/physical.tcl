@@ -317,3 +317,82 @@ proc pad_early_branches {net master margin step prefix} {
   }
   return $padded
 }
+
+# Return whether a net is part of a clock tree: it drives or is driven by a clock cell or pin
+proc is_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {__(clkbuf|clkinv|sdlclkp)_} [$master getName]] ||
+        [[$iterm getMTerm] getName] in {CLK GATE clk0 clk1}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Put a diode beside every gate pin that an antenna report marks as violating
+# The report is check_antennas' -report_file on the current routes. Pins on clock nets are
+# left alone, since only clock buffers, inverters and gates may stand on a clock net.
+# Returns the number of diodes and of clock pins left.
+proc insert_antenna_diodes {report master_name prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "antenna diodes: no master $master_name"
+  }
+  if {![file readable $report]} {
+    error "antenna diodes: no report $report"
+  }
+  set channel [open $report r]
+  set pin ""
+  set violating [dict create]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match {*(VIOLATED)*} $line]} {
+      if {$pin eq ""} {
+        error "antenna diodes: a violation with no pin before it in $report"
+      }
+      dict set violating $pin 1
+    }
+  }
+  close $channel
+
+  set diodes 0
+  set clock_pins 0
+  foreach pin [dict keys $violating] {
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "antenna diodes: the report names $pin, which is not in the design"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "antenna diodes: $pin has no connected pin in the design"
+    }
+    set net [$iterm getNet]
+    if {[is_clock_net $net]} {
+      incr clock_pins
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[[$inst getMaster] isBlock]} {
+      lassign [free_location $x $y [expr {round($::macro_halo * $dbu)}]] x y
+    }
+    while {[$block findInst "${prefix}_$diodes"] ne "NULL"} {
+      incr diodes
+    }
+    set diode [odb::dbInst_create $block $master "${prefix}_$diodes"]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation [expr {round($x)}] [expr {round($y)}]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+  return [list $diodes $clock_pins]
+}
