@@ -23,3 +23,9 @@ timing-2,working tree on d3c43c5 (second round),placement,"57,587 synthesized",-
 timing-3,working tree on d3c43c5 (third round),placement,"56,826 synthesized",-2.686 placed,-19.7,not run,not run,not run,,2026-12-22-pipelining.rst
 ciG,5166277 (.ci/run on a clean clone; 30 min 26 s),"placement and --early; failed at check_floorplan (starting utilization 45.7%)","56,906 synthesized",-8.195 placed (u_accumulator.sums_decayed),-51.2,not run,not run,not run,50 placed,2026-12-22-pipelining.rst
 signoff-runF,bdc5ca8 configuration on runF's final database,"whole sign-off run (-j 12); slack, routing, antenna, electrical, clocks, lvs fail","54,347 synthesized",-2.4065 extracted (func ss),"43 of 18,124 endpoints, 20.41 in all",hold passes,0,"591 marker places, 71 LVS shorts, 802 antenna nets",76 with filler,2026-12-22-routing.rst
+T1,f6b1cff (working tree before the commit),placement,"57,056 synthesized",-0.315 placed,-0.315,not run,not run,not run,50 placed,2026-12-23-placement-timing.rst
+T2,c2fe7f3 (working tree before the commit),"placement, floorplan check and --early","57,056 synthesized",+1.185 placed,0.000,not run,not run,not run,50 placed,2026-12-23-placement-timing.rst
+fn2,3b05896,"signoff run --only lock,design,bench,coverage,mutants (-j 3)","57,056 synthesized",,,,,,,2026-12-23-placement-timing.rst
+runG,da3e530 (make signoff on a clean clone),"global route, stopped","56,906 synthesized",-8.195 placed; -8.175 after the tree,-688.8 after the tree,+0.049 (ff) after the tree,"8,577 congested gcells after 30 extra iterations, stopped",not reached,51 after the tree,2026-12-23-placement-timing.rst
+F2,c2fe7f3 (make signoff on a clean clone),"global route, stopped","57,056 synthesized",+1.185 placed; -0.684 after the tree,-361.6 after the tree,+0.053 (ff) after the tree,"1,324 congested gcells after 15 extra iterations, 4,674 after 25, 3,336 after 30; stopped",not reached,50 after the tree,2026-12-23-placement-timing.rst
+ant3,f3098ae route stage's diode step on runF's global-route database,"global route, diodes, global route again",,,,,"0 after both routes (735 s, 605 s)","918 antenna nets before, 499 after 1,058 diodes (162 clock-net pins left)",,2026-12-23-placement-timing.rst

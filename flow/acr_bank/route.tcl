@@ -76,13 +76,14 @@ proc congested_gcells {report} {
 }
 
 # Route globally
-# A route that keeps overflow after 100 extra iterations goes on, with a warning, to detailed
+# A route that keeps overflow after 40 extra iterations goes on, with a warning, to detailed
 # routing and sign-off, whose routing and drc checks then judge what is left; the run table
-# records the overflow.
+# records the overflow. Routes that converged here did so within 30 (runA, runB, runF); F2's
+# stood at 3,000 to 4,700 congested gcells from iteration 25 to 35, about a minute each.
 proc route_globally {congestion label} {
   file delete -force $congestion
   set start [clock seconds]
-  global_route -congestion_iterations 100 -congestion_report_file $congestion \
+  global_route -congestion_iterations 40 -congestion_report_file $congestion \
     -congestion_report_iter_step 5 -allow_congestion -verbose
   set left [congested_gcells $congestion]
   puts [format "route: %s took %d s, %d congested gcells left" $label [expr {[clock seconds] - $start}] $left]
