@@ -29,3 +29,7 @@ fn2,3b05896,"signoff run --only lock,design,bench,coverage,mutants (-j 3)","57,0
 runG,da3e530 (make signoff on a clean clone),"global route, stopped","56,906 synthesized",-8.195 placed; -8.175 after the tree,-688.8 after the tree,+0.049 (ff) after the tree,"8,577 congested gcells after 30 extra iterations, stopped",not reached,51 after the tree,2026-12-23-placement-timing.rst
 F2,c2fe7f3 (make signoff on a clean clone),"global route, stopped","57,056 synthesized",+1.185 placed; -0.684 after the tree,-361.6 after the tree,+0.053 (ff) after the tree,"1,324 congested gcells after 15 extra iterations, 4,674 after 25, 3,336 after 30; stopped",not reached,50 after the tree,2026-12-23-placement-timing.rst
 ant3,f3098ae route stage's diode step on runF's global-route database,"global route, diodes, global route again",,,,,"0 after both routes (735 s, 605 s)","918 antenna nets before, 499 after 1,058 diodes (162 clock-net pins left)",,2026-12-23-placement-timing.rst
+F3,f3098ae (make signoff on a clean clone),"global route, stopped","57,056 synthesized",+1.563 placed; -0.622 after the tree,-557.8 after the tree,+0.050 (ff) after the tree,"6,387, 4,717, 2,880 and 3,812 congested gcells after 5 to 20 extra iterations; stopped",not reached,50 after the tree,2026-12-23-placement-timing.rst
+xcheck-f6b1cff,85c18f7 (RTL of f6b1cff),tests/xcheck (Icarus four-state),,,,,,,,README.md
+f3-early,85c18f7 configuration on F3's placed database,signoff run --early and the floorplan check,"57,056 synthesized",,,,,,,2026-12-23-placement-timing.rst
+g5-base,85c18f7 configuration on F3's placed database,global route without the clock tree,,,,,"4,337, 2,439, 1,655 and 2,069 congested gcells after 5 to 20 extra iterations",not run,,2026-12-23-placement-timing.rst

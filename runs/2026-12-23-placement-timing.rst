@@ -1,0 +1,138 @@
+Placed timing of the pipelined RTL
+==================================
+
+Run ciG, the CI placement of commit 5166277, missed core_clk setup by 8.195 ns
+on 17 registers of ``u_accumulator.sums_decayed`` and one of the channel
+table. Its worst path ran from the single ``forget_shift`` register through
+3.7 ns of buffers to the decay muxes of all three sums words, and then through
+the decay subtract, whose gates the placer had strung along the repeated wire
+between the far sums macros and the job registers in the hub (about 30
+repeaters on the one path).
+
+What changed (commit f6b1cff)
+-----------------------------
+
+- RTL: each sums word has its own copy of the forget shift
+  (``forget_shift0`` to ``forget_shift2``), marked ``(* keep *)``; synthesis
+  passes the mark to the flip-flops, so that the three are not merged. The
+  synthesized netlist of the trial holds all six bits. Bench, coverage and
+  mutants pass on it (run fn2, ``signoff run --only
+  lock,design,bench,coverage,mutants``).
+- Placement: the SRAM read-data registers are put under their data pins
+  before global placement, and stand there fixed while it runs, instead of
+  being moved there after it. The registers named in the set-up's
+  ``::macro_side_registers`` (``u_accumulator.sums_decayed``) are put a few
+  rows below the read-data registers of their fan-in cone, so that the decay
+  logic is placed at its macro and the wire to the hub is the next cycle's
+  alone. Detailed placement legalizes both groups afterwards.
+
+Results
+-------
+
+Placements with 4 threads on the frozen outline, timing at ss with the stage
+margin shown separately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - core_clk WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+     - hclk WNS (ns)
+     - 20 um windows over 0.9 / 0.8 density
+   * - ciG
+     - commit 5166277, timing-driven
+     - -8.195
+     - -51.2
+     - 18
+     - +6.316
+     - not counted
+   * - T1
+     - commit f6b1cff, timing-driven
+     - -0.315
+     - -0.315
+     - 1 (``u_regs.channel_group[8].read_a[1]``)
+     - +6.341
+     - 43 / 96
+   * - T2
+     - T1 with ``-routability_driven`` (commit c2fe7f3)
+     - +1.185
+     - 0
+     - 0
+     - +6.344
+     - 42 / 102
+
+Both trials synthesized 57,056 cells. T2's placement also passed the floorplan
+check and ``signoff run --early`` (lock, placement, constrained, exceptions,
+sdc). The routability mode inflated the cells of congested tiles by 3.6% in its
+first round; it did not thin the channel table, which stays the densest part of
+the hub in both trials (windows near (1260 to 1400, 960 to 1080) um, against
+(1160 to 1260, 900 to 980) um in runB). In runF's global route the congested
+gcells of the early iterations lay in the same table (u_regs.channel_group
+nets, 102 of 485 reports in the 100 um square at (1100, 900) um).
+
+The density counts come from a script that sums the cell area (taps left out)
+by origin in 20 um windows; it is a reading aid and not a check of the project.
+
+Clean runs to global route
+--------------------------
+
+Run runG, ``make signoff`` on a clean clone of commit da3e530 (the RTL of
+ciG), placed exactly as ciG (-8.195 ns), left -8.175 ns and TNS -688.8 ns after
+the clock tree and its repair, and its global route did not converge: 13,330
+congested gcells after 5 extra iterations, 8,577 after 30, spread over (1000 to
+1700, 800 to 1500) um. It was stopped there.
+
+Run F2, ``make signoff`` on a clean clone of commit c2fe7f3, placed as T2
+(+1.185 ns). After the clock tree and repair core_clk read -0.684 ns, TNS
+-361.6 ns (hold +0.053 ns at ff): the tree's insertion and skew cost the
+placement's margin. Its global route did not converge either: congested gcells
+4,916, 2,812, 1,324, 1,660, 4,674, 3,336 and 3,411 after 5 to 35 extra
+iterations, 1,200 of the 1,324 at iteration 15 between (1000, 900) and
+(1500, 1100) um, in and around the channel table. It was stopped at its
+37th iteration; the route stage of that commit ends the run on overflow.
+
+Antenna repair
+--------------
+
+Three trials on runF's databases (RTL of c50efa0):
+
+- ant1: ``repair_antennas`` on the detailed routes took 37 s, but the
+  detailed route that followed started over (51,770 markers after its first
+  iteration, 7.5 minutes with 4 threads), so a repair after detailed routing
+  costs about a whole detailed route on this design. Stopped.
+- ant2: ``repair_antennas -diode_only`` after global route inserted 2,625
+  diodes and then stood in the incremental maze router
+  (``GlobalRouter::updateDirtyRoutes``) as runD had. Stopped.
+- ant3: the route stage's new step (commit f3098ae): a diode beside each
+  pin that ``check_antennas`` marks on the global routes, clock nets left
+  out, then legalization and a second global route from scratch. 918
+  antenna nets (1,220 pins) before; 1,058 diodes, 162 clock-net pins left;
+  the second route converged in 605 s and left 499 nets (672 pins): 116
+  pins were marked again, most of them on clock nets, and 556 are new
+  ones on nets whose routes moved.
+
+Run F3, a 5% overflow stop
+--------------------------
+
+Run F3, ``make signoff`` on a clean clone of commit f3098ae, let the placer run
+on to 5% overflow (routability mode kept). Placement took 1,728 s and read
+core_clk +1.563 ns, hclk +6.065 ns, with 68,799 cells (taps aside); the
+floorplan check and ``signoff run --early`` pass on it (run f3-early). After
+the clock tree and repair core_clk read -0.622 ns, TNS -557.8 ns, with hold
++0.050 ns at ff (71,295 cells). The windows over 0.9 density were 49 (88 over
+0.8), again in the channel table near (1240 to 1340, 960 to 1020) um. The
+densest window there holds six ``buf_16``, two ``buf_12``, three ``buf_8``
+and five ``buf_6`` among 31 cells: repair buffers of the table's high-fanout
+write and select nets, placed after global placement and legalized into the
+table. Global route kept 6,387, 4,717, 2,880 and 3,812 congested gcells after
+5 to 20 extra iterations, and the run was stopped, since its route stage (of
+that commit) allowed 100 iterations and then a second route.
+
+A global route of F3's placed database without the clock tree (run g5-base)
+kept 4,337, 2,439, 1,655 and 2,069 congested gcells after 5 to 20 iterations,
+so the tree is not the cause. An incremental global placement of the same
+database before it (g5-inc) moved nothing (2 s): the placement is already
+within the placer's 5% overflow.
