@@ -143,13 +143,16 @@ puts "place: $beside registers placed beside the macros they read"
 # this RTL read core_clk +1.185 ns, against -0.315 ns without (runs T2 and T1); windows at
 # full density in the channel table stayed about as many (42 and 43 over 0.9).
 set start [clock seconds]
-# Keep the placer's timing repairs virtual
-# repair_design buffers every net again once the placement is final.
+# Keep the placer's timing repairs once overflow is below 30%, so that it spreads their buffers
+# Kept virtual, the buffers of the channel table's high-fanout write and select nets were
+# added by repair_design after placement and legalized into the table, which then stood at
+# full density (49 windows of 20 um over 0.9, F3) and global route did not converge there.
+# Kept, the same placement had 2 such windows (T4).
 # The placer stops at 5% overflow. At its default of 10% the overflow gathered in the channel
 # table, whose 20 um windows stood at full density (T1, T2), and global route did not
 # converge there (F2: 1,324 congested gcells after 15 extra iterations, 4,674 after 25).
 global_placement -timing_driven -routability_driven -density $::place_density -pad_left 1 -pad_right 1 \
-  -overflow 0.05 -keep_resize_below_overflow 0
+  -overflow 0.05 -keep_resize_below_overflow 0.3
 foreach register $preplaced {
   $register setPlacementStatus PLACED
 }
