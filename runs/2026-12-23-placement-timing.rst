@@ -136,3 +136,39 @@ kept 4,337, 2,439, 1,655 and 2,069 congested gcells after 5 to 20 iterations,
 so the tree is not the cause. An incremental global placement of the same
 database before it (g5-inc) moved nothing (2 s): the placement is already
 within the placer's 5% overflow.
+
+The cause: repair buffers legalized into the channel table (trial T4)
+---------------------------------------------------------------------
+
+The placement stage kept the placer's timing repairs virtual
+(``-keep_resize_below_overflow 0``), a setting from when the SRAM read-data
+registers were moved after global placement. ``repair_design`` then buffered
+the channel table's high-fanout nets (the write data to 1,024 entry
+flip-flops and the selects of the three 16-to-1 read ports in each of 16
+groups) after placement. Its buffers, up to ``buf_16``, sit at the centroids of
+their loads, inside the table, and legalization packed them there: the select
+branches of F3 each span 230 to 350 um across a table about 350 um wide and
+100 um high under the candidate macros.
+
+Trial T4 (commit bbb29ac, placement only) keeps the placer's repairs once its
+overflow is below 30% (``-keep_resize_below_overflow 0.3``), so that the
+placer spreads their buffers with the other cells. Placement took 1,053 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - core_clk WNS placed (ns)
+     - windows over 0.9 / 0.8
+     - global route of the placed database, no clock tree (run)
+   * - F3
+     - +1.563
+     - 49 / 88
+     - 4,337 congested gcells after 5 iterations, 2,069 after 20 (g5-base)
+   * - T4
+     - +1.590
+     - 2 / 6
+     - 104 after 5 iterations, none after; 69 s (g5-t4)
+
+Run F4, ``make signoff`` on a clean clone of commit bbb29ac, was started on
+this result.

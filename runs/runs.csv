@@ -33,3 +33,6 @@ F3,f3098ae (make signoff on a clean clone),"global route, stopped","57,056 synth
 xcheck-f6b1cff,85c18f7 (RTL of f6b1cff),tests/xcheck (Icarus four-state),,,,,,,,README.md
 f3-early,85c18f7 configuration on F3's placed database,signoff run --early and the floorplan check,"57,056 synthesized",,,,,,,2026-12-23-placement-timing.rst
 g5-base,85c18f7 configuration on F3's placed database,global route without the clock tree,,,,,"4,337, 2,439, 1,655 and 2,069 congested gcells after 5 to 20 extra iterations",not run,,2026-12-23-placement-timing.rst
+T4,bbb29ac (working tree before the commit),placement,"57,056 synthesized",+1.590 placed,0.000,not run,not run,not run,50 placed,2026-12-23-placement-timing.rst
+g5-t4,bbb29ac configuration on T4's placed database,global route without the clock tree,,,,,"0 (69 s; 104 congested gcells after 5 extra iterations)",not run,,2026-12-23-placement-timing.rst
+F2b,"F2's products through the tree, route stages of 85c18f7","global route, stopped","57,056 synthesized",,,,"3,411 congested gcells after 35 extra iterations; stopped",not reached,,2026-12-23-placement-timing.rst
