@@ -137,15 +137,23 @@ estimate_parasitics -global_routing
 # the global routes, and the whole design is routed again with them. Pins on clock nets
 # are left to the count, since only clock cells may stand on a clock net.
 set antenna_report $::block_dir/5_1_antenna.rpt
-set before [check_antennas -report_file $antenna_report]
-lassign [insert_antenna_diodes $antenna_report sky130_fd_sc_hd__diode_2 antenna_diode] diodes clock_pins
-puts "route: antenna nets after global route: $before; $diodes diodes inserted, $clock_pins clock-net pins left"
-detailed_placement
-check_placement
-global_connect
-route_globally $congestion "global route with the diodes"
 set after [check_antennas -report_file $antenna_report]
-puts "route: antenna nets after the diodes: $after"
+puts "route: antenna nets after global route: $after"
+# Each new route moves other nets, which then break the rule in their turn: up to three rounds
+# (one round took F4's 1,237 antenna nets to 734).
+for {set round 1} {$round <= 3 && $after > 0} {incr round} {
+  lassign [insert_antenna_diodes $antenna_report sky130_fd_sc_hd__diode_2 antenna_diode] diodes clock_pins
+  puts "route: antenna round $round: $diodes diodes inserted, $clock_pins clock-net pins left"
+  if {$diodes == 0} {
+    break
+  }
+  detailed_placement
+  check_placement
+  global_connect
+  route_globally $congestion "global route with the diodes of round $round"
+  set after [check_antennas -report_file $antenna_report]
+  puts "route: antenna nets after round $round: $after"
+}
 
 # Keep the global-route slack for the margin check
 estimate_parasitics -global_routing
