@@ -172,3 +172,20 @@ placer spreads their buffers with the other cells. Placement took 1,053 s:
 
 Run F4, ``make signoff`` on a clean clone of commit bbb29ac, was started on
 this result.
+
+Run F4
+------
+
+Run F4 is ``make signoff`` on a clean clone of commit bbb29ac, with ``-j 12``
+for the sign-off command. Placement took 1,322 s (other runs shared the
+machine) and read core_clk +1.590 ns, as T4. The clock tree reached 3.911 ns
+of insertion at ``u_regs.window_exp[3]`` with 0.304 ns of skew (placement
+parasitics), and after its repair core_clk read -0.267 ns, TNS -40.0 ns, hold
++0.052 ns at ff. Global route converged in 81 s with no overflow (1,008
+congested gcells after 5 extra iterations, 9 after 10). Repair after it took
+164 s; then 1,237 antenna nets on the global routes, 1,258 diodes (128
+clock-net pins left), a second global route of 85 s with no overflow, and 734
+antenna nets. With global-route parasitics core_clk read -1.024 ns, TNS
+-1,106.1 ns, hold -0.012 ns. The detailed router's markers after its first
+three iterations were 18,021, 17,068 and 7,386 (runF: 66,920, 44,657 and
+41,840), about 9 minutes an iteration with 8 threads.

@@ -7,18 +7,21 @@ window close and sends one frequency and phase update per channel to the clock
 synthesizer's NCO bank. It is one flat sky130hd block with ten SRAM macros,
 clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 
-![Placement of the current flow (run F3): standard cells in the logic hub at the south-west, SRAMs in grey](runs/placement.png)
+![Placement of the current flow (run F4): standard cells in the logic hub at the south-west, SRAMs in grey](runs/placement.png)
 
 The block is **not signed off**. The current RTL (the pipelined RTL of commit
 5166277 with one copy of the forget shift for each sums word, commit f6b1cff)
-meets setup at placement with +1.563 ns at ss and no failing endpoint (run F3),
-and reads -0.622 ns after the clock tree and its repair. It has not been
-routed: on two clean `make signoff` runs (F2, F3) global route did not converge
-in the register bank's channel table, where the placement stands at full density
-in 20 um windows, and both runs were stopped there. The RTL of commit c50efa0
-was routed, streamed to GDS and put through a whole sign-off run (run runF),
-which failed on slack, routing, antenna, drc, lvs, electrical and clocks and
-passed the other 21 checks (runs/2026-12-22-routing.rst, runs/signoff.csv).
+meets setup at placement with +1.590 ns at ss and no failing endpoint, and
+reads -0.267 ns (TNS -40.0 ns) after the clock tree and its repair (run F4,
+`make signoff` on a clean clone of commit bbb29ac). Its global route converges
+in 81 s with no overflow, now that the placer spreads its own repair buffers;
+before, they were legalized into the register bank's channel table and global
+route did not converge there (F2, F3; runs/2026-12-23-placement-timing.rst).
+F4's detailed route had 7,386 markers after its third iteration when this was
+written. The RTL of commit c50efa0 was routed, streamed to GDS and put through
+a whole sign-off run (run runF), which failed on slack, routing, antenna, drc,
+lvs, electrical and clocks and passed the other 21 checks
+(runs/2026-12-22-routing.rst, runs/signoff.csv).
 The RTL is frozen from commit c50efa0, with the changes listed in the
 specification's floorplan section; the outline is 3264.62 x 2184.16 um (die,
 7.130 mm2).
@@ -31,21 +34,21 @@ not on extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, core_clk | 12.86 ns | +1.563 ns placed, no failing endpoint (current RTL and flow); -0.622 ns, TNS -557.8 ns after the clock tree and its repair; -0.839 ns after the tree and -3.239 ns after global-route repair on the RTL of c50efa0 | F3, runB, runF |
-| Setup, hclk | 20 ns | +6.065 ns placed, +6.016 ns after the clock tree | F3 |
+| Setup, core_clk | 12.86 ns | +1.590 ns placed, no failing endpoint; -0.267 ns, TNS -40.0 ns after the clock tree and its repair; -1.024 ns after global-route repair (global-route parasitics) | F4 |
+| Setup, hclk | 20 ns | +6.313 ns placed, +5.935 ns after global-route repair | F4 |
 | Setup, extracted | no violation | func -2.4065 ns, 43 of 18,124 endpoints, 20.41 ns in all (RTL of c50efa0); shift passes | runF |
 | Hold at ss and ff | no violation | passes in both modes at every corner, extracted | runF |
 | Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc and constrained pass; port skew passes | runF, f3-early (`--early`) |
-| core_clk insertion delay | at most 3.5 ns | 4.179 ns by `make check_clock` with sign-off's ss parasitics (miss); 3.789 ns with placement parasitics | runF, runB |
-| core_clk skew | at most 0.6 ns | 0.942 ns extracted (miss); 0.291 ns with placement parasitics | runF, runB |
+| core_clk insertion delay | at most 3.5 ns | 3.911 ns with placement parasitics after the tree (miss); 4.179 ns by `make check_clock` with sign-off's ss parasitics on the RTL of c50efa0 | F4, runF |
+| core_clk skew | at most 0.6 ns | 0.304 ns with placement parasitics after the tree; 0.942 ns extracted on the RTL of c50efa0 (miss) | F4, runF |
 | Static IR drop | 3% of 1.8 V | ir passes | runF |
-| Routing, DRC, LVS | no marker, clean | routing fails: 591 marker places (met1 shorts 348), all in the hub; antenna fails on 802 nets; drc fails on 118 spacing and area errors and lvs on 71 shorts, in the hub where the router left its markers (the places read); on the current RTL global route keeps 2,900 to 6,400 congested gcells in the channel table after 5 to 20 extra iterations | runF, F2, F3 |
+| Routing, DRC, LVS | no marker, clean | routing fails: 591 marker places (met1 shorts 348), all in the hub; antenna fails on 802 nets; drc fails on 118 spacing and area errors and lvs on 71 shorts, in the hub where the router left its markers (the places read); on the current RTL global route converges with no overflow; detailed route in progress | runF, F4 |
 | Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes (no antenna repair, so no diodes on clock nets) | runF |
 | Layer RC against extraction | 5% C, 10% R | fail on the earlier routed database: slow-corner C +16.9%, +9.2%, +13.3%, -4.1% on met1 to met4, R within 3%, vias far off | drt-6b8a6ff |
 | Stage margins | within 0.2 ns of sign-off | fail at the clock-tree stage: 16 of the 100 worst endpoints more than 0.2 ns above extracted slack, worst 1.056 ns (scan-enable pins, held constant in sign-off, left out); placement and global-route stages within | runF |
 | Scan | 8 chains, core_clk chains within 5% | chains 0 to 6 of 978 or 979 flip-flops, chain 7 of 101 hclk flip-flops; `make scan_test` shifts every chain of the final netlist | runF |
 | No unknown control output after reset | four-state simulation | `make xcheck` passes on the current RTL | xcheck-f6b1cff |
-| Cells as placed | about 38,000 | 57,056 synthesized, 68,799 placed and 71,295 after the clock tree (taps aside), `MULTIPLIERS = 1` | F3 |
+| Cells as placed | about 38,000 | 57,056 synthesized, 69,146 placed (taps aside), `MULTIPLIERS = 1` | F4 |
 | Sustained record rate | 4 cycles a record | 4 | fn2, bench `workload` |
 | 256 updates of a sweep | 15,552 cycles (200 us) | 12,326 (pipelined RTL); 11,304 before | fn2, ci-17d4f45, bench `workload` |
 | Bench, ten runs | all pass | all pass on the current RTL | fn2 |
@@ -59,37 +62,36 @@ needed.
 
 ### Open
 
-- Routing. On the current RTL global route does not converge (F2, F3): from
-  the 15th extra iteration on it swings between about 1,300 and 4,700
-  congested gcells, nearly all between (1000, 900) and (1500, 1100) um, in
-  and around the register bank's channel table (256 four-bit entries as
-  flip-flops with three 16-to-1 read ports). There the placement stands at
-  full density in 20 um windows, largely in repair buffers of the table's
-  high-fanout write and select nets (`buf_16`, `buf_12`, `buf_8` in the
-  densest window of F3). Neither the routability mode (T2) nor a 5% overflow
-  stop (F3) thinned it (runs/2026-12-23-placement-timing.rst). The route
-  stage now goes on past 40 iterations with a warning, so a run reaches
-  sign-off, but no run of the current RTL has reached detailed route.
+- Routing. Global route of the current RTL converges (F4) since the placer
+  keeps its own repair buffers and spreads them; before, repair buffers of the
+  channel table's high-fanout nets were legalized into the table, which stood
+  at full density, and global route did not converge there (F2, F3). F4's
+  detailed route was running when this was written (7,386 markers after its
+  third iteration).
 - Antennas. The route stage inserts a diode beside each pin that breaks a rule
-  on the global routes and routes again; on runF's database that took 918
-  antenna nets to 499 (ant3). Pins on clock nets (162 there) are left, and
-  the step has not yet run ahead of a detailed route.
-- `make signoff` has not run from a clean checkout to its end: runG, F2 and F3
-  were each stopped in global route. The last whole sign-off run is of the RTL
-  of c50efa0 (runF); equivalence, crossings and gate-level simulation have not
-  been run on the current RTL.
-- Setup after the clock tree: -0.622 ns, TNS -557.8 ns (F3), from +1.563 ns at
-  placement; the tree's insertion (4.179 ns extracted on runF, against
-  3.5 ns) and skew (0.942 ns) cost the placement's margin. Sign-off on runF
-  also fails on slew (350 pins over 0.75 ns at ss) and on clock-pin slew at
-  tt (1,366 of 6,948 pins over 150 ps).
+  on the global routes and routes again, up to three rounds: on F4's clock-tree
+  database 1,237 antenna nets fell to 734, 564 and 474 (R5; F4 itself ran one
+  round). Pins on clock nets (124 to 128) are left, a diode on a pin that
+  already has one is added again, and none of it has yet been judged after
+  detailed route.
+- `make signoff` has not yet run from a clean checkout to its end: runG, F2 and
+  F3 were stopped in global route, and F4 was in detailed route when this was
+  written. The last whole sign-off run is of the RTL of c50efa0 (runF);
+  equivalence, crossings and gate-level simulation have not been run on the
+  current RTL.
+- Setup after the clock tree: -0.267 ns, TNS -40.0 ns (F4), from +1.590 ns at
+  placement, and -1.024 ns after global-route repair with global-route
+  parasitics; the tree's insertion (3.911 ns, against 3.5 ns) costs the
+  placement's margin. Sign-off on runF also failed on slew (350 pins over
+  0.75 ns at ss) and on clock-pin slew at tt (1,366 of 6,948 pins over
+  150 ps).
 - The stage-margin check fails at the clock-tree stage (worst 1.056 ns above
   extracted slack, runF). On the earlier routed database the layer RC table
   overstated the slow corner's met1 to met3 capacitance by 9 to 17%
   (runs/2026-12-22-own-checks.rst); the own RC check cannot judge vias, since
   the kit's extraction rules and technology LEF carry no via resistance.
 - The floorplan check's change to the frozen outline was seen to pass on
-  placed databases of the pipelined RTL (F3, T2) but has not been seen to fail
+  placed databases of the pipelined RTL (F3, T2, T4) but has not been seen to fail
   on a bad one.
 - Mutants that survive without a test: `determinant[0]`, `written_high` and
   the multiplier's `start` change no output by reading (no proof), and
@@ -111,7 +113,7 @@ It runs `signoff run signoff/acr_bank.toml --only lock,design,bench,coverage,mut
 then the flow through synthesis, floorplan and placement, `signoff run --early`
 on the placed database, and the floorplan check. It took 30 minutes on a clean
 clone of commit 5166277 (run ciG), 24 of them in placement; placement now
-takes 29 minutes (F3).
+takes 22 minutes (F4).
 
 Other targets: `make kit` (the run-time technology set-up under `build/kit`),
 `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`,
