@@ -47,10 +47,13 @@ set violations [drt::detailed_route_num_drvs]
 puts [format "route: detailed route took %d s, %d violations" [expr {[clock seconds] - $start}] $violations]
 
 # Repair antennas the detailed routes still break, and route those nets again
-# Each round reruns the router, so it runs only on a clean route and when the check finds a net.
+# Each round reruns the router from its first iteration: on F4 the first route took 43
+# minutes to no marker, and the round after repair_antennas began again with over 39,000
+# markers. So one round runs, only on a clean route and when the check finds a net; the
+# diodes of the global-route stage do most of the work.
 set remaining [check_antennas]
 puts "route: antenna nets after detailed route: $remaining"
-for {set round 2} {$violations == 0 && $remaining > 0 && $round <= 3} {incr round} {
+for {set round 2} {$violations == 0 && $remaining > 0 && $round <= 2} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   check_placement
   detailed_route -output_drc $::block_dir/5_route_drc.rpt \
