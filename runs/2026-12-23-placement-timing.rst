@@ -189,3 +189,12 @@ antenna nets. With global-route parasitics core_clk read -1.024 ns, TNS
 -1,106.1 ns, hold -0.012 ns. The detailed router's markers after its first
 three iterations were 18,021, 17,068 and 7,386 (runF: 66,920, 44,657 and
 41,840), about 9 minutes an iteration with 8 threads.
+
+The detailed route then converged: markers 18,021, 17,068, 7,386, 1,332, 459,
+161, 54, 19, 19, 11, 11 and 0 after iterations 1 to 12, in 2,795 s (runF left
+665 after 12). ``check_antennas`` found 766 nets on the detailed routes (838
+pins), so the stage's antenna round ran: ``repair_antennas`` inserted about
+5,950 diodes in its five iterations, and the detailed route that followed
+started again from its first iteration, with 78,980 markers after it and
+37,665 after the next. Since commit (detailed route: one antenna round) the
+stage runs at most this one round.

@@ -17,8 +17,10 @@ reads -0.267 ns (TNS -40.0 ns) after the clock tree and its repair (run F4,
 in 81 s with no overflow, now that the placer spreads its own repair buffers;
 before, they were legalized into the register bank's channel table and global
 route did not converge there (F2, F3; runs/2026-12-23-placement-timing.rst).
-F4's detailed route had 7,386 markers after its third iteration when this was
-written. The RTL of commit c50efa0 was routed, streamed to GDS and put through
+F4's detailed route reached no marker after its twelfth iteration (2,795 s
+with 8 threads, against 665 markers left on runF); its antenna round after
+detailed route (766 antenna nets, about 5,950 diodes) reruns the router from
+its first iteration and was running when this was written. The RTL of commit c50efa0 was routed, streamed to GDS and put through
 a whole sign-off run (run runF), which failed on slack, routing, antenna, drc,
 lvs, electrical and clocks and passed the other 21 checks
 (runs/2026-12-22-routing.rst, runs/signoff.csv).
@@ -42,7 +44,7 @@ not on extraction.
 | core_clk insertion delay | at most 3.5 ns | 3.911 ns with placement parasitics after the tree (miss); 4.179 ns by `make check_clock` with sign-off's ss parasitics on the RTL of c50efa0 | F4, runF |
 | core_clk skew | at most 0.6 ns | 0.304 ns with placement parasitics after the tree; 0.942 ns extracted on the RTL of c50efa0 (miss) | F4, runF |
 | Static IR drop | 3% of 1.8 V | ir passes | runF |
-| Routing, DRC, LVS | no marker, clean | routing fails: 591 marker places (met1 shorts 348), all in the hub; antenna fails on 802 nets; drc fails on 118 spacing and area errors and lvs on 71 shorts, in the hub where the router left its markers (the places read); on the current RTL global route converges with no overflow; detailed route in progress | runF, F4 |
+| Routing, DRC, LVS | no marker, clean | routing fails: 591 marker places (met1 shorts 348), all in the hub; antenna fails on 802 nets; drc fails on 118 spacing and area errors and lvs on 71 shorts, in the hub where the router left its markers (the places read); on the current RTL global route converges with no overflow and detailed route reaches no marker after iteration 12; antenna nets 766 after detailed route; sign-off not yet run | runF, F4 |
 | Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes (no antenna repair, so no diodes on clock nets) | runF |
 | Layer RC against extraction | 5% C, 10% R | fail on the earlier routed database: slow-corner C +16.9%, +9.2%, +13.3%, -4.1% on met1 to met4, R within 3%, vias far off | drt-6b8a6ff |
 | Stage margins | within 0.2 ns of sign-off | fail at the clock-tree stage: 16 of the 100 worst endpoints more than 0.2 ns above extracted slack, worst 1.056 ns (scan-enable pins, held constant in sign-off, left out); placement and global-route stages within | runF |
@@ -66,8 +68,9 @@ needed.
   keeps its own repair buffers and spreads them; before, repair buffers of the
   channel table's high-fanout nets were legalized into the table, which stood
   at full density, and global route did not converge there (F2, F3). F4's
-  detailed route was running when this was written (7,386 markers after its
-  third iteration).
+  detailed route reached no marker after iteration 12 (2,795 s); the antenna
+  round after it reruns the router from its first iteration (78,980 markers
+  after it) and was running when this was written.
 - Antennas. The route stage inserts a diode beside each pin that breaks a rule
   on the global routes and routes again, up to three rounds: on F4's clock-tree
   database 1,237 antenna nets fell to 734, 564 and 474 (R5; F4 itself ran one
@@ -75,8 +78,8 @@ needed.
   already has one is added again, and none of it has yet been judged after
   detailed route.
 - `make signoff` has not yet run from a clean checkout to its end: runG, F2 and
-  F3 were stopped in global route, and F4 was in detailed route when this was
-  written. The last whole sign-off run is of the RTL of c50efa0 (runF);
+  F3 were stopped in global route, and F4 was in the antenna round of its detailed
+  route when this was written. The last whole sign-off run is of the RTL of c50efa0 (runF);
   equivalence, crossings and gate-level simulation have not been run on the
   current RTL.
 - Setup after the clock tree: -0.267 ns, TNS -40.0 ns (F4), from +1.590 ns at
