@@ -196,5 +196,5 @@ The detailed route then converged: markers 18,021, 17,068, 7,386, 1,332, 459,
 pins), so the stage's antenna round ran: ``repair_antennas`` inserted about
 5,950 diodes in its five iterations, and the detailed route that followed
 started again from its first iteration, with 78,980 markers after it and
-37,665 after the next. Since commit (detailed route: one antenna round) the
+37,665 after the next. Since commit bf9ac18 the
 stage runs at most this one round.
