@@ -45,7 +45,7 @@ not on extraction.
 | core_clk skew | at most 0.6 ns | 0.304 ns with placement parasitics after the tree; 0.942 ns extracted on the RTL of c50efa0 (miss) | F4, runF |
 | Static IR drop | 3% of 1.8 V | ir passes | runF |
 | Routing, DRC, LVS | no marker, clean | routing fails: 591 marker places (met1 shorts 348), all in the hub; antenna fails on 802 nets; drc fails on 118 spacing and area errors and lvs on 71 shorts, in the hub where the router left its markers (the places read); on the current RTL global route converges with no overflow and detailed route reaches no marker after iteration 12; antenna nets 766 after detailed route; sign-off not yet run | runF, F4 |
-| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes (no antenna repair, so no diodes on clock nets) | runF |
+| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes on F4's global-route database (1,258 antenna diodes, none on clock nets; 56 hold buffers, all `dlygate4sd3_1`) and on runF's routed one | f4-cells, runF |
 | Layer RC against extraction | 5% C, 10% R | fail on the earlier routed database: slow-corner C +16.9%, +9.2%, +13.3%, -4.1% on met1 to met4, R within 3%, vias far off | drt-6b8a6ff |
 | Stage margins | within 0.2 ns of sign-off | fail at the clock-tree stage: 16 of the 100 worst endpoints more than 0.2 ns above extracted slack, worst 1.056 ns (scan-enable pins, held constant in sign-off, left out); placement and global-route stages within | runF |
 | Scan | 8 chains, core_clk chains within 5% | chains 0 to 6 of 978 or 979 flip-flops, chain 7 of 101 hclk flip-flops; `make scan_test` shifts every chain of the final netlist | runF |
