@@ -195,6 +195,8 @@ The detailed route then converged: markers 18,021, 17,068, 7,386, 1,332, 459,
 665 after 12). ``check_antennas`` found 766 nets on the detailed routes (838
 pins), so the stage's antenna round ran: ``repair_antennas`` inserted about
 5,950 diodes in its five iterations, and the detailed route that followed
-started again from its first iteration, with 78,980 markers after it and
-37,665 after the next. Since commit bf9ac18 the
+started again from its first iteration, with 78,980 markers after it, then
+37,665, 32,427, 20,594, 15,712 and 12,940 after iterations 1 to 5, about ten
+minutes each; it had not ended when this record was written, so F4 has not
+yet reached the final database, GDS or sign-off. Since commit bf9ac18 the
 stage runs at most this one round.

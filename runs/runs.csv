@@ -37,6 +37,6 @@ T4,bbb29ac (working tree before the commit),placement,"57,056 synthesized",+1.59
 g5-t4,bbb29ac configuration on T4's placed database,global route without the clock tree,,,,,"0 (69 s; 104 congested gcells after 5 extra iterations)",not run,,2026-12-23-placement-timing.rst
 F2b,"F2's products through the tree, route stages of 85c18f7","global route, stopped","57,056 synthesized",,,,"3,411 congested gcells after 35 extra iterations; stopped",not reached,,2026-12-23-placement-timing.rst
 R5,working tree of the three-round antenna step on F4's clock-tree database,global route with three antenna rounds,"57,056 synthesized",-0.885 after repair (global-route parasitics),-1290.9,-0.015,0 (83 s; each round 85 to 89 s),"antenna nets 1,237, 734, 564, 474",,2026-12-23-placement-timing.rst
-F4,bbb29ac (make signoff on a clean clone),"detailed route to no marker (iteration 12, 2,795 s); antenna round running","57,056 synthesized; 69,146 placed",+1.590 placed; -0.267 after the tree; -1.024 after global-route repair (global-route parasitics),-40.0 after the tree; -1106.1 after global-route repair,-0.012 after global-route repair,"0 (81 s; 85 s with the diodes)","18,021 after the first iteration, 7,386 after the third, 0 after the twelfth; 766 antenna nets after detailed route",50 placed,2026-12-23-placement-timing.rst
+F4,bbb29ac (make signoff on a clean clone),"detailed route to no marker (iteration 12, 2,795 s); antenna round not ended (12,940 markers after its fifth iteration)","57,056 synthesized; 69,146 placed",+1.590 placed; -0.267 after the tree; -1.024 after global-route repair (global-route parasitics),-40.0 after the tree; -1106.1 after global-route repair,-0.012 after global-route repair,"0 (81 s; 85 s with the diodes)","18,021 after the first iteration, 7,386 after the third, 0 after the twelfth; 766 antenna nets after detailed route",50 placed,2026-12-23-placement-timing.rst
 t4-early,bbb29ac configuration on T4's placed database (F4's placement),signoff run --early and the floorplan check,"57,056 synthesized",,,,,,,2026-12-23-placement-timing.rst
 f4-cells,bbb29ac,scripts/check_cells.tcl on F4's global-route database,,,,,,,,README.md
