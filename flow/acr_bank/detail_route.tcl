@@ -46,22 +46,14 @@ detailed_route -output_drc $::block_dir/5_route_drc.rpt -drc_report_iter_step 1 
 set violations [drt::detailed_route_num_drvs]
 puts [format "route: detailed route took %d s, %d violations" [expr {[clock seconds] - $start}] $violations]
 
-# Repair antennas the detailed routes still break, and route those nets again
-# Each round reruns the router from its first iteration: on F4 the first route took 43
-# minutes to no marker, and the round after repair_antennas began again with over 39,000
-# markers. So one round runs, only on a clean route and when the check finds a net; the
-# diodes of the global-route stage do most of the work.
+# Antennas left on the detailed routes are reported, not repaired here
+# A repair round after the detailed route reruns the router from its first iteration: on
+# F4 the first route took 45 minutes to no marker, and after repair_antennas (5,950 diodes
+# with a 30% ratio margin) the router began again with 78,980 markers and still held
+# 12,940 after its sixth iteration, 70 minutes later. The diode rounds of the global-route
+# stage do the repair; what they leave stands in the sign-off antenna check.
 set remaining [check_antennas]
 puts "route: antenna nets after detailed route: $remaining"
-for {set round 2} {$violations == 0 && $remaining > 0 && $round <= 2} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  check_placement
-  detailed_route -output_drc $::block_dir/5_route_drc.rpt \
-    -droute_end_iter $route_end_iteration -save_guide_updates -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  set remaining [check_antennas]
-  puts "route: after round $round, $violations violations and $remaining antenna nets"
-}
 set_thread_count $::threads
 
 report_wire_length -detailed_route -summary
