@@ -79,11 +79,14 @@ foreach gate $gates {
 }
 puts "clock: [llength $gates] clock gates, $copies copies added, each beside its registers"
 
-# Drive every group of up to 40 registers within 150 um from a leaf buffer
+# Drive every group of up to 20 registers within 100 um from a leaf buffer
 # Gated and free registers get the same leaf. The SRAM clock pins join the free
-# registers beside them, so that no macro has a tree of its own.
-set leaf_size 40
-set leaf_span [expr {round(150 * $dbu)}]
+# registers beside them, so that no macro has a tree of its own. Leaves of 40 within
+# 150 um left 3,201 of 8,102 sinks over the 150 ps clock-pin slew limit at tt (placement
+# parasitics, trial ck1800); leaves of 20 within 100 um left none, worst 144 ps, for
+# 0.10 ns more insertion (3.836 ns against 3.734 ns, trial ck3).
+set leaf_size 20
+set leaf_span [expr {round(100 * $dbu)}]
 set leaf_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set taps {}
 set free_sinks {}
@@ -117,7 +120,8 @@ lappend taps {*}$free_leaves
 puts "clock: $leaves leaf buffers, [llength $taps] gates and free leaves on the trunk"
 
 # Drive the taps from region buffers
-set region_size 8
+# Twelve taps a region keep the number of chains at the pin near that of the larger leaves.
+set region_size 12
 set region_span [expr {round(600 * $dbu)}]
 set trunk_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set regions [drive_groups $taps $region_size $region_span $trunk_buffer clock_region]
@@ -128,8 +132,12 @@ foreach input $regions {
 
 # Drive every region from the pin through its own chain of repeaters
 # Each chain starts beside the pin buffer, which then drives only repeater inputs. At the
-# slow corner a clkbuf_16 covers about 1 mm in 0.5 ns at any spacing from 0.8 to 1.5 mm,
-# and 1.1 mm keeps the slew at each repeater under 0.5 ns.
+# slow corner most of a clkbuf_16 stage is its own delay (about 0.35 ns at 0.35 ns input
+# slew), so long stages are faster: 1.1 mm took 0.62 ns a stage (F4), 2 mm 0.80 to 0.95 ns.
+# On F4's placement the trial tree's latest sink reads 3.734, 3.727 and 3.689 ns at 1.8,
+# 2.0 and 2.4 mm (trials ck1800, ck2000, ck2400), against 3.911 ns for F4's own tree at
+# 1.1 mm. 1.8 mm keeps the slew at a repeater input near 0.5 ns, since global routes
+# already brought a region input of F4 to 0.82 ns against the 0.75 ns limit.
 set pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {[[$block getCoreArea] yMin] + 3 * $dbu}]
@@ -140,7 +148,7 @@ lappend trunk_nets $pin_net
 foreach input $regions {
   $input connect $pin_net
 }
-set repeater_distance [expr {round(1100 * $dbu)}]
+set repeater_distance [expr {round(1800 * $dbu)}]
 set repeated [repeat_long_wires $pin_net $repeater_distance $trunk_buffer clock_repeater]
 lappend trunk_nets {*}$repeated
 
