@@ -80,19 +80,16 @@ proc congested_gcells {report} {
 # routing and sign-off, whose routing and drc checks then judge what is left; the run table
 # records the overflow. Routes that converged here did so within 30 (runA, runB, runF); F2's
 # stood at 3,000 to 4,700 congested gcells from iteration 25 to 35, about a minute each.
-proc route_globally {congestion label} {
-  file delete -force $congestion
-  set start [clock seconds]
-  global_route -congestion_iterations 40 -congestion_report_file $congestion \
-    -congestion_report_iter_step 5 -allow_congestion -verbose
-  set left [congested_gcells $congestion]
-  puts [format "route: %s took %d s, %d congested gcells left" $label [expr {[clock seconds] - $start}] $left]
-  if {$left > 0} {
-    puts "route: warning: $label ends with $left congested gcells (report $congestion)"
-  }
-}
 set congestion $::block_dir/5_1_congestion.rpt
-route_globally $congestion "global route"
+file delete -force $congestion
+set start [clock seconds]
+global_route -congestion_iterations 40 -congestion_report_file $congestion \
+  -congestion_report_iter_step 5 -allow_congestion -verbose
+set left [congested_gcells $congestion]
+puts [format "route: global route took %d s, %d congested gcells left" [expr {[clock seconds] - $start}] $left]
+if {$left > 0} {
+  puts "route: warning: global route ends with $left congested gcells (report $congestion)"
+}
 estimate_parasitics -global_routing
 report_stage global
 report_checks -path_delay max -scenes slow -fields {slew cap input_pin fanout} -format full_clock_expanded
@@ -130,30 +127,54 @@ global_route -end_incremental -congestion_report_file $congestion
 puts [format "route: repair after global route took %d s" [expr {[clock seconds] - $start}]]
 estimate_parasitics -global_routing
 
-# Repair antennas by diodes, then route globally again from scratch
-# repair_antennas' own reroute of the changed nets did not end in 90 minutes after its
-# diodes (runD), nor in 15 with -allow_congestion (runE): the incremental maze router
-# finds no free path in the hub. A diode goes beside every gate pin that breaks a rule on
-# the global routes, and the whole design is routed again with them. Pins on clock nets
-# are left to the count, since only clock cells may stand on a clock net.
+# Repair slew and capacitance again on the global routes themselves
+# The timing repair sees placement estimates on every net it changes, and the routes of
+# those nets then broke the slew limit again: 565 pins over 0.75 ns on F4's database. On
+# the routes' own parasitics the resizer left 7 of them, in 110 s (trial rt3). It comes
+# before the antenna repair, since after it the resizer stops on its parasitics (EST-0104,
+# trials rt5 and rt6).
+set start [clock seconds]
+global_route -start_incremental
+repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $congestion
+puts [format "route: design-rule repair on the global routes took %d s" [expr {[clock seconds] - $start}]]
+estimate_parasitics -global_routing
+
+# Repair antennas by jumpers and diodes
+# Its incremental reroute did not end in 90 minutes on runD's congested placement; on F4's
+# placement it took 1,237 antenna nets to 9 in 111 s (trial rt2).
 set antenna_report $::block_dir/5_1_antenna.rpt
-set after [check_antennas -report_file $antenna_report]
-puts "route: antenna nets after global route: $after"
-# Each new route moves other nets, which then break the rule in their turn: up to three rounds
-# (one round took F4's 1,237 antenna nets to 734).
-for {set round 1} {$round <= 3 && $after > 0} {incr round} {
-  lassign [insert_antenna_diodes $antenna_report sky130_fd_sc_hd__diode_2 antenna_diode] diodes clock_pins
-  puts "route: antenna round $round: $diodes diodes inserted, $clock_pins clock-net pins left"
-  if {$diodes == 0} {
-    break
+set before [check_antennas]
+puts "route: antenna nets after global route: $before"
+set start [clock seconds]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3
+puts [format "route: antenna repair took %d s" [expr {[clock seconds] - $start}]]
+puts "route: antenna nets after repair: [check_antennas]"
+
+# Take the diodes off the clock nets
+# Only clock buffers, inverters and gates may stand on a clock net, so the clock nets keep
+# what their jumpers did not repair.
+set block [ord::get_db_block]
+set diodes 0
+set clock_diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+    continue
   }
-  detailed_placement
-  check_placement
-  global_connect
-  route_globally $congestion "global route with the diodes of round $round"
-  set after [check_antennas -report_file $antenna_report]
-  puts "route: antenna nets after round $round: $after"
+  set net [[$inst findITerm DIODE] getNet]
+  if {$net ne "NULL" && [is_clock_net $net]} {
+    odb::dbInst_destroy $inst
+    incr clock_diodes
+  } else {
+    incr diodes
+  }
 }
+puts "route: $diodes antenna diodes kept, $clock_diodes taken off clock nets"
+
+set after [check_antennas -report_file $antenna_report]
+puts "route: antenna nets left: $after"
 
 # Keep the global-route slack for the margin check
 estimate_parasitics -global_routing
