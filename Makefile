@@ -58,6 +58,12 @@ include flow/acr_bank/stages.mk
 # Routing, final database, GDS and hand-off views
 include flow/acr_bank/route.mk
 
+# Sign-off output and the parasitics that the own checks read from it
+# They stand ahead of the checks' own empty defaults.
+SIGNOFF_OUT ?= build/signoff/acr_bank
+SIGNOFF_ARGS ?=
+SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+
 # The project's own checks of targets that sign-off does not measure
 include scripts/checks.mk
 
@@ -77,10 +83,6 @@ xcheck:
 
 # Sign-off: rebuild to GDS, run every check of the command, then the project's own scripts
 # The own scripts run even when the command fails, and the target fails if either did.
-SIGNOFF_OUT ?= build/signoff/acr_bank
-SIGNOFF_ARGS ?=
-SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
-
 .PHONY: signoff own_checks
 signoff: gds
 	@status=0; \
