@@ -5,7 +5,7 @@ if {[info exists ::env(BLOCK_DIR)]} {
   set ::block_dir $::env(BLOCK_DIR)
 }
 read_kit
-read_db $::block_dir/5_route.odb
+read_db $::block_dir/5_eco.odb
 set block [ord::get_db_block]
 
 # Collect the kit's decap and filler cells that the dont-use list allows

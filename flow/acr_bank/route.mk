@@ -6,9 +6,10 @@ VIEWS_DIR := $(BLOCK_DIR)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ROUTE_ENV := BLOCK_DIR=$(BLOCK_DIR)
 
-.PHONY: route final gds views route_picture
+.PHONY: route eco final gds views route_picture
 
 route: $(BLOCK_DIR)/5_route.odb
+eco: $(BLOCK_DIR)/5_eco.odb
 final: $(BLOCK_DIR)/6_final.odb
 gds: $(BLOCK_DIR)/6_final.gds
 route_picture: $(BLOCK_DIR)/6_final.png
@@ -21,8 +22,18 @@ $(BLOCK_DIR)/5_1_grt.odb: $(CTS_DB) flow/acr_bank/route.tcl scripts/endpoint_sla
 $(BLOCK_DIR)/5_route.odb: $(BLOCK_DIR)/5_1_grt.odb flow/acr_bank/detail_route.tcl $(FUNC_SDC) $(SETUP_FILES)
 	$(ROUTE_ENV) $(OPENROAD) -log $(BLOCK_DIR)/5_route.log flow/acr_bank/detail_route.tcl
 
+# Extract the routes in a session of their own
+$(BLOCK_DIR)/5_route_rc.slow.spef: $(BLOCK_DIR)/5_route.odb flow/acr_bank/extract.tcl $(SETUP_FILES)
+	$(ROUTE_ENV) EXTRACT_DB=$(BLOCK_DIR)/5_route.odb EXTRACT_PREFIX=$(BLOCK_DIR)/5_route_rc \
+	  $(OPENROAD) -log $(BLOCK_DIR)/5_extract.log flow/acr_bank/extract.tcl
+
+# Repair slew and hold on the extracted routes and route the changed nets
+$(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/5_route.odb $(BLOCK_DIR)/5_route_rc.slow.spef flow/acr_bank/eco.tcl \
+	  $(FUNC_SDC) $(SETUP_FILES)
+	$(ROUTE_ENV) $(OPENROAD) -log $(BLOCK_DIR)/5_eco.log flow/acr_bank/eco.tcl
+
 # Filler, supplies and the final database
-$(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/5_route.odb flow/acr_bank/final.tcl $(SETUP_FILES)
+$(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/5_eco.odb flow/acr_bank/final.tcl $(SETUP_FILES)
 	$(ROUTE_ENV) $(OPENROAD) -log $(BLOCK_DIR)/6_final.log flow/acr_bank/final.tcl
 
 $(BLOCK_DIR)/6_final.def: $(BLOCK_DIR)/6_final.odb
