@@ -6,7 +6,9 @@ if {[info exists ::env(BLOCK_DIR)]} {
   set ::block_dir $::env(BLOCK_DIR)
 }
 read_kit
-read_db $::block_dir/5_route.odb
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_db $::block_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc $::func_sdc
 apply_kit
@@ -31,7 +33,7 @@ proc report_eco {label} {
 
 # Read the extracted parasitics of the routed database
 foreach corner {slow fast} {
-  read_spef -corner $corner $::block_dir/5_route_rc.$corner.spef
+  read_spef -corner $corner $::block_dir/${input}_rc.$corner.spef
 }
 report_eco before
 
@@ -133,7 +135,7 @@ foreach reach {0 10 30} {
     destroy_wires $nets
   }
   set failed [catch {
-    detailed_route -output_drc $::block_dir/5_eco_drc.rpt -droute_end_iter $route_end_iteration \
+    detailed_route -output_drc $::block_dir/${output}_drc.rpt -droute_end_iter $route_end_iteration \
       -save_guide_updates -verbose 1
   } message]
   if {!$failed} {
@@ -148,7 +150,7 @@ set_thread_count $::threads
 puts [format "eco: detailed route took %d s, %d violations" [expr {[clock seconds] - $start}] $violations]
 set remaining [check_antennas]
 puts "eco: antenna nets after the ECO: $remaining"
-write_db $::block_dir/5_eco.odb
+write_db $::block_dir/$output.odb
 
 if {$violations > 0} {
   puts "eco: warning: $violations router violations remain"

@@ -23,14 +23,20 @@ $(BLOCK_DIR)/5_route.odb: $(BLOCK_DIR)/5_1_grt.odb flow/acr_bank/detail_route.tc
 	$(ROUTE_ENV) $(OPENROAD) -log $(BLOCK_DIR)/5_route.log flow/acr_bank/detail_route.tcl
 
 # Extract the routes in a session of their own
-$(BLOCK_DIR)/5_route_rc.slow.spef: $(BLOCK_DIR)/5_route.odb flow/acr_bank/extract.tcl $(SETUP_FILES)
-	$(ROUTE_ENV) EXTRACT_DB=$(BLOCK_DIR)/5_route.odb EXTRACT_PREFIX=$(BLOCK_DIR)/5_route_rc \
-	  $(OPENROAD) -log $(BLOCK_DIR)/5_extract.log flow/acr_bank/extract.tcl
+$(BLOCK_DIR)/%_rc.slow.spef: $(BLOCK_DIR)/%.odb flow/acr_bank/extract.tcl $(SETUP_FILES)
+	$(ROUTE_ENV) EXTRACT_DB=$(BLOCK_DIR)/$*.odb EXTRACT_PREFIX=$(BLOCK_DIR)/$*_rc \
+	  $(OPENROAD) -log $(BLOCK_DIR)/$*_extract.log flow/acr_bank/extract.tcl
 
-# Repair slew and hold on the extracted routes and route the changed nets
-$(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/5_route.odb $(BLOCK_DIR)/5_route_rc.slow.spef flow/acr_bank/eco.tcl \
+# Repair slew and hold on the extracted routes and route the changed nets, in two rounds
+# The first round's new buffers are sized on estimated wires: on F6 it mended hold and 36
+# slew pins but left 43 others, among them two of its own buffers at 1.63 ns (F6e).
+$(BLOCK_DIR)/5_eco1.odb: $(BLOCK_DIR)/5_route.odb $(BLOCK_DIR)/5_route_rc.slow.spef flow/acr_bank/eco.tcl \
 	  $(FUNC_SDC) $(SETUP_FILES)
-	$(ROUTE_ENV) $(OPENROAD) -log $(BLOCK_DIR)/5_eco.log flow/acr_bank/eco.tcl
+	$(ROUTE_ENV) ECO_INPUT=5_route ECO_OUTPUT=5_eco1 $(OPENROAD) -log $(BLOCK_DIR)/5_eco1.log flow/acr_bank/eco.tcl
+
+$(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/5_eco1.odb $(BLOCK_DIR)/5_eco1_rc.slow.spef flow/acr_bank/eco.tcl \
+	  $(FUNC_SDC) $(SETUP_FILES)
+	$(ROUTE_ENV) ECO_INPUT=5_eco1 ECO_OUTPUT=5_eco $(OPENROAD) -log $(BLOCK_DIR)/5_eco.log flow/acr_bank/eco.tcl
 
 # Filler, supplies and the final database
 $(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/5_eco.odb flow/acr_bank/final.tcl $(SETUP_FILES)
