@@ -40,3 +40,22 @@ R5,working tree of the three-round antenna step on F4's clock-tree database,glob
 F4,bbb29ac (make signoff on a clean clone),"detailed route to no marker (iteration 12, 2,795 s); antenna round not ended (12,940 markers after its fifth iteration)","57,056 synthesized; 69,146 placed",+1.590 placed; -0.267 after the tree; -1.024 after global-route repair (global-route parasitics),-40.0 after the tree; -1106.1 after global-route repair,-0.012 after global-route repair,"0 (81 s; 85 s with the diodes)","18,021 after the first iteration, 7,386 after the third, 0 after the twelfth; 766 antenna nets after detailed route",50 placed,2026-12-23-placement-timing.rst
 t4-early,bbb29ac configuration on T4's placed database (F4's placement),signoff run --early and the floorplan check,"57,056 synthesized",,,,,,,2026-12-23-placement-timing.rst
 f4-cells,bbb29ac,scripts/check_cells.tcl on F4's global-route database,,,,,,,,README.md
+F5,82c4874 (make signoff on a clean clone),"GDS, whole sign-off run and own scripts (136 min); SIGNOFF FAIL, 21 pass","57,046 synthesized; 69,146 placed",+1.590 placed; +0.627 extracted (sign-off),,-0.0132 at ff (sign-off),0 (three diode rounds),"0 after detailed route (2,722 s); 544 antenna nets",50 placed,2026-12-23-first-clean-signoff.rst
+ck1100,82c4874 clock stage on F4's placement,trial clock tree,,,,,,,,2026-12-23-first-clean-signoff.rst
+ck1800,working tree before ad2346d (repeaters 1.8 mm apart),trial clock tree,,,,,,,,2026-12-23-first-clean-signoff.rst
+ck2000,working tree before ad2346d (repeaters 2.0 mm apart),trial clock tree,,,,,,,,2026-12-23-first-clean-signoff.rst
+ck2400,working tree before ad2346d (repeaters 2.4 mm apart),trial clock tree,,,,,,,,2026-12-23-first-clean-signoff.rst
+ckg,working tree before ad2346d (gates of 10 without leaves),trial clock tree (stopped after padding),,,,,,,,2026-12-23-first-clean-signoff.rst
+ck3,ad2346d clock stage on F4's placement,trial clock tree,,,,,,,,2026-12-23-first-clean-signoff.rst
+ck4,ad2346d with gate copies of 20 within 100 um,trial clock tree,,,,,,,,2026-12-23-first-clean-signoff.rst
+rt1,working tree before 11d4990 (diode rounds and a SPEF-based repair after them),global route stage on F4's clock-tree database,,-1.025 (global-route parasitics),,-0.013,0,478 antenna nets; 168 slew pins,,2026-12-23-first-clean-signoff.rst
+rt2,working tree before 11d4990 (repair_antennas),global route stage on F4's clock-tree database,,-1.005 (global-route parasitics),,+0.047,0,9 antenna nets after repair_antennas; 44 after a later repair; 348 slew pins,,2026-12-23-first-clean-signoff.rst
+rt3,repair_design on global-route parasitics after rt2,design-rule repair on the global routes,,,,,,565 slew pins before and 7 after (110 s),,2026-12-23-first-clean-signoff.rst
+rt4,11d4990 route stage on F4's clock-tree database,global route stage,,-1.144 (global-route parasitics),,+0.060,0,55 antenna nets; 114 slew pins,,2026-12-23-first-clean-signoff.rst
+rt5,working tree (repair after repair_antennas),global route stage (stopped on EST-0104),,,,,,,,2026-12-23-first-clean-signoff.rst
+rt6,working tree (repair after repair_antennas),global route stage (stopped on EST-0104),,,,,,,,2026-12-23-first-clean-signoff.rst
+eco2,5f641d0 ECO on F5's routed database,"ECO, router stopped on DRT-1231, retry stopped at 7,700 markers",,,,,,,,2026-12-23-first-clean-signoff.rst
+F6,11d4990 (F5's products from the clock tree on),"GDS and whole sign-off run; SIGNOFF FAIL, 21 pass","57,046 synthesized",+1.107 extracted (sign-off),,-0.0045 at ff (sign-off),0,"0 after detailed route (2,758 s); 264 antenna nets",,2026-12-23-first-clean-signoff.rst
+F6e,5f641d0 (F6's routed database through one ECO round),"GDS, whole sign-off run, own scripts and make views; SIGNOFF FAIL, 21 pass","57,046 synthesized",+1.107 extracted (sign-off),,+0.045 (sign-off),0,"0 after the ECO's route (821 s); 263 antenna nets",,2026-12-23-first-clean-signoff.rst
+F6e2,2d219f5 (F6e's ECO database through the second round),"GDS, whole sign-off run and own scripts; SIGNOFF FAIL, 21 pass","57,046 synthesized",+1.107 extracted (sign-off),,+0.045 (sign-off),0,"0 after the ECO's route (491 s); 268 antenna nets",,2026-12-23-first-clean-signoff.rst
+ci5,5f641d0,.ci/run on a clean clone (27 min),,,,,,,,README.md

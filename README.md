@@ -7,26 +7,21 @@ window close and sends one frequency and phase update per channel to the clock
 synthesizer's NCO bank. It is one flat sky130hd block with ten SRAM macros,
 clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 
-![Placement of the current flow (run F4): standard cells in the logic hub at the south-west, SRAMs in grey](runs/placement.png)
+![Routed layout of run F6e: SRAMs in pink, the logic hub at the south-west, met5 straps over all](runs/routed-F6e.png)
 
-The block is **not signed off**. The current RTL (the pipelined RTL of commit
-5166277 with one copy of the forget shift for each sums word, commit f6b1cff)
-meets setup at placement with +1.590 ns at ss and no failing endpoint, and
-reads -0.267 ns (TNS -40.0 ns) after the clock tree and its repair (run F4,
-`make signoff` on a clean clone of commit bbb29ac). Its global route converges
-in 81 s with no overflow, now that the placer spreads its own repair buffers;
-before, they were legalized into the register bank's channel table and global
-route did not converge there (F2, F3; runs/2026-12-23-placement-timing.rst).
-F4's detailed route reached no marker after its twelfth iteration (2,795 s
-with 8 threads, against 665 markers left on runF); its antenna round after
-detailed route (766 antenna nets, about 5,950 diodes) reruns the router from
-its first iteration and was running when this was written. The RTL of commit c50efa0 was routed, streamed to GDS and put through
-a whole sign-off run (run runF), which failed on slack, routing, antenna, drc,
-lvs, electrical and clocks and passed the other 21 checks
-(runs/2026-12-22-routing.rst, runs/signoff.csv).
-The RTL is frozen from commit c50efa0, with the changes listed in the
-specification's floorplan section; the outline is 3264.62 x 2184.16 um (die,
-7.130 mm2).
+The block is **not signed off**. `make signoff` has run from a clean checkout
+to the GDS, the whole `signoff run` and the project's own scripts (run F5,
+commit 82c4874, 136 minutes). The current flow, which restarts F5's products
+at the clock tree and adds two ECO rounds on the routed database (run F6e2,
+commit 2d219f5), meets setup (+1.107 ns at ss, extracted) and hold (+0.045 ns
+at ff) in both modes, routes with no marker, and passes drc, lvs, the grid,
+IR drop, equivalence, crossings, gate-level simulation and 14 other checks.
+It fails on 268 antenna nets, 33 slew pins at ss and 5 at tt, one
+capacitance pin, and in the own scripts on clock insertion (4.046 ns against
+3.5 ns), skew (0.755 ns against 0.6 ns) and the layer RC table
+(runs/2026-12-23-first-clean-signoff.rst, runs/signoff.csv). The RTL is
+frozen from commit c50efa0, with the changes listed in the specification's
+floorplan section; the outline is 3264.62 x 2184.16 um (die, 7.130 mm2).
 
 ## Targets
 
@@ -36,26 +31,28 @@ not on extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, core_clk | 12.86 ns | +1.590 ns placed, no failing endpoint; -0.267 ns, TNS -40.0 ns after the clock tree and its repair; -1.024 ns after global-route repair (global-route parasitics) | F4 |
-| Setup, hclk | 20 ns | +6.313 ns placed, +5.935 ns after global-route repair | F4 |
-| Setup, extracted | no violation | func -2.4065 ns, 43 of 18,124 endpoints, 20.41 ns in all (RTL of c50efa0); shift passes | runF |
-| Hold at ss and ff | no violation | passes in both modes at every corner, extracted | runF |
-| Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc and constrained pass; port skew passes | runF, f3-early (`--early`) |
-| core_clk insertion delay | at most 3.5 ns | 3.911 ns with placement parasitics after the tree (miss); 4.179 ns by `make check_clock` with sign-off's ss parasitics on the RTL of c50efa0 | F4, runF |
-| core_clk skew | at most 0.6 ns | 0.304 ns with placement parasitics after the tree; 0.942 ns extracted on the RTL of c50efa0 (miss) | F4, runF |
-| Static IR drop | 3% of 1.8 V | ir passes | runF |
-| Routing, DRC, LVS | no marker, clean | routing fails: 591 marker places (met1 shorts 348), all in the hub; antenna fails on 802 nets; drc fails on 118 spacing and area errors and lvs on 71 shorts, in the hub where the router left its markers (the places read); on the current RTL global route converges with no overflow and detailed route reaches no marker after iteration 12; antenna nets 766 after detailed route; sign-off not yet run | runF, F4 |
-| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes on F4's global-route database (1,258 antenna diodes, none on clock nets; 56 hold buffers, all `dlygate4sd3_1`) and on runF's routed one | f4-cells, runF |
-| Layer RC against extraction | 5% C, 10% R | fail on the earlier routed database: slow-corner C +16.9%, +9.2%, +13.3%, -4.1% on met1 to met4, R within 3%, vias far off | drt-6b8a6ff |
-| Stage margins | within 0.2 ns of sign-off | fail at the clock-tree stage: 16 of the 100 worst endpoints more than 0.2 ns above extracted slack, worst 1.056 ns (scan-enable pins, held constant in sign-off, left out); placement and global-route stages within | runF |
-| Scan | 8 chains, core_clk chains within 5% | chains 0 to 6 of 978 or 979 flip-flops, chain 7 of 101 hclk flip-flops; `make scan_test` shifts every chain of the final netlist | runF |
-| No unknown control output after reset | four-state simulation | `make xcheck` passes on the current RTL | xcheck-f6b1cff |
-| Cells as placed | about 38,000 | 57,056 synthesized, 69,146 placed (taps aside), `MULTIPLIERS = 1` | F4 |
-| Sustained record rate | 4 cycles a record | 4 | fn2, bench `workload` |
-| 256 updates of a sweep | 15,552 cycles (200 us) | 12,326 (pipelined RTL); 11,304 before | fn2, ci-17d4f45, bench `workload` |
-| Bench, ten runs | all pass | all pass on the current RTL | fn2 |
-| Mutants | 85% of 30, 70% of 20 | pass (group checks 2 of 2); survivors listed below | fn2 |
-| Coverage | 90% lines and branches | pass (3 of 3) | fn2 |
+| Setup, core_clk and hclk, extracted | no violation | passes in both modes at every corner; worst +1.107 ns | F6e2 (sign-off) |
+| Setup at placement | | core_clk +1.590 ns, hclk +6.313 ns | F5 |
+| Hold at ss and ff | no violation | passes; worst +0.045 ns at ff (F5 had -0.0132 ns on one scan path) | F6e2 (sign-off) |
+| Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc, constrained and port skew pass | F6e2 (sign-off) |
+| core_clk insertion delay | at most 3.5 ns | 4.046 ns with sign-off's ss parasitics (miss); 4.021 ns with placement parasitics after the tree; F5's tree 4.227 ns extracted | F6e2, F6, F5 |
+| core_clk skew | at most 0.6 ns | 0.755 ns extracted (miss); 0.308 ns with placement parasitics | F6e2, F6 |
+| Clock-pin slew at tt | 150 ps | passes (F5: 1,373 of 8,193 pins over) | F6e2 (sign-off) |
+| Slew and capacitance | 0.75 ns, Liberty limits | 33 pins over 0.75 ns at ss, 5 at tt, none at ff; one ECO buffer at 83.7 fF against 81.5 fF (miss) | F6e2 (sign-off) |
+| Static IR drop | 3% of 1.8 V | ir passes | F6e2 (sign-off) |
+| Routing, DRC, LVS | no marker, clean | no router marker, drc and lvs clean; the checks failed only on pending rows of runF that nothing fails under, now removed | F6e2 (sign-off) |
+| Antenna | no violation | 268 nets (miss); 49 on the global routes after repair_antennas | F6e2, F6 |
+| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes | F6e2 |
+| Layer RC against extraction | 5% C, 10% R | fail: slow-corner C +13.3%, +5.8%, +8.1%, -6.9% on met1 to met4, fast met4 -15.6%, R within 3%, vias not judged | F6e2 |
+| Stage margins | within 0.2 ns of sign-off | pass: worst excess 0.052 ns at placement, 0.064 ns at the tree, -0.369 ns at global route | F6e2 |
+| Scan | 8 chains, core_clk chains within 5% | chains 0 to 6 of 1,156 flip-flops, chain 7 of 101 hclk flip-flops; `make scan_test` shifts every chain of the final netlist | F6e2 |
+| No unknown control output after reset | four-state simulation | `make xcheck` passes | F6e2 |
+| Cells as placed | about 38,000 | 57,046 synthesized, 69,146 placed (taps aside), `MULTIPLIERS = 1` | F5 |
+| Sustained record rate | 4 cycles a record | 4 | F6e2, bench `workload` |
+| 256 updates of a sweep | 15,552 cycles (200 us) | 12,326 | F6e2, bench `workload` |
+| Bench, gate-level simulation | all pass | pass | F6e2 (sign-off) |
+| Mutants | 85% of 30, 70% of 20 | pass; survivors listed below | F6e2 (sign-off) |
+| Coverage | 90% lines and branches | pass | F6e2 (sign-off), ci5 |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
@@ -64,35 +61,24 @@ needed.
 
 ### Open
 
-- Routing. Global route of the current RTL converges (F4) since the placer
-  keeps its own repair buffers and spreads them; before, repair buffers of the
-  channel table's high-fanout nets were legalized into the table, which stood
-  at full density, and global route did not converge there (F2, F3). F4's
-  detailed route reached no marker after iteration 12 (2,795 s); the antenna
-  round after it reruns the router from its first iteration (78,980 markers
-  after it) and was running when this was written.
-- Antennas. The route stage inserts a diode beside each pin that breaks a rule
-  on the global routes and routes again, up to three rounds: on F4's clock-tree
-  database 1,237 antenna nets fell to 734, 564 and 474 (R5; F4 itself ran one
-  round). Pins on clock nets (124 to 128) are left, a diode on a pin that
-  already has one is added again, and none of it has yet been judged after
-  detailed route.
-- `make signoff` has not yet run from a clean checkout to its end: runG, F2 and
-  F3 were stopped in global route, and F4 was in the antenna round of its detailed
-  route when this was written. The last whole sign-off run is of the RTL of c50efa0 (runF);
-  equivalence, crossings and gate-level simulation have not been run on the
-  current RTL.
-- Setup after the clock tree: -0.267 ns, TNS -40.0 ns (F4), from +1.590 ns at
-  placement, and -1.024 ns after global-route repair with global-route
-  parasitics; the tree's insertion (3.911 ns, against 3.5 ns) costs the
-  placement's margin. Sign-off on runF also failed on slew (350 pins over
-  0.75 ns at ss) and on clock-pin slew at tt (1,366 of 6,948 pins over
-  150 ps).
-- The stage-margin check fails at the clock-tree stage (worst 1.056 ns above
-  extracted slack, runF). On the earlier routed database the layer RC table
-  overstated the slow corner's met1 to met3 capacitance by 9 to 17%
-  (runs/2026-12-22-own-checks.rst); the own RC check cannot judge vias, since
-  the kit's extraction rules and technology LEF carry no via resistance.
+- Clock tree. The final tree's latest sink is 4.021 ns with placement
+  parasitics and 4.046 ns extracted, with 0.755 ns skew once routed (F6e2);
+  the trunk has no wider rule once routed. Leaves of 20 registers cleared the
+  clock-pin slew at tt, but the gate copies still group 40 registers, so each
+  drives two to five leaves over long wires. The macro rings have not been
+  moved.
+- Antennas. repair_antennas leaves 49 nets on the global routes, and 268 break
+  a rule on the detailed routes; nothing repairs them after the detailed
+  route.
+- Slew. The two ECO rounds leave 33 pins over 0.75 ns at ss, most of them on
+  one net behind an ECO buffer (``wire43632``), and one ECO buffer over its
+  capacitance limit.
+- The layer RC table overstates met1 to met3 capacitance at the slow corner by
+  6 to 13% and understates met4; the via rows cannot be judged, since the
+  kit's extraction rules and technology LEF carry no via resistance.
+- F6, F6e and F6e2 restart F5's clean-checkout products at the clock tree and
+  after detailed route; no single clean-checkout `make signoff` of commit
+  2d219f5 has run yet.
 - The floorplan check's change to the frozen outline was seen to pass on
   placed databases of the pipelined RTL (F3, T2, T4) but has not been seen to fail
   on a bad one.
@@ -114,9 +100,8 @@ The test command, which `.ci/run` calls, is
 
 It runs `signoff run signoff/acr_bank.toml --only lock,design,bench,coverage,mutants`,
 then the flow through synthesis, floorplan and placement, `signoff run --early`
-on the placed database, and the floorplan check. It took 30 minutes on a clean
-clone of commit 5166277 (run ciG), 24 of them in placement; placement now
-takes 22 minutes (F4).
+on the placed database, and the floorplan check. It took 27 minutes on a clean
+clone of commit 5f641d0 (run ci5).
 
 Other targets: `make kit` (the run-time technology set-up under `build/kit`),
 `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`,
@@ -128,7 +113,13 @@ clock insertion and skew, layer RC and stage margins).
 
 `make signoff` rebuilds everything to the GDS, runs the whole
 `signoff run signoff/acr_bank.toml`, then the project's own scripts, and
-fails if either failed. It takes hours. Items that fail stand in
+fails if either failed. It took 136 minutes on F5, before the two ECO rounds
+(about 25 minutes more on F6e and F6e2). The route stages are global route
+with repairs and repair_antennas, detailed route, then two ECO rounds
+(`make eco`), each of which extracts the routes in a session of its own and
+repairs slew and hold on them. `make views` wrote GDS, LEF, netlist, SDC, and
+Liberty and SPEF for ss, tt and ff on F6e's final database in about two
+minutes. Items that fail stand in
 `signoff/pending`.
 
 `build/` holds every product and is never committed; `make` rebuilds all of it
