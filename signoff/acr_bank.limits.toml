@@ -104,3 +104,9 @@ max = 4.0
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 15552
+
+# Outline fixed at RTL freeze: 45% utilisation at 1.5:1 gives a core of
+# 3244.38 x 2162.40 um, and the die of 3264.62 x 2184.16 um holds it
+[[goal]]
+figure = "die_area_um2"
+max = 7130453
