@@ -93,6 +93,28 @@ run_check rc_[setting CHECK_CORNER slow] {
     }
   }
   set rules [need_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules_name.calibre]
+
+  # Give the cut layers the kit's nominal resistance per cut, as sign-off's extraction does at
+  # every corner (its SPEF of F6e2 holds 2 x 9.3 ohm of mcon on a two-via net at ss and ff).
+  # The platform LEF that the flow reads carries none, so the extraction would hold no vias.
+  set cut_lef [need_file $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
+  set channel [open $cut_lef r]
+  set layer_name ""
+  set cuts {}
+  while {[gets $channel line] >= 0} {
+    regexp {^LAYER\s+(\S+)} $line -> layer_name
+    if {$layer_name in $vias && [regexp {^\s+RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+      dict set cuts $layer_name $ohms
+    }
+  }
+  close $channel
+  foreach name $vias {
+    if {![dict exists $cuts $name]} {
+      error "no resistance per cut for $name in [file tail $cut_lef]"
+    }
+    [[[ord::get_db] getTech] findLayer $name] setResistance [dict get $cuts $name]
+  }
+  puts "rc: resistance per cut from [file tail $cut_lef]: $cuts"
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $rules -max_res 0 -no_merge_via_res
   puts "rc: extracted the $corner corner with [file tail $rules]"

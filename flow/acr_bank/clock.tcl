@@ -29,12 +29,13 @@ foreach name $::clock_layers {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 
-# Split the registers of each clock gate into groups of up to 40 within 150 um
+# Split the registers of each clock gate into groups of up to 20 within 100 um
 # The estimator's single gate has nearly 3,000 registers. Copies of the gate, each with
-# the same enable and test enable, give every gate one leaf buffer beside it, so that
-# every gated register sits exactly one gate below the trunk.
-set gate_registers 40
-set gate_span [expr {round(150 * $dbu)}]
+# the same enable and test enable, give every group one gate and one leaf buffer beside
+# it. Groups of 40 within 150 um made each copy drive two to five leaves over long wires
+# (gate_copy152 at 0.69 ns with 92 fF, run F6e2).
+set gate_registers 20
+set gate_span [expr {round(100 * $dbu)}]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
@@ -120,9 +121,11 @@ lappend taps {*}$free_leaves
 puts "clock: $leaves leaf buffers, [llength $taps] gates and free leaves on the trunk"
 
 # Drive the taps from region buffers
-# Twelve taps a region keep the number of chains at the pin near that of the larger leaves.
+# Regions of 12 taps within 600 um loaded a region buffer with up to 0.36 pF, so that it
+# took 0.7 ns and left 0.2 ns more on its wires at the latest sink (F6e2). Within 300 um
+# the load stays near that of a leaf buffer.
 set region_size 12
-set region_span [expr {round(600 * $dbu)}]
+set region_span [expr {round(300 * $dbu)}]
 set trunk_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set regions [drive_groups $taps $region_size $region_span $trunk_buffer clock_region]
 set trunk_nets {}
@@ -178,6 +181,26 @@ foreach input $fans {
 puts "clock: [llength $regions] regions, $far far ones on the pin buffer, [llength $fans] fan buffers,\
   [llength $repeated] repeaters at most [expr {$repeater_distance / $dbu}] um apart"
 
+# Share the chain starts among pin buffers of up to 26 loads each
+# A single pin buffer drove 31 chain starts at 0.42 ns (F6e2). Every pin buffer sits beside
+# the pin and is driven by the port itself, whose buf_4 driver took 0.27 ns into eight of
+# them (trial ckA), so there are only as many as 76 chain starts need.
+set starts {}
+foreach iterm [$pin_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend starts $iterm
+  }
+}
+set pin_buffers [drive_groups $starts 26 0 $trunk_buffer core_clk_pin_buffer]
+foreach input $pin_buffers {
+  $input connect [$block findNet core_clk]
+  lappend trunk_nets [[[$input getInst] findITerm X] getNet]
+}
+set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $pin_net]
+odb::dbInst_destroy $pin_buffer
+odb::dbNet_destroy $pin_net
+puts "clock: [llength $pin_buffers] pin buffers on the port"
+
 # Give the trunk the double width and spacing rule
 # The placement estimate has no rule width, and route.tcl takes the rule off again before
 # global routing, so the trunk delays above are those of a minimum-width wire.
@@ -196,16 +219,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # Delay the early branches
-# A clkbuf_8 adds 0.2 to 0.3 ns, so a branch is padded only once it is 0.3 ns early, and
-# the skew left is under that margin.
 set pad_buffer [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
-set pad_margin 0.3
-set pad_step 0.22
 set arrivals [lsort -real -stride 2 -index 1 [sink_arrivals [clock_sinks [$block findNet core_clk]]]]
 puts [format "clock: before padding latest %.3f ns at %s, earliest %.3f ns" [lindex $arrivals end] \
   [pin_name [lindex $arrivals end-1]] [lindex $arrivals 1]]
 for {set round 1} {$round <= 6} {incr round} {
-  set padded [pad_early_branches [$block findNet core_clk] $pad_buffer $pad_margin $pad_step clock_pad]
+  set padded [pad_early_branches [$block findNet core_clk] $pad_buffer $::pad_margin $::pad_step clock_pad]
   puts "clock: round $round, $padded padding buffers"
   if {!$padded} {
     break

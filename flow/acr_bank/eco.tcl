@@ -37,11 +37,19 @@ foreach corner {slow fast} {
 }
 report_eco before
 
-# Note the instances and masters before the repairs
+# Note the instances and masters before the changes
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# Balance the core_clk tree on the extracted parasitics
+# Padding chosen on placement estimates does not survive the routes: F6e2's tree, balanced
+# to 0.308 ns at the clock-tree stage, read 0.755 ns extracted, its latest sink behind three
+# padding buffers. Chains are shortened or lengthened where the routes moved a branch.
+set pad_master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
+set clock_nets [rebalance_padding [$block findNet core_clk] $pad_master $::pad_margin clock_pad clock_pad_$output]
+report_eco balanced
 
 # Repair slew, capacitance and hold on the extracted parasitics
 # Clock cells stay out of the repairs, as at global route.
@@ -49,6 +57,48 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clki
 global_route -start_incremental
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
 repair_hold $::hold_margin
+
+# Put a diode beside every gate pin that breaks an antenna rule on the detailed routes
+# The router lays some nets differently from their global routes, so the global-route
+# repair misses them (268 nets on F6e2). Clock nets take no diode, by the cell lists.
+set antenna_report $::block_dir/${output}_antenna_before.rpt
+puts "eco: antenna nets on the routes: [check_antennas -report_file $antenna_report]"
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+set skipped 0
+set net_name ""
+set pin_name ""
+set done [dict create]
+set channel [open $antenna_report r]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^Net: (\S+)} $line -> net_name]} {
+    continue
+  }
+  if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    continue
+  }
+  if {![string match *VIOLATED* $line] || [dict exists $done $pin_name]} {
+    continue
+  }
+  dict set done $pin_name 1
+  set net [$block findNet $net_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$net eq "NULL" || $inst eq "NULL"} {
+    error "eco: antenna report names $net_name or $pin_name, which the database lacks"
+  }
+  if {[is_clock_net $net]} {
+    incr skipped
+    continue
+  }
+  set diode [odb::dbInst_create $block $diode_master [free_name eco_diode]]
+  [$diode findITerm DIODE] connect $net
+  lassign [$inst getLocation] x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+close $channel
+puts "eco: $diodes antenna diodes placed, $skipped clock-net pins left to the jumpers"
 
 # Find the new and resized cells and the nets on their pins
 set changed {}
@@ -68,6 +118,11 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
     }
+  }
+}
+dict for {name net} $clock_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set nets $name $net
   }
 }
 puts "eco: [llength $changed] new or resized cells on [dict size $nets] nets"

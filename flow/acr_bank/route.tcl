@@ -144,12 +144,14 @@ estimate_parasitics -global_routing
 
 # Repair antennas by jumpers and diodes
 # Its incremental reroute did not end in 90 minutes on runD's congested placement; on F4's
-# placement it took 1,237 antenna nets to 9 in 111 s (trial rt2).
+# placement it took 1,237 antenna nets to 9 in 111 s (trial rt2). The detailed routes
+# differ from the global ones, so nets that passed here by a little broke the rule there
+# (49 nets here, 264 after detailed route on F6): the repair works to 30% inside each ratio.
 set antenna_report $::block_dir/5_1_antenna.rpt
 set before [check_antennas]
 puts "route: antenna nets after global route: $before"
 set start [clock seconds]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 puts [format "route: antenna repair took %d s" [expr {[clock seconds] - $start}]]
 puts "route: antenna nets after repair: [check_antennas]"
 

@@ -44,6 +44,11 @@ set ::macro_side_registers {u_accumulator.sums_decayed*}
 set ::clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set ::clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set ::clock_layers {met3 met4}
+# A clkbuf_8 pads a branch by 0.2 to 0.3 ns, so a branch is padded only once it is 0.3 ns
+# early, and the skew left is under that margin. The tree stage pads on placement
+# estimates and the ECO stage again on extracted parasitics.
+set ::pad_margin 0.3
+set ::pad_step 0.22
 
 # Timing repair
 set ::hold_margin 0.05

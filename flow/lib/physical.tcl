@@ -319,13 +319,143 @@ proc pad_early_branches {net master margin step prefix} {
 }
 
 # Return whether a net is part of a clock tree: it drives or is driven by a clock cell or pin
+# A clock gate's enable net drives only its GATE pin, so it is a data net and may take a diode.
 proc is_clock_net {net} {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[regexp {__(clkbuf|clkinv|sdlclkp)_} [$master getName]] ||
-        [[$iterm getMTerm] getName] in {CLK GATE clk0 clk1}} {
+    if {[regexp {__(clkbuf|clkinv)_} [$master getName]] ||
+        [[$iterm getMTerm] getName] in {CLK GCLK clk0 clk1}} {
       return 1
     }
   }
   return 0
+}
+
+# Return the tree below a clock net with its padding chains set apart
+# Each node is a list {input_pin pads pad_delay latest children}: pads are the padding
+# buffers between the node's parent and its input pin, latest is the latest sink arrival
+# below it with every padding delay taken out. A sink has no children.
+proc padded_tree {net pad_prefix above} {
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pads {}
+    set delay 0.0
+    while {[string match ${pad_prefix}_* [$inst getName]]} {
+      set output [[$inst findITerm X] getNet]
+      set loads {}
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      lappend pads $inst
+      set delay [expr {$delay + [get_property [get_pins [$inst getName]/X] arrival_max_rise] \
+        - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+      set iterm [lindex $loads 0]
+      set inst [$iterm getInst]
+    }
+    set outputs [fanout_nets $inst]
+    if {[regexp {__(clkbuf|clkinv|sdlclkp)_} [[$inst getMaster] getName]] && [llength $outputs]} {
+      set children {}
+      set latest -1e9
+      foreach output $outputs {
+        foreach child [padded_tree $output $pad_prefix [expr {$above + $delay}]] {
+          lappend children $child
+          set latest [expr {max($latest, [lindex $child 3])}]
+        }
+      }
+    } else {
+      set children {}
+      set latest [expr {[get_property [get_pins [pin_name $iterm]] arrival_max_rise] - $above - $delay}]
+    }
+    lappend nodes [list $iterm $pads $delay $latest $children]
+  }
+  return $nodes
+}
+
+# Decide the padding of every node, from the root down
+# A node whose sinks are all at least margin ahead of the latest gets one buffer for the
+# margin and one for each further pad_delay, and its children are judged again with the
+# delay that those buffers add.
+proc padding_plan {nodes latest margin pad_delay {shift 0.0}} {
+  set plan {}
+  foreach node $nodes {
+    lassign $node iterm pads delay node_latest children
+    set early [expr {$latest - $node_latest - $shift}]
+    set count 0
+    if {$early >= $margin} {
+      set count [expr {int(($early - $margin) / $pad_delay) + 1}]
+    }
+    lappend plan $node $count
+    lappend plan {*}[padding_plan $children $latest $margin $pad_delay [expr {$shift + $count * $pad_delay}]]
+  }
+  return $plan
+}
+
+# Pad a clock tree again on the current parasitics, keeping every chain that is already right
+# Chains are shortened or lengthened at their end beside the node. Returns the nets whose
+# loads changed, for routing again.
+# New buffers are named after name_prefix, which must begin with prefix and differ in every
+# round, so that no new buffer takes the name of one removed and passes for an old cell.
+proc rebalance_padding {net master margin prefix name_prefix} {
+  set tree [padded_tree $net $prefix 0.0]
+  set latest -1e9
+  set pad_count 0
+  set pad_total 0.0
+  set pending $tree
+  while {[llength $pending]} {
+    set node [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set latest [expr {max($latest, [lindex $node 3])}]
+    incr pad_count [llength [lindex $node 1]]
+    set pad_total [expr {$pad_total + [lindex $node 2]}]
+    lappend pending {*}[lindex $node 4]
+  }
+  if {!$pad_count} {
+    error "no padding buffers named ${prefix}_* below [$net getName]"
+  }
+  set pad_delay [expr {$pad_total / $pad_count}]
+  set changed {}
+  set removed 0
+  set added 0
+  foreach {node count} [padding_plan $tree $latest $margin $pad_delay] {
+    lassign $node iterm pads
+    set have [llength $pads]
+    while {$have > $count} {
+      set pad [lindex $pads [expr {$have - 1}]]
+      set input [[$pad findITerm A] getNet]
+      set output [[$pad findITerm X] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+      $iterm connect $input
+      dict set changed [$input getName] $input
+      incr have -1
+      incr removed
+    }
+    while {$have < $count} {
+      lassign [[$iterm getInst] getLocation] x y
+      set buffer [clock_buffer $master $name_prefix $x $y]
+      set input [$iterm getNet]
+      [$buffer findITerm A] connect $input
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm X] getNet]
+      dict set changed [$input getName] $input
+      incr have
+      incr added
+    }
+  }
+  puts [format "clock: padding rebalanced to an unpadded latest sink of %.3f ns, %.3f ns a buffer, %d buffers removed, %d added" \
+    $latest $pad_delay $removed $added]
+  set arrivals [dict values [sink_arrivals [clock_sinks $net]]]
+  puts [format "clock: after rebalancing latest %.3f ns, earliest %.3f ns, on the routes' parasitics where the nets are unchanged" \
+    [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]]
+  return $changed
 }
