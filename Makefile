@@ -69,12 +69,34 @@ include scripts/checks.mk
 
 # The README's test command: function checks, the flow through placement,
 # the early sign-off run on the placed database and the floorplan check
-.PHONY: ci
+# The function checks read only the sources, so they run beside the flow on 4 cores of their
+# own, and -k lets each branch finish so that the target fails if either failed.
+.PHONY: ci ci_function ci_flow ci_early
 ci:
-	signoff run signoff/acr_bank.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
+	$(MAKE) -k -j 2 ci_function ci_flow
+
+ci_function:
+	@mkdir -p build/signoff
+	@echo "ci: function checks started, log in build/signoff/ci_function.log"
+	@status=0; \
+	signoff run signoff/acr_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function \
+	  > build/signoff/ci_function.log 2>&1 || status=$$?; \
+	cat build/signoff/ci_function.log; \
+	exit $$status
+
+# Run the early sign-off run beside the floorplan check once placement is done
+ci_flow:
 	$(MAKE) place
-	signoff run signoff/acr_bank.toml --early $(BLOCK_DIR)/3_place.odb --out build/signoff/ci_early
-	$(MAKE) check_floorplan
+	$(MAKE) -k ci_early check_floorplan
+
+ci_early: $(BLOCK_DIR)/3_place.odb
+	@mkdir -p build/signoff
+	@echo "ci: early sign-off run started, log in build/signoff/ci_early.log"
+	@status=0; \
+	signoff run signoff/acr_bank.toml --early $(BLOCK_DIR)/3_place.odb --out build/signoff/ci_early \
+	  > build/signoff/ci_early.log 2>&1 || status=$$?; \
+	cat build/signoff/ci_early.log; \
+	exit $$status
 
 # Four-state simulation: no control output is unknown after reset
 .PHONY: xcheck

@@ -2,6 +2,9 @@
 
 source flow/acr_bank/setup.tcl
 source flow/lib/physical.tcl
+if {[info exists ::env(KIT_DIR)] && $::env(KIT_DIR) ne ""} {
+  set ::kit_dir $::env(KIT_DIR)
+}
 read_kit
 set database $::block_dir/3_place.odb
 if {[info exists ::env(CHECK_DB)]} {
@@ -170,13 +173,32 @@ port_edges {^upd_} south 100 1000
 port_edges {^(core_clk|core_rst_n)$} south 0 100
 port_edges {^(h[a-z]+|test_mode|scan_en|scan_in|scan_out)(\[|$)} north 0 $die_width
 
-# Check the routing layer settings
-set top_signal [[$block getTech] findLayer $::max_routing_layer]
-set met4 [[$block getTech] findLayer met4]
-result [expr {[$top_signal getRoutingLevel] <= [$met4 getRoutingLevel]}] "signal layers up to $::max_routing_layer"
-foreach layer $::clock_layers {
-  result [expr {[[[$block getTech] findLayer $layer] getRoutingLevel] <= [$met4 getRoutingLevel]}] "clock layer $layer"
+# Check the routing layers, in the settings and in the database, against met1 to met4
+set tech [$block getTech]
+set lowest [[$tech findLayer met1] getRoutingLevel]
+set highest [[$tech findLayer met4] getRoutingLevel]
+foreach layer [list $::min_routing_layer $::max_routing_layer {*}$::clock_layers] {
+  set level [[$tech findLayer $layer] getRoutingLevel]
+  result [expr {$level >= $lowest && $level <= $highest}] "setting $layer within met1 to met4"
 }
+
+# Check the layer ranges that the floorplan stored in the database
+# A range never set reads as level 0, which has no layer.
+proc level_name {level} {
+  set layer [[[ord::get_db_block] getTech] findRoutingLayer $level]
+  if {$layer eq "NULL"} {
+    return none
+  }
+  return [$layer getName]
+}
+set low [level_name [$block getMinRoutingLayer]]
+set high [level_name [$block getMaxRoutingLayer]]
+result [expr {$low eq $::min_routing_layer && $high eq $::max_routing_layer}] \
+  "signal layers $low to $high in the database (setting $::min_routing_layer to $::max_routing_layer)"
+set low [level_name [$block getMinLayerForClock]]
+set high [level_name [$block getMaxLayerForClock]]
+result [expr {$low eq [lindex $::clock_layers 0] && $high eq [lindex $::clock_layers end]}] \
+  "clock layers $low to $high in the database (setting [join $::clock_layers { to }])"
 
 # Check the macros' legality: inside the core, on the manufacturing grid, apart
 set core [$block getCoreArea]

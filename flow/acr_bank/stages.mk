@@ -43,6 +43,12 @@ scan_test:
 check_floorplan: $(BLOCK_DIR)/3_place.odb
 	$(OPENROAD) -log $(BLOCK_DIR)/3_check_floorplan.log flow/acr_bank/check_floorplan.tcl
 
+# Show the floorplan check failing on a faulty copy of the placed design for each target
+# It takes about a minute and a half, so it stays out of make ci.
+.PHONY: check_floorplan_cases
+check_floorplan_cases: $(BLOCK_DIR)/3_place.odb
+	BLOCK_DIR=$(BLOCK_DIR) KIT_DIR=$(KIT_DIR) tests/cases/floorplan/run.sh
+
 # Draw the placed layout
 picture: $(BLOCK_DIR)/3_place.png
 $(BLOCK_DIR)/3_place.png: $(BLOCK_DIR)/3_place.odb flow/acr_bank/picture.py
