@@ -55,28 +55,46 @@ $(BLOCK_DIR)/6_final.png: $(BLOCK_DIR)/6_final.gds flow/acr_bank/route_picture.p
 	PICTURE_GDS=$< PICTURE_PNG=$@ klayout -b -r flow/acr_bank/route_picture.py
 
 # Hand-off views
+# Each view names its run and the commit of the checkout that wrote it.
+VIEW_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
+RUN_NAME ?= $(VIEW_COMMIT)
+VIEW_ENV = $(ROUTE_ENV) VIEW_COMMIT=$(VIEW_COMMIT) RUN_NAME=$(RUN_NAME)
 VIEW_FILES := $(VIEWS_DIR)/acr_bank.gds $(VIEWS_DIR)/acr_bank.lef $(VIEWS_DIR)/acr_bank.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/acr_bank_$(corner).lib) \
 	$(VIEWS_DIR)/acr_bank.func.sdc $(VIEWS_DIR)/acr_bank.shift.sdc
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/acr_bank.gds: $(BLOCK_DIR)/6_final.gds
+$(VIEWS_DIR)/acr_bank.gds: $(BLOCK_DIR)/6_final.gds flow/acr_bank/view_gds.py
 	@mkdir -p $(@D)
-	cp $< $@
+	VIEW_GDS_IN=$< VIEW_GDS_OUT=$@ VIEW_COMMIT=$(VIEW_COMMIT) RUN_NAME=$(RUN_NAME) klayout -b -r flow/acr_bank/view_gds.py
 
 $(VIEWS_DIR)/acr_bank.lef: $(BLOCK_DIR)/6_final.odb flow/acr_bank/abstract.tcl $(SETUP_FILES)
-	$(ROUTE_ENV) $(OPENROAD) -log $(BLOCK_DIR)/6_abstract.log flow/acr_bank/abstract.tcl
+	$(VIEW_ENV) $(OPENROAD) -log $(BLOCK_DIR)/6_abstract.log flow/acr_bank/abstract.tcl
 
 $(VIEWS_DIR)/acr_bank.v: $(VIEWS_DIR)/acr_bank.lef
 
 # One session for each corner, with its Liberty and RC rules alone
 $(VIEWS_DIR)/acr_bank_%.lib: $(BLOCK_DIR)/6_final.odb flow/acr_bank/views.tcl $(FUNC_SDC) $(SETUP_FILES)
-	$(ROUTE_ENV) VIEW_CORNER=$* $(OPENROAD) -log $(BLOCK_DIR)/6_views_$*.log flow/acr_bank/views.tcl
+	$(VIEW_ENV) VIEW_CORNER=$* $(OPENROAD) -log $(BLOCK_DIR)/6_views_$*.log flow/acr_bank/views.tcl
 
 $(VIEWS_DIR)/acr_bank.func.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
-	cp $< $@
+	@test -n "$(VIEW_COMMIT)" || { echo "views: no git checkout, so $@ cannot name its commit"; exit 1; }
+	{ echo "# acr_bank functional constraints, run $(RUN_NAME), commit $(VIEW_COMMIT)"; cat $<; } > $@
 
 $(VIEWS_DIR)/acr_bank.shift.sdc: $(SHIFT_SDC)
 	@mkdir -p $(@D)
-	cp $< $@
+	@test -n "$(VIEW_COMMIT)" || { echo "views: no git checkout, so $@ cannot name its commit"; exit 1; }
+	{ echo "# acr_bank scan shift constraints, run $(RUN_NAME), commit $(VIEW_COMMIT)"; cat $<; } > $@
+
+# Compare each corner's model with the block on sign-off's parasitics, one session each
+# It reads sign-off's SPEF, so it runs after make signoff, and every corner runs even when one fails.
+.PHONY: port_timing
+port_timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/acr_bank_$(corner).lib)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(ROUTE_ENV) PORT_CORNER=$$corner PORT_MODEL=$(VIEWS_DIR)/acr_bank_$$corner.lib PORT_SDC=$(FUNC_SDC) \
+	    PORT_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef PORT_TABLE=$(VIEWS_DIR)/port_timing_$$corner.tsv \
+	    $(OPENROAD) -threads 4 -log $(BLOCK_DIR)/6_port_timing_$$corner.log scripts/port_timing.tcl || status=1; \
+	done; \
+	exit $$status

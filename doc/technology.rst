@@ -1,0 +1,278 @@
+Bosunchair-ACR technology set-up
+================================
+
+The flow reads the installed sky130A kit, with ``sky130_fd_sc_hd`` and
+``sky130_sram_macros``, exactly as it is installed. On top of it a set-up script
+writes a few run-time files at build time. They take cells out of use, give the
+placer and the tree builder a wire estimate, add setup margin at the early
+stages, and prepare the SRAM views. They never change a rule deck, so sign-off's
+DRC, LVS and extraction apply to the kit unchanged. ``acr_bank`` is the first
+block built with this set-up, and the next block reuses it as released here.
+
+You keep four tables and two scripts in the repository and rebuild everything
+else from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Holds
+   * - ``flow/kit/build_kit.tcl``
+     - the set-up script, which reads the kit and the tables and writes
+       ``build/kit/``
+   * - ``flow/kit/cells.tsv``
+     - the cell lists as name patterns, each with a drive condition and a reason
+   * - ``flow/kit/macros.tsv``
+     - the SRAM macros that the block uses
+   * - ``flow/kit/layer_rc.tsv``
+     - the extraction context and routed-wire statistics of each signal layer
+   * - ``flow/kit/margins.tsv``
+     - the setup margin of each stage, with its reason
+   * - ``flow/lib/kit.tcl``
+     - the procedures through which every flow stage reads the set-up
+
+Building the set-up
+-------------------
+
+``make kit`` runs ``tclsh flow/kit/build_kit.tcl build/kit``. Make keeps a
+checksum of the script's inputs in ``build/kit/inputs.sha1``: the four tables,
+the script, the slow cell Liberty, the SRAM LEF and Liberty views, the OpenRCX
+rules of every corner and the two technology LEFs. The set-up is rebuilt
+whenever one of them changes, and every stage depends on ``build/kit/kit.done``.
+The script stops with an error when a pattern matches no cell, a macro view has
+fewer input pins than expected, or a rule table it needs is missing, so a kit
+that has moved on cannot leave a list quietly empty. The files under
+``build/kit/`` are generated, say so in their first line, and are never
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run-time file
+     - Made from
+     - Read by
+   * - ``dont_use.txt``, ``clock.txt``, ``hold.txt``
+     - ``cells.tsv`` against the cell names of the ss Liberty
+     - synthesis, every physical stage, the cell-list check
+   * - ``sram/*.lef``, ``sram/*.lib``
+     - ``macros.tsv`` and the kit's SRAM views
+     - every stage, sign-off's macro entries
+   * - ``layer_rc.tcl``
+     - ``layer_rc.tsv``, the OpenRCX rules and the nominal technology LEF
+     - placement, tree, routing and ECO stages, the views, the RC check
+   * - ``margins.tcl``
+     - ``margins.tsv``
+     - placement report, tree and global-route repair, the margin check
+
+``flow/lib/kit.tcl`` is what a stage sources. ``read_kit`` reads the technology
+and cell LEFs with the SRAM LEFs, and the ss and ff Liberty as the corners
+``slow`` and ``fast``. ``apply_kit`` sets the layer RC table, the wire estimate
+and the dont-use list and reads the stage margins. ``repair_hold`` repairs hold
+with the cells of the hold list alone. ``cell_list`` returns one list and stops
+on an empty one.
+
+Cell lists
+----------
+
+``cells.tsv`` names cells by pattern, optionally with a condition on the drive
+strength, and puts each into one of three lists. With the current kit the
+script writes 54 cells to the dont-use list, 11 to the clock list and 10 to the
+hold list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Cells
+     - Reason
+   * - dont-use
+     - ``probe*``
+     - shapes on every metal layer, for test access only
+   * - dont-use
+     - ``lpflow_*``
+     - need a second supply or isolation that a single-supply block does not have
+   * - dont-use
+     - ``dlymetal*``, ``clkdlybuf4s*``
+     - delay cells outside both the clock and the hold lists
+   * - dont-use
+     - ``clkinvlp_*``, ``clkbuf_1``, ``clkinv_1``
+     - outside the clock list, so no repair can put one on a clock net
+   * - dont-use
+     - ``dlclkp_*``
+     - every clock gate must have the scan test enable
+   * - clock
+     - ``clkbuf_*`` and ``clkinv_*`` of drive 2 and up, ``sdlclkp_*``
+     - the only cells allowed on a clock net
+   * - hold
+     - ``dlygate4sd*``, ``buf_*``
+     - the only cells hold repair may insert
+
+The dont-use list goes to synthesis (Yosys ``dfflibmap`` and ``abc``) and to
+every OpenROAD stage. The tree builder takes ``clkbuf_8`` and ``clkbuf_16`` from
+the block's own settings, both on the clock list, and hold repair sees every
+buffer off the hold list as dont-use while it runs. The lists only take
+cells away, so any cell that appears in a routed netlist is a kit cell with its
+own Liberty, LEF, GDS and SPICE view.
+
+SRAM macros
+-----------
+
+``macros.tsv`` lists the macros by name. For each the script writes a run-time
+copy of the kit's LEF and of its typical Liberty, the only view the kit has.
+
+- The LEF copy gives every input pin an antenna gate area of 0.06 um2. The kit's
+  LEF carries none, so antenna repair would not protect a net that ends on a
+  macro input. This adds a constraint and removes none.
+- The Liberty copy drops the 0.04 ns limit on the slew at the address and mask
+  pins, which no driver meets at the slow corner. This is the one place where
+  the set-up relaxes the kit, and the functional and shift SDC hold those pins
+  to 0.75 ns instead, as they hold every other pin. Sign-off lists them in the
+  block's configuration under its macro pins, with the reason.
+
+The typical Liberty is read at every corner, and the SDC derates the SRAMs by
+10% early and late. Every figure that rests on an SRAM arc is therefore an
+estimate.
+
+Layer RC table
+--------------
+
+Before routing, the flow estimates each wire's resistance and capacitance from
+one value per unit length for each signal layer, met1 to met4, and each via.
+``layer_rc.tsv`` says, for each layer, which layers lie below and above it and
+how far away its neighbours are on the routes of a real database. The script
+turns that into ``set_layer_rc`` values for the slow and fast corners.
+
+- Capacitance comes from the kit's OpenRCX rules, the max rules for the slow
+  corner and the min rules for the fast one, which are the rules sign-off
+  extracts with. For each side of a wire the script takes the coupling and
+  fringe capacitance at the distance of the nearest neighbour, one to four
+  tracks away, weighted by the measured share of wire length with its nearest
+  neighbour at that distance. The length with no neighbour within four tracks
+  takes the fringe alone. It does this once over the layer below alone and once
+  over it and under the layer above, and weights the two by the measured share
+  of length under metal of the layer above. A wire has two sides.
+- Resistance is the first entry of the rules' resistance table for the layer,
+  which extraction applies to every wire of it.
+- A via takes the resistance per cut of the kit's nominal technology LEF
+  (``sky130_fd_sc_hd__nom.tlef``) at both corners, since sign-off gives every
+  corner's extraction those values. The OpenRCX rules and the platform's
+  technology LEF carry no via resistance. The views' extraction takes the same
+  values from the table.
+
+``apply_kit`` also sets the placement wire estimate from the table. A horizontal
+signal wire takes the mean of met1 and met3, a vertical one the mean of met2 and
+met4, and a clock wire met3 or met4. The technology LEF's own values would give
+about 0.08 fF/um, against 0.14 to 0.23 fF/um in the table.
+
+The neighbour and cover shares of the current table were measured on the routed
+database of F6e2. A new block measures its own on its first routed database,
+enters them with the run named in the reason column, and runs the RC check
+again.
+
+The figures below belong to the table as it stood before its recalibration in
+commit 81ae84d. They will be replaced by the recalibrated table's first
+correlation run.
+
+.. list-table:: Layer RC table against extraction (to be refreshed)
+   :header-rows: 1
+
+   * - Layer
+     - Capacitance, slow corner
+     - Capacitance, fast corner
+     - Resistance
+   * - met1
+     - +13.3%
+     - no miss
+     - within 3%
+   * - met2
+     - +5.8%
+     - no miss
+     - within 3%
+   * - met3
+     - +8.1%
+     - no miss
+     - within 3%
+   * - met4
+     - -6.9%
+     - -15.6%
+     - within 3%
+   * - vias
+     - not judged
+     - not judged
+     - not judged
+
+These are the RC check's figures on F6e2 for the table before its
+recalibration, as the README reports them. The limits are 5% for capacitance
+and 10% for resistance on every layer, so that table failed on met1 to met4.
+
+Stage margins
+-------------
+
+``margins.tsv`` gives the setup margin that each early stage adds to the
+specification's 0.40 ns uncertainty, because its timing is more optimistic than
+the extracted timing of the routed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ns)
+     - Reason
+   * - placement
+     - 0.45
+     - ideal clocks hide skew and clock variation on the 1 to 3 mm trunk, and
+       Steiner wires miss the detours around ten macros
+   * - clock tree
+     - 0.25
+     - clocks are propagated, but wires are still estimates and hold repair has
+       yet to load the setup paths
+   * - global route
+     - 0.10
+     - the routed topology is known, and only the layer RC against extraction
+       and the detailed detours remain
+
+The placement stage reports its worst slack after the margin. The tree and
+global-route stages repair setup to it. Each of the three stages keeps its
+endpoint slacks for the margin check.
+
+Correlation
+-----------
+
+Three of the project's own checks hold the set-up to the routed block. ``make
+checks`` runs them on the final database, and ``make signoff`` runs them after
+sign-off, the margin check with sign-off's slow parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Result on F6e2
+   * - ``make check_cells`` (``scripts/check_cells.tcl``)
+     - no dont-use cell in the routed netlist, only clock-list cells on the
+       clock networks, only hold-list cells among the hold buffers
+     - pass
+   * - ``make check_rc`` (``scripts/check_rc.tcl``)
+     - each layer's table value within 5% of extracted capacitance and 10% of
+       extracted resistance over the routed signal nets, at both corners
+     - fail, in the table above
+   * - ``make check_margins`` (``scripts/check_margins.tcl``)
+     - at each stage the 100 worst endpoints' slack after its margin at most
+       0.2 ns above their extracted sign-off slack, in either mode
+     - pass, worst excess 0.052 ns at placement, 0.064 ns at the tree and
+       -0.369 ns at global route
+
+On F5, with the same margins, the margin check failed at placement (17 of the
+100 endpoints, worst 0.823 ns) and at the tree (2 of 100, worst 0.484 ns). Its
+sign-off slack was 0.48 ns worse than F6e2's, as recorded in *First sign-off
+from a clean checkout*.
+
+Reusing the set-up
+------------------
+
+For the next block you copy ``flow/kit/`` and ``flow/lib/kit.tcl`` unchanged
+and edit the tables. ``macros.tsv`` lists that block's macros. ``cells.tsv``
+normally stays as it is. ``layer_rc.tsv`` keeps its method, and the shares are
+measured again on the new block's first routed database. ``margins.tsv`` starts
+from these values and is correlated with the margin check on the first run that
+reaches sign-off. Every change to a table names the run its figures come from.
