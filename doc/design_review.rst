@@ -1,11 +1,14 @@
 Bosunchair-ACR design review
 ============================
 
-The plan was reviewed before design work by engineers who had no part in it,
-working concrete cases through it. A second review of the plan followed. Each
-row gives the failing case, its severity, the fix now in the specification (or
-the reason for none) and the bench run or flow step that covers it. Bench runs
-are named by their ``+test`` plusarg.
+Before design work, the plan was reviewed with nothing but the requirements and
+the specification's limits beside it. The review worked concrete cases through
+the whole design for three kinds of failure (ordinary operation, then limits,
+errors and mode changes, then budgets). Every fault it reported comes with a
+failing case. The plan was then reviewed a second time. Each row gives the
+failing case, its severity, the fix now in the specification (or the reason for
+none) and the bench run or flow step that covers it. Bench runs are named by
+their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -80,9 +83,11 @@ are named by their ``+test`` plusarg.
    * - 10
      - The cell ceiling admits a netlist of 114,000 cells.
      - not adopted
-     - 38,000 is an estimate of the placed count; the ceiling guards against
-       inflation by synthesis settings. The placed count is reported against
-       38,000.
+     - 38,000 was an estimate of the placed count, not a bound. The ceiling
+       guards against a netlist that synthesis settings alone inflate. The
+       planned size now rests on the synthesized and placed counts
+       (*Bosunchair-ACR specification*, section *Size*), and the placed count
+       is reported against it.
      - placed cell count in the README
    * - 11
      - Insertion delay and skew are not goals in the limits.

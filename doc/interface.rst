@@ -213,6 +213,49 @@ These transfers end with the two-cycle ERROR response, and change nothing:
 
 A write to a read-only register is ignored and gets OKAY.
 
+Write timing
+~~~~~~~~~~~~
+
+A legal transfer is taken at the ``hclk`` edge that ends its address phase
+(edge A), and ``hreadyout`` is low from then until the last cycle of its data
+phase. From an idle bridge, the request is registered at the next ``hclk`` edge
+(A+1), which ends the first cycle of the data phase. The bridge holds
+``haddr``, ``hwrite`` and ``hwdata`` at that same edge, so ``hwdata`` is
+sampled at A+1. The request waits while the acknowledge of the previous access
+is still high at the hclk side. A transfer taken at the edge that ends the
+previous transfer's data phase therefore has its request registered at A+3,
+or at A+4 when a synchroniser resolves a cycle late.
+
+The core side counts ``core_clk`` edges from edge C1, the first one whose
+synchroniser sample takes the request. C1 is the first ``core_clk`` edge after
+the request edge, or the second one when the first falls inside the
+synchroniser's setup window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` edge
+     - Step
+   * - C1
+     - first synchroniser stage takes the request
+   * - C2
+     - synchronised request seen, which starts the access
+   * - C3
+     - address, direction and write data copied into ``core_clk`` registers
+   * - C4
+     - address decode registered
+   * - C5
+     - write performed
+   * - C7
+     - acknowledge raised
+
+Every unit sees a written value from the cycle that C5 starts. For example, a
+write that sets ``CONTROL.run`` starts the window timer in that cycle, and the
+first window then ends ``2^W`` cycles later. A read passes the same edges. Its
+word is registered at C6 and held for ``hclk`` as the acknowledge rises at C7.
+The core side's steps are listed in *Bosunchair-ACR specification*, section
+*Bridge*.
+
 Registers
 ---------
 

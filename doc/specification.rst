@@ -502,7 +502,7 @@ Every window of an enabled channel costs 30 products of at most 24 by 24 bits
 (the squares of ``x`` come from a table, ``dx*dx`` is formed once a sweep, and
 the seed's division by ``nw`` is a shift-and-add of the constant). The
 estimator issues them in a fixed order to ``MULTIPLIERS`` pipelined multipliers
-(1 to 3, default 2) as their operands become ready, each product usable 3 cycles
+(1 to 3, default 1) as their operands become ready, each product usable 3 cycles
 after issue. From two multipliers on, the chain of dependent products, not the
 number of multipliers, sets the time. Each wide sum is registered before it is
 saturated, and sums of four terms are added in pairs, so a step between two
@@ -513,6 +513,13 @@ within 200 us, which is 15,552 cycles, or 60 cycles a channel. The bench run
 ``workload`` measures 12,326 cycles from the flip to the last update with
 ``MULTIPLIERS`` = 1. The table below was measured on the estimator of commit
 c50efa0, before the split steps, which add about 4 cycles an update.
+
+The top, ``acr_bank``, sets ``MULTIPLIERS`` to 1, and this overrides the
+estimator module's own default of 2. One multiplier is used because it gives the
+smallest block, and the sweep still clears within 200 us with it. Flat synthesis
+counted 54,053 cells with one multiplier, 58,572 with two and 64,856 with three
+(run record *Placement and trial clock tree, first netlists*, section *Size and
+multipliers*).
 
 .. list-table:: Cycles per update (estimator unit bench, 3,000 model vectors, update FIFO popped in 40% of cycles)
    :header-rows: 1
@@ -630,6 +637,201 @@ the reset pins control every flip-flop directly. Full scan uses 8 chains:
 chains 0 to 6 on ``core_clk`` flip-flops, balanced within 5%, and chain 7 on
 ``hclk`` flip-flops. The scan ports stand in the RTL with outputs tied low and
 are stitched after placement.
+
+Size
+----
+
+With ``MULTIPLIERS`` = 1, synthesis gives 57,046 standard cells and the ten SRAM
+macros (run F5). Placement brings this to 69,136 standard cells (F5), and the
+final routed database has 74,660 (run F6e2). Tap and fill cells are not counted
+in these figures. They take the place of the plan's first estimate of about
+38,000 cells as placed, which every synthesis of the RTL has gone beyond. The
+outline was fixed from the synthesized area at RTL freeze (see Floorplan), so
+these figures leave it unchanged.
+
+Units
+~~~~~
+
+The flow synthesizes the block flat, so a flat netlist cannot show the cells of
+each unit. The cells by unit below come from a separate synthesis with the
+flow's settings and the hierarchy kept (run hier-343941b, on the RTL of F5).
+Each unit is mapped on its own in that run, which gives 61,508 cells in all,
+8% more than the flat 57,046. Most of the difference is two-input NAND gates.
+The flip-flops of F5's flat netlist are counted by their register names, which
+keep the unit's instance name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (hier-343941b)
+     - Flip-flops (hier-343941b)
+     - Flip-flops (F5)
+   * - ``u_estimator``, with its multiplier
+     - 36,412
+     - 4,197
+     - 4,196
+   * - ``u_regs``
+     - 10,769
+     - 1,693
+     - 1,690
+   * - ``u_intake``
+     - 4,623
+     - 309
+     - 309
+   * - ``u_accumulator``
+     - 2,743
+     - 643
+     - 576
+   * - ``u_selector``
+     - 2,086
+     - 182
+     - 182
+   * - ``u_update_port``
+     - 1,826
+     - 586
+     - 586
+   * - ``u_window``
+     - 1,288
+     - 145
+     - 145
+   * - ``u_bridge``
+     - 172
+     - 140
+     - 139
+   * - ``u_ahb_slave``
+     - 79
+     - 48
+     - 48
+   * - ``core_reset``
+     - 7
+     - 2
+     - 2
+   * - ten SRAM wrappers, read-data registers
+     - 340
+     - 320
+     - 320
+   * - top level, SRAM port selection
+     - 1,163
+     - 0
+     - 0
+   * - Total
+     - 61,508
+     - 8,265
+     - 8,193
+
+The size is mostly in the flip-flops and the logic around them. The estimator
+holds its operands, products and partial sums in registers at every pipeline
+stage. The register bank holds the channel table (1,024 flip-flops in 16 gated
+groups) with its two read ports.
+
+Flow additions
+~~~~~~~~~~~~~~
+
+The table lists, step by step, the standard cells that the flow adds to the
+synthesized netlist or takes out of it. Cells are counted in the stage databases by
+instance name and master. F6e2 restarts F5's products at the clock tree, so
+the figures up to the scan stage are F5's and the later ones F6e2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Count
+     - Run
+   * - Synthesis
+     - synthesized cells
+     - 57,046
+     - F5
+   * - Global placement, timing-driven with its repairs kept
+     - repair buffers added (``place``, ``wire``)
+     - +13,336
+     - F5
+   * -
+     - synthesis buffers taken out
+     - -2,047
+     - F5
+   * - Tie cells, one per tied pin
+     - tie cells added, two synthesized ones taken out
+     - +156
+     - F5
+   * - Port buffering
+     - one buffer at each used port
+     - +213
+     - F5
+   * - SRAM input buffers beside the pins
+     - buffers
+     - +429
+     - F5
+   * - Design-rule repair after placement
+     - repair buffers
+     - +3
+     - F5
+   * - Placed
+     -
+     - 69,136
+     - F5
+   * - Scan stitching
+     - ``scan_en`` tree and scan port buffers
+     - +277
+     - F5
+   * -
+     - repair buffers
+     - +303
+     - F5
+   * -
+     - ``scan_out`` tie cells taken out
+     - -8
+     - F5
+   * - Clock tree
+     - clock buffers
+     - +1,844
+     - F6e2
+   * -
+     - clock gate copies
+     - +269
+     - F6e2
+   * -
+     - repair buffers
+     - +267
+     - F6e2
+   * -
+     - hold buffers
+     - +48
+     - F6e2
+   * - Global route
+     - antenna diodes
+     - +2,167
+     - F6e2
+   * -
+     - repair buffers
+     - +327
+     - F6e2
+   * -
+     - hold buffers
+     - +18
+     - F6e2
+   * - Two ECO rounds
+     - hold buffers
+     - +9
+     - F6e2
+   * -
+     - repair buffers
+     - +3
+     - F6e2
+   * - Final database
+     -
+     - 74,660
+     - F6e2
+
+Most of what placement adds comes from the timing-driven global placement. Its
+design-rule repair and rebuffering are kept once overflow falls below 30%,
+and it replaces every synthesis buffer. The tie cells are almost all on the
+tied port-1 and write-mask pins of the SRAMs (149 after scan). The floorplan
+adds 35,839 tap cells, and the final database has 196,169 fill and decap
+cells. F5's own final database has 74,100 standard cells, with 1,255 clock
+buffers and 2,435 antenna diodes.
 
 Floorplan
 ---------
