@@ -59,3 +59,13 @@ F6,11d4990 (F5's products from the clock tree on),"GDS and whole sign-off run; S
 F6e,5f641d0 (F6's routed database through one ECO round),"GDS, whole sign-off run, own scripts and make views; SIGNOFF FAIL, 21 pass","57,046 synthesized",+1.107 extracted (sign-off),,+0.045 (sign-off),0,"0 after the ECO's route (821 s); 263 antenna nets",,2026-12-23-first-clean-signoff.rst
 F6e2,2d219f5 (F6e's ECO database through the second round),"GDS, whole sign-off run and own scripts; SIGNOFF FAIL, 21 pass","57,046 synthesized",+1.107 extracted (sign-off),,+0.045 (sign-off),0,"0 after the ECO's route (491 s); 268 antenna nets",,2026-12-23-first-clean-signoff.rst
 ci5,5f641d0,.ci/run on a clean clone (27 min),,,,,,,,README.md
+R1,343941b,"make signoff on a clean clone (157 min): GDS, whole sign-off run, own scripts; SIGNOFF OPEN, 27 pass; antenna 268 nets, electrical open; check_clock 4.046 ns / 0.755 ns, check_rc fail","57,046 synthesized; 74,660 final",+1.107 extracted (sign-off),,+0.045 (sign-off),0,0,49.6 final (sign-off),2026-12-23-closure.rst
+hier-343941b,343941b (RTL of F5),"hierarchical synthesis for the size table by unit (58 s)","61,508 hierarchical",,,,,,,2026-12-23-closure.rst
+ckA,81ae84d before the pin-buffer limit (eight pin buffers),"trial tree on F5's placement: 3.658 ns before padding, 3.699 ns and 0.300 ns padded (placement parasitics)",,,,,,,,2026-12-23-closure.rst
+tndr,343941b with the trunk rule kept,"global route of F6e2's tree: 58 extra iterations in 14 min without clearing overflow, stopped",,,,,not cleared,,,2026-12-23-closure.rst
+ecot,81ae84d (ECO stage test on F6e2's routed database),"padding rebalanced (135 removed, 236 added), 264 diodes, 549 cells legalized; stopped before routing",,,,,,,,2026-12-23-closure.rst
+rc-81ae84d,81ae84d (layer table) on F6e2's final database,"check_rc: slow C +0.9/+6.2/-2.6/+2.9%, fast -2.4/+0.5/-5.7/-6.8% on met1 to met4, vias within 0.1%; fail",,,,,,,,2026-12-23-closure.rst
+R2,81ae84d,"make signoff on a clean clone: through detailed route (2 markers, 197 antenna nets) into the first ECO round's router when work stopped; tree 3.552 ns / 0.300 ns placement parasitics, 3.665 ns unpadded extracted",,-0.852 at global route (flow SDC),-257.3 at global route,-0.022 at global route,0,2 after detailed route,,2026-12-23-closure.rst
+ckB,81ae84d with repeaters 2.0 mm apart,"trial tree on R2's placement: 3.521 ns before padding, 3.466 ns and 0.300 ns padded",,,,,,,,2026-12-23-closure.rst
+ckC,ckB with near regions below 1.5 mm and pin buffers of 45 loads,"trial tree on R2's placement: 3.621 ns before padding, 3.656 ns and 0.300 ns padded",,,,,,,,2026-12-23-closure.rst
+ci6,343941b with the CI branches side by side,".ci/run on a clean clone: pass in 24 min 57 s",,,,,,,,README.md

@@ -9,19 +9,21 @@ clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 
 ![Routed layout of run F6e: SRAMs in pink, the logic hub at the south-west, met5 straps over all](runs/routed-F6e.png)
 
-The block is **not signed off**. `make signoff` has run from a clean checkout
-to the GDS, the whole `signoff run` and the project's own scripts (run F5,
-commit 82c4874, 136 minutes). The current flow, which restarts F5's products
-at the clock tree and adds two ECO rounds on the routed database (run F6e2,
-commit 2d219f5), meets setup (+1.107 ns at ss, extracted) and hold (+0.045 ns
-at ff) in both modes, routes with no marker, and passes drc, lvs, the grid,
-IR drop, equivalence, crossings, gate-level simulation and 14 other checks.
-It fails on 268 antenna nets, 33 slew pins at ss and 5 at tt, one
-capacitance pin, and in the own scripts on clock insertion (4.046 ns against
-3.5 ns), skew (0.755 ns against 0.6 ns) and the layer RC table
-(runs/2026-12-23-first-clean-signoff.rst, runs/signoff.csv). The RTL is
-frozen from commit c50efa0, with the changes listed in the specification's
-floorplan section; the outline is 3264.62 x 2184.16 um (die, 7.130 mm2).
+The block is **not signed off**. `make signoff` on a clean checkout of commit
+343941b (run R1, 157 minutes) gives `SIGNOFF OPEN`: 27 checks pass, among them
+setup (+1.107 ns at ss, extracted) and hold (+0.045 ns at ff) in both modes,
+routing with no marker, drc, lvs, the grid, IR drop, equivalence, crossings
+and gate-level simulation; antenna (268 nets) and electrical (33 slew pins at
+ss, 5 at tt, one capacitance pin) stay open. Of the own scripts, xcheck,
+scan_test, check_cells and check_margins pass, and check_clock (4.046 ns
+insertion, 0.755 ns skew) and check_rc fail. R1 reproduces the restarted run
+F6e2 figure for figure. Commit 81ae84d changes the clock tree, the ECO stage,
+the antenna repair and the layer RC table for closure; its clean-checkout run
+R2 had reached the first ECO round when work stopped, so none of its sign-off
+figures exist yet (runs/2026-12-23-closure.rst). The RTL is frozen from
+commit c50efa0, with the changes listed in the specification's floorplan
+section; the outline is 3264.62 x 2184.16 um (die, 7.130 mm2), the
+specification's die-area goal.
 
 ## Targets
 
@@ -31,28 +33,32 @@ not on extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, core_clk and hclk, extracted | no violation | passes in both modes at every corner; worst +1.107 ns | F6e2 (sign-off) |
-| Setup at placement | | core_clk +1.590 ns, hclk +6.313 ns | F5 |
-| Hold at ss and ff | no violation | passes; worst +0.045 ns at ff (F5 had -0.0132 ns on one scan path) | F6e2 (sign-off) |
-| Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc, constrained and port skew pass | F6e2 (sign-off) |
-| core_clk insertion delay | at most 3.5 ns | 4.046 ns with sign-off's ss parasitics (miss); 4.021 ns with placement parasitics after the tree; F5's tree 4.227 ns extracted | F6e2, F6, F5 |
-| core_clk skew | at most 0.6 ns | 0.755 ns extracted (miss); 0.308 ns with placement parasitics | F6e2, F6 |
-| Clock-pin slew at tt | 150 ps | passes (F5: 1,373 of 8,193 pins over) | F6e2 (sign-off) |
-| Slew and capacitance | 0.75 ns, Liberty limits | 33 pins over 0.75 ns at ss, 5 at tt, none at ff; one ECO buffer at 83.7 fF against 81.5 fF (miss) | F6e2 (sign-off) |
-| Static IR drop | 3% of 1.8 V | ir passes | F6e2 (sign-off) |
-| Routing, DRC, LVS | no marker, clean | no router marker, drc and lvs clean; the checks failed only on pending rows of runF that nothing fails under, now removed | F6e2 (sign-off) |
-| Antenna | no violation | 268 nets (miss); 49 on the global routes after repair_antennas | F6e2, F6 |
-| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes | F6e2 |
-| Layer RC against extraction | 5% C, 10% R | fail: slow-corner C +13.3%, +5.8%, +8.1%, -6.9% on met1 to met4, fast met4 -15.6%, R within 3%, vias not judged | F6e2 |
-| Stage margins | within 0.2 ns of sign-off | pass: worst excess 0.052 ns at placement, 0.064 ns at the tree, -0.369 ns at global route | F6e2 |
-| Scan | 8 chains, core_clk chains within 5% | chains 0 to 6 of 1,156 flip-flops, chain 7 of 101 hclk flip-flops; `make scan_test` shifts every chain of the final netlist | F6e2 |
-| No unknown control output after reset | four-state simulation | `make xcheck` passes | F6e2 |
-| Cells as placed | about 38,000 | 57,046 synthesized, 69,146 placed (taps aside), `MULTIPLIERS = 1` | F5 |
-| Sustained record rate | 4 cycles a record | 4 | F6e2, bench `workload` |
-| 256 updates of a sweep | 15,552 cycles (200 us) | 12,326 | F6e2, bench `workload` |
-| Bench, gate-level simulation | all pass | pass | F6e2 (sign-off) |
-| Mutants | 85% of 30, 70% of 20 | pass; survivors listed below | F6e2 (sign-off) |
-| Coverage | 90% lines and branches | pass | F6e2 (sign-off), ci5 |
+| Setup, core_clk and hclk, extracted | no violation | passes in both modes at every corner; worst +1.107 ns | R1 (sign-off) |
+| Setup at placement | | core_clk +1.590 ns, hclk +6.313 ns | R1 |
+| Hold at ss and ff | no violation | passes; worst +0.045 ns at ff | R1 (sign-off) |
+| Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc, constrained and port skew pass; port skew 0.138 ns | R1 (sign-off) |
+| core_clk insertion delay | at most 3.5 ns | 4.046 ns with sign-off's ss parasitics (miss); R2's routed tree 3.665 ns before its ECO padding, with every padding delay taken out | R1, R2 (route stage) |
+| core_clk skew | at most 0.6 ns | 0.755 ns extracted (miss) | R1 |
+| Clock-pin slew at tt | 150 ps | passes, worst 119.9 ps | R1 (sign-off) |
+| Slew and capacitance | 0.75 ns, Liberty limits | 33 pins over 0.75 ns at ss, 5 at tt, none at ff; one ECO buffer at 83.7 fF against 81.5 fF (miss) | R1 (sign-off) |
+| Static IR drop | 3% of 1.8 V | VPWR 0.18% (3.33 mV), VGND 0.09% (1.64 mV) | R1 (sign-off) |
+| Routing, DRC, LVS | no marker, clean | no router marker, drc and lvs clean | R1 (sign-off) |
+| Antenna | no violation | 268 nets (miss); R2: 66 on the global routes, 197 after detailed route, before its ECO diodes | R1, R2 (route stage) |
+| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes | R1 |
+| Layer RC against extraction | 5% C, 10% R | R1's table fails (slow C +13.3%, +5.8%, +8.1%, -6.9% on met1 to met4). Commit 81ae84d's table on the same routes: slow C +0.9%, +6.2%, -2.6%, +2.9%; fast C -2.4%, +0.5%, -5.7%, -6.8%; R within 2.7%; vias within 0.1% (miss on three rows) | R1, rc-81ae84d |
+| Stage margins | within 0.2 ns of sign-off | pass: worst excess 0.052 ns at placement, 0.064 ns at the tree, -0.369 ns at global route | R1 |
+| Scan | 8 chains, core_clk chains within 5% | chains 0 to 6 of 1,156 flip-flops, chain 7 of 101 hclk flip-flops; `make scan_test` shifts every chain of the final netlist | R1 |
+| No unknown control output after reset | four-state simulation | `make xcheck` passes | R1 |
+| Size | the specification's Size section | 57,046 cells synthesized, 69,136 placed, 74,660 in the final database (taps, fill and macros aside), `MULTIPLIERS = 1` | R1 |
+| Utilisation | 45% at floorplan | 49.6% of the core in cells and macros in the final database (sign-off's `utilisation_pct`); the project's floorplan check reads the placed design | R1 |
+| Die area | at most 7,130,453 um2 | 7,130,452 um2 | R1 (sign-off) |
+| Sustained record rate | 4 cycles a record | 4 | R1, bench `workload` |
+| 256 updates of a sweep | 15,552 cycles (200 us) | 12,326 | R1, bench `workload` |
+| Workload power | | 146.8 mW at tt, of which SRAMs 98.0 mW (an estimate, from their typical-only Liberty) and clock 27.9 mW | R1 (sign-off) |
+| Bench, gate-level simulation | all pass | pass | R1 (sign-off) |
+| Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R1 (sign-off) |
+| Coverage | 90% lines and branches | pass, 99.86% and 99.16% | R1 (sign-off) |
+| CI time | about 20 minutes | 24 min 57 s on a clean clone of 343941b with the branches side by side | ci6 |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
@@ -61,36 +67,52 @@ needed.
 
 ### Open
 
-- Clock tree. The final tree's latest sink is 4.021 ns with placement
-  parasitics and 4.046 ns extracted, with 0.755 ns skew once routed (F6e2);
-  the trunk has no wider rule once routed. Leaves of 20 registers cleared the
-  clock-pin slew at tt, but the gate copies still group 40 registers, so each
-  drives two to five leaves over long wires. The macro rings have not been
-  moved.
-- Antennas. repair_antennas leaves 49 nets on the global routes, and 268 break
-  a rule on the detailed routes; nothing repairs them after the detailed
-  route.
-- Slew. The two ECO rounds leave 33 pins over 0.75 ns at ss, most of them on
-  one net behind an ECO buffer (``wire43632``), and one ECO buffer over its
-  capacitance limit.
-- The layer RC table overstates met1 to met3 capacitance at the slow corner by
-  6 to 13% and understates met4; the via rows cannot be judged, since the
-  kit's extraction rules and technology LEF carry no via resistance.
-- F6, F6e and F6e2 restart F5's clean-checkout products at the clock tree and
-  after detailed route; no single clean-checkout `make signoff` of commit
-  2d219f5 has run yet.
-- The floorplan check's change to the frozen outline was seen to pass on
-  placed databases of the pipelined RTL (F3, T2, T4) but has not been seen to fail
-  on a bad one.
+- One clean-checkout `make signoff` of the closing flow. R2 (commit 81ae84d)
+  had finished detailed route and was in the first ECO round's router when
+  work stopped; it has no sign-off figures. R1 is the latest complete run,
+  of the flow before it.
+- Clock tree. R1's tree reads 4.046 ns insertion and 0.755 ns skew with
+  sign-off's ss parasitics; the branch of its latest sink carries 0.9 ns of
+  padding that the tree stage chose on placement estimates. R2's tree reads
+  3.552 ns and 0.300 ns with placement parasitics, and on its extracted routes
+  its latest sink is 3.665 ns with every padding delay taken out, so the ECO
+  stage's new balance can no longer reach 3.5 ns there. What limits it: four
+  pin buffers load the port's driver (0.16 ns at the port), chains of three
+  repeaters reach the bridge's core_clk registers at the north edge, regions
+  between 1.8 and 2.0 mm from the pin pass a fan buffer and two repeaters,
+  and the routed second segments of the long chains load their repeaters
+  with 0.49 to 0.52 pF (0.77 to 0.98 ns slew at a region input). The
+  specification's clocking section calls for the rings to move closer, or
+  the far core_clk registers to sit in the hub, before anything else; that
+  has not been tried. The trunk has no wider rule once routed: with the rule
+  kept, global routing did not clear its overflow (trial tndr).
+- Antennas. R2 leaves 66 nets on the global routes and 197 after detailed
+  route; its ECO places diodes on the data nets, but 62 clock-net pins have
+  no repair, since clock nets take no diode.
+- Slew and capacitance as in R1, behind the ECO's own buffers; R2's ECO keeps
+  the flow's margins (twice those changed 3,642 cells on F6e2, run ecot).
+- Layer RC table: with commit 81ae84d's table, slow met2 (+6.2%), fast met3
+  (-5.7%) and fast met4 (-6.8%) stay outside 5% on F6e2's routes
+  (rc-81ae84d); the stage margins have not been judged against the new
+  table, since no complete run has used it.
+- The ECO's diodes and padding buffers blocked the pin access of neighbours
+  in R2 (DRT-1231), and the retry took the wires off 23,946 nets, so the
+  first ECO round's router ran longer than the first detailed route.
+- CI takes about 25 minutes against the aim of 20; placement alone is 19 to
+  22 minutes of it.
+- The floorplan check does not check utilisation beyond the frozen outline,
+  the scan chains (stitched after CI's placement) or each macro's planned
+  slot; a macro moved before placement and kept 60 um from its neighbours
+  would pass.
+- The testbench's comment on when a register write lands assumes the bridge
+  timing before commit 5166277; its `indirect` checks accept either outcome,
+  so the run passes, but its offsets from the flip are one cycle less than
+  written.
 - Mutants that survive without a test: `determinant[0]`, `written_high` and
   the multiplier's `start` change no output by reading (no proof), and
   `written_low` stuck at 0 only slows the sweep (12,323 cycles, inside the
   limit). The pipelined RTL adds `seed_y_pair_ready` never reset, which every
-  job take clears before use. The bench's `indirect` run fails when any of
-  the channel table's three forwards is removed; its timing of a write
-  against a flip rests on a reading of the bridge table (the request is
-  registered at the first hclk edge of the data phase), which the
-  specification does not state outright.
+  job take clears before use.
 
 ## Building and testing
 
@@ -98,29 +120,34 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/acr_bank.toml --only lock,design,bench,coverage,mutants`,
-then the flow through synthesis, floorplan and placement, `signoff run --early`
-on the placed database, and the floorplan check. It took 27 minutes on a clean
-clone of commit 5f641d0 (run ci5).
+It runs `signoff run signoff/acr_bank.toml --only lock,design,bench,coverage,mutants`
+beside the flow through synthesis, floorplan and placement, then
+`signoff run --early` on the placed database beside the floorplan check; each
+branch runs to its end and the target fails if any part failed. It took
+24 min 57 s on a clean clone of commit 343941b (run ci6), against 27 minutes
+when the parts ran one after another (ci5).
 
 Other targets: `make kit` (the run-time technology set-up under `build/kit`),
 `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`,
 `make route`, `make final`, `make gds`, `make views` (GDS, LEF, a Liberty
 model and SPEF for each corner in sessions of their own, netlist and SDC),
 `make xcheck` (four-state reset check in Icarus), `make scan_test` (shift
-through every chain of the latest netlist) and `make checks` (cell lists,
-clock insertion and skew, layer RC and stage margins).
+through every chain of the latest netlist), `make checks` (cell lists,
+clock insertion and skew, layer RC and stage margins),
+`make check_floorplan_cases` (the floorplan check must fail on four faulty
+copies of the placed design, 1.5 minutes) and `make port_timing` (each
+corner's Liberty model against the block on sign-off's parasitics, after
+`make signoff`; `tests/cases/port_timing/run.sh` shows it failing on faulty
+models).
 
 `make signoff` rebuilds everything to the GDS, runs the whole
 `signoff run signoff/acr_bank.toml`, then the project's own scripts, and
-fails if either failed. It took 136 minutes on F5, before the two ECO rounds
-(about 25 minutes more on F6e and F6e2). The route stages are global route
-with repairs and repair_antennas, detailed route, then two ECO rounds
-(`make eco`), each of which extracts the routes in a session of its own and
-repairs slew and hold on them. `make views` wrote GDS, LEF, netlist, SDC, and
-Liberty and SPEF for ss, tt and ff on F6e's final database in about two
-minutes. Items that fail stand in
-`signoff/pending`.
+fails if either failed. It took 157 minutes on R1. The route stages are
+global route with repairs and repair_antennas, detailed route, then two ECO
+rounds (`make eco`), each of which extracts the routes in a session of its
+own, pads the core_clk tree again on the extracted parasitics, repairs slew
+and hold, places antenna diodes and routes the changed nets. Items that fail
+stand in `signoff/pending`.
 
 `build/` holds every product and is never committed; `make` rebuilds all of it
 from a clean checkout. Generated bench cases in `tests/cases/` are written by
@@ -139,7 +166,8 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
   pipeline, memories, floorplan and clocking.
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
 - `doc/design_review.rst`: the faults found in the plan and what covers each.
-- `doc/integration.rst`: what the chip level provides and receives.
+- `doc/integration.rst`: the integrator's guide to the hand-off views.
+- `doc/technology.rst`: the flow's technology set-up, for the next block.
 
 The RTL is frozen from commit c50efa0. A later RTL change needs a reason from a
 report, a review or a failing test; the pipelining of commit 5166277 answers
