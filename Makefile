@@ -113,4 +113,9 @@ signoff: gds
 	  CLOCK_DESIGN=$(BLOCK_DIR)/6_final.odb CLOCK_SPEF=$(SIGNOFF_SPEF) || status=1; \
 	exit $$status
 
-own_checks: xcheck scan_test check_cells check_clock check_rc check_margins
+own_checks: xcheck scan_test check_cells check_clock check_rc check_margins mutant_proofs
+
+# Proofs that surviving mutants change no output
+.PHONY: mutant_proofs
+mutant_proofs:
+	tests/equiv/run.sh

@@ -264,12 +264,16 @@ the kit's resistance per cut, and ``make port_timing`` compares each corner's
 Liberty model with the block on sign-off's parasitics. On F6e's rebuilt views
 all three corners pass within 0.004 ns; the views that F6e first wrote,
 without via resistance, failed at ss by up to 0.023 ns (``scan_out[5]``).
-No view of R1 or R2 was written.
+R1's views were written afterwards by hand, with this commit's view scripts on
+R1's final database (run views-R1: abstract, netlist, Liberty and SPEF for ss,
+tt and ff, GDS named ``acr_bank_R1_343941b``), and ``port_timing`` passes at all
+three corners, 460 figures each within 0.010 ns.
 
 Not run or not done
 -------------------
 
 - R2's ECO rounds, final database, GDS, sign-off run and own scripts.
-- ``make views`` and ``make port_timing`` on R1.
+- ``make views`` inside a clean run: R1's views came from a later commit's
+  scripts run by hand on its database.
 - The stage margins against the new layer table.
 - Any move of the macro rings or of the far core_clk registers into the hub.

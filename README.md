@@ -108,11 +108,18 @@ needed.
   timing before commit 5166277; its `indirect` checks accept either outcome,
   so the run passes, but its offsets from the flip are one cycle less than
   written.
-- Mutants that survive without a test: `determinant[0]`, `written_high` and
-  the multiplier's `start` change no output by reading (no proof), and
-  `written_low` stuck at 0 only slows the sweep (12,323 cycles, inside the
-  limit). The pipelined RTL adds `seed_y_pair_ready` never reset, which every
-  job take clears before use.
+- Mutants. Sign-off's draw on the current RTL leaves three survivors (29 of
+  30 caught over all modules, 18 of 20 in control logic, run mut-b9abea9).
+  `seed_y_pair_ready` never reset is proved to change no estimator output
+  from a core reset on, by SymbiYosys and yices in `tests/equiv`
+  (`make mutant_proofs`, 2 min 23 s; the proof fails on `written_low`
+  stuck at 0 and without its invariants). `written_low` stuck at 0 only
+  lengthens the sweep to 13,345 cycles, inside the 15,552-cycle limit, and
+  no bench test catches it without a cycle count that the specification
+  does not give. `written_high` stuck at 0 repeats a write while the update
+  FIFO is full and has neither a test nor a proof. `determinant[0]` and the
+  multiplier's `start`, listed before, are no longer in the draw and were
+  not proved.
 
 ## Building and testing
 
