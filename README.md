@@ -7,7 +7,7 @@ window close and sends one frequency and phase update per channel to the clock
 synthesizer's NCO bank. It is one flat sky130hd block with ten SRAM macros,
 clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 
-![Routed layout of run F6e: SRAMs in pink, the logic hub at the south-west, met5 straps over all](runs/routed-F6e.png)
+![Routed layout of run R1: SRAMs in pink, the logic hub at the south-west, the bridge in the channel to the north edge, met5 straps over all](runs/routed-R1.png)
 
 The block is **not signed off**. `make signoff` on a clean checkout of commit
 343941b (run R1, 157 minutes) gives `SIGNOFF OPEN`: 27 checks pass, among them
