@@ -9,9 +9,14 @@ place it unrotated (R0), so that the record pins face west and ``core_clk``
 enters at the south-west corner beside the clock synthesizer. Ports, registers
 and their behaviour are specified in *Bosunchair-ACR interface*.
 
-The figures on this page come from runs F6e and F6e2, and each names its run.
-The block is not signed off yet, as the README states, and a later release run
-will regenerate every view and table below from its own database.
+The figures on this page come from run R1, the ``make signoff`` of commit
+343941b from a clean checkout, except where a figure names F6e or F6e2 because
+R1 has no such figure. R1's make run wrote no views. Its views and port timing
+tables were written afterwards by hand, with the view scripts of commit f8bcf8d
+on R1's final database (``VIEW_COMMIT=343941b``, ``RUN_NAME=R1``), and not by a
+make target within the run. The block is not signed off yet, as the README
+states, and a later release run will regenerate every view and table below with
+``make views`` from its own database.
 
 Views
 -----
@@ -30,7 +35,8 @@ RUN_NAME=F7``) and defaults to the commit.
      - Run and commit
    * - Layout
      - ``acr_bank.gds``
-     - ``flow/acr_bank/gds.py``, streamed from the final DEF with the kit's cell
+     - ``flow/acr_bank/view_gds.py``, a copy of the final GDS that
+       ``flow/acr_bank/gds.py`` streams from the final DEF with the kit's cell
        and SRAM layouts
      - library name ``acr_bank_RUN_COMMIT``
    * - Abstract
@@ -59,8 +65,11 @@ RUN_NAME=F7``) and defaults to the commit.
      - the model it read
 
 The parasitics are extracted with the kit's OpenRCX rules of each corner and the
-kit's resistance per via cut, as sign-off extracts them. For F6e the three SPEF
-views equal sign-off's own parasitics line for line below their headers.
+kit's resistance per via cut, as sign-off extracts them. For R1 the three SPEF
+views equal sign-off's own parasitics line for line below their headers. R1's
+views contain no SDC copies, because the hand-written set left them out. The
+files in ``constraints/`` are unchanged between commit 343941b and commit
+f8bcf8d.
 
 The constraints source the sign-off command's ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``, so they read only where that file is installed. With the
@@ -74,8 +83,8 @@ and on met3 along the west edge. A met2 pin is 0.14 um wide and 0.485 um deep,
 a met3 pin 0.30 um wide and 0.80 um deep. Pins lie on the block's own routing
 tracks, so place the block with its origin on a multiple of 0.46 um in x and
 0.68 um in y from your track origin, and the pins fall on your met2 and met3
-tracks. Positions are pin centres from the block origin, read from the F6e
-abstract.
+tracks. Positions are pin centres from the block origin, read from the R1
+abstract, which equals the F6e abstract below its first line.
 
 .. list-table::
    :header-rows: 1
@@ -119,10 +128,11 @@ abstract.
 The abstract obstructs li1 and met1 to met4 over the whole die, pins included.
 OpenROAD's detailed router reaches such a pin from outside the block edge along
 its track. A trial route of six chip nets to an instance of the F6e abstract,
-on aligned tracks, connected every pin with no violation. On met5 the abstract
-obstructs only the block's 79 supply straps, and the rest of met5 over the block
-is yours. Between two straps there is a free band 24.0 um high, and below the
-first and above the last strap 36.48 um and 22.88 um remain.
+on aligned tracks, connected every pin with no violation. The trial was not
+repeated with the R1 abstract. On met5 the abstract obstructs only the block's
+79 supply straps, and the rest of met5 over the block is yours. Between two
+straps there is a free band 24.0 um high, and below the first and above the
+last strap 36.48 um and 22.88 um remain.
 
 Supplies
 --------
@@ -153,7 +163,7 @@ the met5 straps. The SRAM supplies join them inside.
      - 10.12 to 3254.50
 
 Run your met5 straps at the same pitch and offset over the block, so that each
-of yours lies on a block strap of its own net. Sign-off's IR analysis of F6e2
+of yours lies on a block strap of its own net. Sign-off's IR analysis of R1
 held every strap at the supply along its whole length, and the block's own drop
 then uses the following share of the 3% limit (54 mV at 1.8 V). Your drop up to
 the straps adds to it, so it must stay within the rest. A supply fed only at the
@@ -204,31 +214,31 @@ pin's insertion delay.
      - ``hclk`` tree path, model, rising edge (ns)
      - ``hclk`` mean arrival, sign-off (ns)
    * - ss 1.60 V 100 C
-     - 3.047 to 3.755
+     - 3.047 to 3.767
      - 3.450
      - 0.618 to 0.643
      - 0.806
    * - tt 1.80 V 25 C
-     - 1.694 to 2.124
+     - 1.694 to 2.130
      - 1.921
      - 0.356 to 0.372
      - 0.460
    * - ff 1.95 V -40 C
-     - 1.126 to 1.391
+     - 1.126 to 1.395
      - 1.275
      - 0.244 to 0.256
      - 0.313
 
-The model figures are from the F6e views and the mean arrivals from sign-off on
-F6e2. They count the SRAM clock pins with their typical-only Liberty, so they are
+The model figures are from the R1 views and the mean arrivals from sign-off on
+R1. They count the SRAM clock pins with their typical-only Liberty, so they are
 estimates. The specification's limits of 3.5 ns insertion and 0.6 ns skew for
 ``core_clk`` are not met yet. The block's own check reads 4.046 ns at the latest
-sink and 0.755 ns skew with sign-off's ss parasitics on F6e2.
+sink and 0.755 ns skew with sign-off's ss parasitics on R1.
 
 Time the chip with propagated clocks. The model's clock-to-output arcs include
 the block's tree, and with ideal clocks the timer takes the tree path out again.
-With the F6e model at ss, ``upd_valid`` then leaves 0.718 ns after an ideal
-``core_clk`` edge instead of 4.473 ns.
+With the R1 model at ss, ``upd_valid`` then leaves 0.706 ns after an ideal
+``core_clk`` edge instead of 4.473 ns (OpenSTA, 10 fF on the pin).
 
 Port budgets and drivers
 ------------------------
@@ -296,11 +306,12 @@ a figure differs by more than 0.010 ns. ``tests/cases/port_timing/run.sh`` holds
 it to four faulty models (one arc scaled, one pin and one input's arcs removed,
 one value that is not a number), and each makes it fail.
 
-On F6e all three corners pass, with 460 figures each within 0.004 ns. The views
-that F6e itself wrote, before their extraction took the via resistance, failed
-at ss with 11 figures up to 0.023 ns apart (``scan_out[5]``).
+On R1 all three corners pass, with 460 figures each within 0.004 ns at ss and
+within 0.003 ns at tt and ff. The views that F6e itself wrote, before their
+extraction took the via resistance, failed at ss with 11 figures up to 0.023 ns
+apart (``scan_out[5]``).
 
-.. list-table:: Ports at ss, setup and latest clock-to-output (F6e)
+.. list-table:: Ports at ss, setup and latest clock-to-output (R1)
    :header-rows: 1
 
    * - Ports
@@ -330,8 +341,8 @@ at ss with 11 figures up to 0.023 ns apart (``scan_out[5]``).
    * - ``scan_in``, setup
      - 6.43, 10.0
      - 0.555
-     - 3.067
-     - 3.498
+     - 3.069
+     - 3.500
      - 0.263
    * - ``rec_ready``, clock to output
      - 4.5
@@ -354,11 +365,11 @@ at ss with 11 figures up to 0.023 ns apart (``scan_out[5]``).
    * - ``scan_out``, clock to output
      - 6.43, 10.0
      - 8.037
-     - 1.123
-     - 1.357
+     - 1.122
+     - 1.356
      - 0.402
 
-.. list-table:: Ports at ff, hold and earliest clock-to-output (F6e)
+.. list-table:: Ports at ff, hold and earliest clock-to-output (R1)
    :header-rows: 1
 
    * - Ports
@@ -387,10 +398,10 @@ at ss with 11 figures up to 0.023 ns apart (``scan_out[5]``).
      - 0.196
      - 0.097
    * - ``rec_ready``, clock to output
-     - 2.382
-     - 1.031
-     - 1.088
-     - 0.119
+     - 2.386
+     - 1.034
+     - 1.092
+     - 0.120
    * - updates out, clock to output
      - 1.560
      - 0.250
@@ -409,9 +420,9 @@ at ss with 11 figures up to 0.023 ns apart (``scan_out[5]``).
 
 Figures are in ns. The model figure is a setup or hold at the clock pin, or a
 clock-to-output with 10 fF outside. Each includes the block's clock tree, so it
-is an estimate in the same way as the insertion delays above. The model's slack is what it gives at the
-same budget without derates. The last column is the part of the block's 5%
-on-chip variation that the model does not carry. At an output your own 5% derate
+is an estimate in the same way as the insertion delays above. The model's slack
+is what it gives at the same budget without derates. The last column is the part
+of the block's 5% on-chip variation that the model does not carry. At an output your own 5% derate
 on the model's arcs restores it exactly. At an input it does not, because the
 setup and hold arcs are single values, so keep the input margin of the last
 column, up to 0.294 ns at ss, 0.155 ns at tt and 0.104 ns at ff. The tt figures
@@ -469,13 +480,13 @@ the placed design.
      - ``scan_in[7]``, ``scan_out[7]``
 
 The timing model covers the functional mode alone. For scan shift use the
-budgets of the table above, which sign-off timed on F6e2 with 4.428 ns of setup
+budgets of the table above, which sign-off timed on R1 with 4.428 ns of setup
 slack at ss and 0.045 ns of hold slack at ff.
 
 Power
 -----
 
-Sign-off puts the block at 146.8 mW on F6e2, at tt 1.80 V 25 C with sign-off's
+Sign-off puts the block at 146.8 mW on R1, at tt 1.80 V 25 C with sign-off's
 tt parasitics and the activity of the bench's sustained workload (478.2 us,
 70.2 uJ). The figure is an estimate, because the SRAM share rests on their
 typical-only Liberty, 21.0 mW, with the specification's 77 mW added for the ten
@@ -500,10 +511,12 @@ macros.
 Not checked
 -----------
 
-- The views of F6e2 were not written. The views and tables here are F6e's, whose
-  database lacks only F6e2's second ECO round, which changed nine cells.
+- R1's views were written by hand after the run, and ``make views`` did not
+  run within it. They read a separately built set-up directory with the layer
+  RC table of commit 81ae84d. Its SRAM views, cell lists, margins and via rows
+  equal R1's own, and only the wire rows differ, which the views do not use.
 - The timing model covers the functional mode. No model of scan shift exists.
-- The model gives ``core_rst_n`` a setup arc of -1.942 ns at ss, taken from the
+- The model gives ``core_rst_n`` a setup arc of -1.935 ns at ss, taken from the
   block's one-period bound, and no removal arc. The comparison lists it but does
   not compare it, since the constraints give the pin no budget. Treat the pin as
   asynchronous at the chip.

@@ -154,10 +154,12 @@ turns that into ``set_layer_rc`` values for the slow and fast corners.
 - Resistance is the first entry of the rules' resistance table for the layer,
   which extraction applies to every wire of it.
 - A via takes the resistance per cut of the kit's nominal technology LEF
-  (``sky130_fd_sc_hd__nom.tlef``) at both corners, since sign-off gives every
-  corner's extraction those values. The OpenRCX rules and the platform's
-  technology LEF carry no via resistance. The views' extraction takes the same
-  values from the table.
+  (``sky130_fd_sc_hd__nom.tlef``), which is 9.30 ohm for mcon, 4.50 ohm for via
+  and 3.41 ohm for via2 and via3. Sign-off extracts every corner with these
+  values, so the table uses them at both corners. The kit's OpenRCX rules and
+  the platform's technology LEF that the flow reads carry no via resistance, so
+  the values must come from the nominal LEF. The views' extraction takes the
+  same values from the table.
 
 ``apply_kit`` also sets the placement wire estimate from the table. A horizontal
 signal wire takes the mean of met1 and met3, a vertical one the mean of met2 and
@@ -169,41 +171,51 @@ database of F6e2. A new block measures its own on its first routed database,
 enters them with the run named in the reason column, and runs the RC check
 again.
 
-The figures below belong to the table as it stood before its recalibration in
-commit 81ae84d. They will be replaced by the recalibrated table's first
-correlation run.
+The table of commit 81ae84d was judged on the final database of F6e2 with the
+RC check in run rc-81ae84d. The check extracts with sign-off's OpenRCX rules and
+the nominal resistance per cut, so its reference is sign-off's own extraction.
 
-.. list-table:: Layer RC table against extraction (to be refreshed)
+.. list-table:: Layer RC table against extraction, run rc-81ae84d
    :header-rows: 1
 
    * - Layer
      - Capacitance, slow corner
      - Capacitance, fast corner
-     - Resistance
+     - Resistance, both corners
    * - met1
-     - +13.3%
-     - no miss
-     - within 3%
+     - +0.9%
+     - -2.4%
+     - -2.7%
    * - met2
-     - +5.8%
-     - no miss
-     - within 3%
+     - +6.2%
+     - +0.5%
+     - -1.9%
    * - met3
-     - +8.1%
-     - no miss
-     - within 3%
+     - -2.6%
+     - -5.7%
+     - -1.1%
    * - met4
-     - -6.9%
-     - -15.6%
-     - within 3%
-   * - vias
-     - not judged
-     - not judged
-     - not judged
+     - +2.9%
+     - -6.8%
+     - -0.5%
+   * - mcon, via, via2, via3
+     - none
+     - none
+     - within 0.1%
 
-These are the RC check's figures on F6e2 for the table before its
-recalibration, as the README reports them. The limits are 5% for capacitance
-and 10% for resistance on every layer, so that table failed on met1 to met4.
+The specification's limits are 5% for capacitance and 10% for resistance on
+every layer. The table therefore still fails on three rows, met2 at the slow
+corner and met3 and met4 at the fast corner, and the RC check stays open. Note
+that the via rows agree because the table and the extraction take the same resistance per cut.
+They show that the values are carried through, and they do not check the
+values themselves.
+
+The RC check was run on F6e2's database and not on R1's. R1 ran commit 343941b
+and built its set-up from the table before the recalibration. Its RC check
+failed at the slow corner with met1 +13.3%, met2 +5.8%, met3 +8.1% and met4
+-6.9%, and at the fast corner with met4 -15.6%. Its via rows also missed by far
+(mcon -39.9%, via3 +4794.3% at the slow corner), because the check at commit 343941b extracted
+without the resistance per cut.
 
 Stage margins
 -------------
@@ -247,20 +259,38 @@ sign-off, the margin check with sign-off's slow parasitics.
 
    * - Check
      - Target
-     - Result on F6e2
+     - Result
    * - ``make check_cells`` (``scripts/check_cells.tcl``)
      - no dont-use cell in the routed netlist, only clock-list cells on the
        clock networks, only hold-list cells among the hold buffers
-     - pass
+     - pass in R1
    * - ``make check_rc`` (``scripts/check_rc.tcl``)
      - each layer's table value within 5% of extracted capacitance and 10% of
        extracted resistance over the routed signal nets, at both corners
-     - fail, in the table above
+     - fail in R1 with the previous table, and fail in rc-81ae84d with the
+       current one, as given above
    * - ``make check_margins`` (``scripts/check_margins.tcl``)
      - at each stage the 100 worst endpoints' slack after its margin at most
        0.2 ns above their extracted sign-off slack, in either mode
-     - pass, worst excess 0.052 ns at placement, 0.064 ns at the tree and
+     - pass in R1, worst excess 0.052 ns at placement, 0.064 ns at the tree and
        -0.369 ns at global route
+
+In R1 the cell-list check read 187 cell types in the routed netlist. The
+``core_clk`` network holds 1045 ``clkbuf_16``, 790 ``clkbuf_8`` and 295
+``sdlclkp_4`` cells for 8102 sinks, the ``hclk`` network 9 ``clkbuf_16`` for
+101 sinks, and hold repair inserted 75 ``dlygate4sd3_1``. The margin check
+lines of R1 read as follows.
+
+.. code-block:: text
+
+   margins: place  largest excess 0.052 ns (limit 0.2) at u_intake.media_sequence[19]$_DFFE_PP_/D: 2.604 ns at the stage, 2.102 ns extracted
+   margins: cts    largest excess 0.064 ns (limit 0.2) at u_intake.media_sequence[19]$_DFFE_PP_/D: 2.416 ns at the stage, 2.102 ns extracted
+   margins: grt    largest excess -0.369 ns (limit 0.2) at scan_out[0]: 1.091 ns at the stage, 1.360 ns extracted
+
+R1's early stages estimated wires with the table before the recalibration. The
+margins have not been judged against the current table, because no run has yet
+placed, built the tree and routed with it, and the check must run again on the
+first run that does.
 
 On F5, with the same margins, the margin check failed at placement (17 of the
 100 endpoints, worst 0.823 ns) and at the tree (2 of 100, worst 0.484 ns). Its
