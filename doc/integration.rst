@@ -67,9 +67,9 @@ RUN_NAME=F7``) and defaults to the commit.
 The parasitics are extracted with the kit's OpenRCX rules of each corner and the
 kit's resistance per via cut, as sign-off extracts them. For R1 the three SPEF
 views equal sign-off's own parasitics line for line below their headers. R1's
-views contain no SDC copies, because the hand-written set left them out. The
-files in ``constraints/`` are unchanged between commit 343941b and commit
-f8bcf8d.
+SDC views are the constraints of commit 343941b with a first line naming the
+run, as ``make views`` writes them; the files in ``constraints/`` are
+unchanged between commit 343941b and commit f8bcf8d.
 
 The constraints source the sign-off command's ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``, so they read only where that file is installed. With the
