@@ -23,7 +23,10 @@ R2 had reached the first ECO round when work stopped, so none of its sign-off
 figures exist yet (runs/2026-12-23-closure.rst). The RTL is frozen from
 commit c50efa0, with the changes listed in the specification's floorplan
 section; the outline is 3264.62 x 2184.16 um (die, 7.130 mm2), the
-specification's die-area goal.
+specification's die-area goal. No release is declared: release 1.0 waits for
+a clean run of the closing flow that passes, or whose remaining misses have
+each had three attempts. The hand-off views of R1 and their port timing are
+described in `doc/integration.rst`.
 
 ## Targets
 
