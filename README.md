@@ -61,7 +61,7 @@ not on extraction.
 | Bench, gate-level simulation | all pass | pass | R1 (sign-off) |
 | Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R1 (sign-off) |
 | Coverage | 90% lines and branches | pass, 99.86% and 99.16% | R1 (sign-off) |
-| CI time | about 20 minutes | 24 min 57 s on a clean clone of 343941b with the branches side by side | ci6 |
+| CI time | about 20 minutes | 21 min 14 s on a clean clone of 85081a0 with the branches side by side (24 min 57 s on 343941b, ci6, beside a detailed route) | ci7 |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
@@ -101,8 +101,8 @@ needed.
 - The ECO's diodes and padding buffers blocked the pin access of neighbours
   in R2 (DRT-1231), and the retry took the wires off 23,946 nets, so the
   first ECO round's router ran longer than the first detailed route.
-- CI takes about 25 minutes against the aim of 20; placement alone is 19 to
-  22 minutes of it.
+- CI takes 21 to 25 minutes against the aim of 20, as the machine's load
+  varies; placement alone is 19 to 22 minutes of it.
 - The floorplan check does not check utilisation beyond the frozen outline,
   the scan chains (stitched after CI's placement) or each macro's planned
   slot; a macro moved before placement and kept 60 um from its neighbours
@@ -134,7 +134,7 @@ It runs `signoff run signoff/acr_bank.toml --only lock,design,bench,coverage,mut
 beside the flow through synthesis, floorplan and placement, then
 `signoff run --early` on the placed database beside the floorplan check; each
 branch runs to its end and the target fails if any part failed. It took
-24 min 57 s on a clean clone of commit 343941b (run ci6), against 27 minutes
+21 min 14 s on a clean clone of commit 85081a0 (run ci7), against 27 minutes
 when the parts ran one after another (ci5).
 
 Other targets: `make kit` (the run-time technology set-up under `build/kit`),
