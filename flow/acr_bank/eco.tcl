@@ -8,6 +8,9 @@ if {[info exists ::env(BLOCK_DIR)]} {
 read_kit
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
+# The final round changes no clock buffer and routes only the nets it changes, so that
+# the routes it leaves are those that were extracted, apart from its own repairs.
+set final [expr {[info exists ::env(ECO_FINAL)] && $::env(ECO_FINAL)}]
 read_db $::block_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc $::func_sdc
@@ -43,18 +46,27 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The incremental global route starts before any change
+# Nets made before it starts count as unchanged and get no guide: R4's second round left
+# 36 of its new padding nets without a guide, and the detailed router left them open.
+global_route -start_incremental
+
 # Balance the core_clk tree on the extracted parasitics
 # Padding chosen on placement estimates does not survive the routes: F6e2's tree, balanced
 # to 0.308 ns at the clock-tree stage, read 0.755 ns extracted, its latest sink behind three
 # padding buffers. Chains are shortened or lengthened where the routes moved a branch.
-set pad_master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
-set clock_nets [rebalance_padding [$block findNet core_clk] $pad_master $::pad_margin clock_pad clock_pad_$output]
-report_eco balanced
+if {$final} {
+  set clock_nets [dict create]
+  puts "eco: final round, the clock tree is kept as routed"
+} else {
+  set pad_master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
+  set clock_nets [rebalance_padding [$block findNet core_clk] $pad_master $::pad_margin clock_pad clock_pad_$output]
+  report_eco balanced
+}
 
 # Repair slew, capacitance and hold on the extracted parasitics
 # Clock cells stay out of the repairs, as at global route.
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv_*}]
-global_route -start_incremental
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
 repair_hold $::hold_margin
 
@@ -216,32 +228,52 @@ proc destroy_wires {nets} {
 # middle of the hub, where the first detailed route had needed every iteration; from the
 # guides alone the router converges as the first detailed route did.
 # The global router takes every net whose wires came off as changed, and stopped on the
-# congestion of rerouting them all (GRT-0232, R4), so the other wires come off after it.
-# The incremental route left 36 of the second round's new padding nets without a guide, and
-# the detailed router then left them open (R4), so a full reroute starts from a full global
-# route.
+# congestion of rerouting them all (GRT-0232, R4), so the other wires come off after it
+# and keep their guides. A fresh global route of every net instead (R4c) left 596 antenna
+# nets and 183 slew pins against R4's 105 and 91, since its routes were not those that
+# the repairs had seen. The final round routes its changed nets alone.
 set reroute_limit 150
 destroy_wires $nets
 global_route -end_incremental
-if {[dict size $nets] > $reroute_limit} {
+set reroute [expr {!$final && [dict size $nets] > $reroute_limit}]
+if {$reroute} {
   set nets [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
     }
   }
-  puts "eco: more than $reroute_limit nets changed, so every signal net is routed again"
+  puts "eco: more than $reroute_limit nets changed, so every signal net is routed again from its guide"
   destroy_wires $nets
-  global_route -congestion_iterations 40 -allow_congestion -verbose
 }
 set unguided 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
       && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
     incr unguided
+    if {$unguided <= 10} {
+      puts "eco: net [$net getName] has neither wire nor guide"
+    }
   }
 }
 puts "eco: $unguided nets to route have no global route guide"
+# A database with open nets is never handed on: the final round keeps its input instead,
+# and an earlier round stops.
+proc keep_input {reason} {
+  puts "eco: warning: $reason; the final round's input is kept as its output"
+  file copy -force $::block_dir/$::input.odb $::block_dir/$::output.odb
+  exit 0
+}
+if {$unguided > 0} {
+  if {$final} {
+    keep_input "$unguided nets have no guide"
+  }
+  if {!$reroute} {
+    error "eco: $unguided nets have neither wire nor guide"
+  }
+  puts "eco: warning: $unguided nets have no guide, so every signal net is routed globally again"
+  global_route -congestion_iterations 40 -allow_congestion -verbose
+}
 set route_end_iteration 12
 set_thread_count 12
 set start [clock seconds]
@@ -284,9 +316,15 @@ while 1 {
   }
 }
 if {$failed} {
+  if {$final} {
+    keep_input "the router stopped ($message)"
+  }
   error "eco: the router stopped again ($message)"
 }
 set violations [drt::detailed_route_num_drvs]
+if {$final && $violations > 0} {
+  keep_input "the router left $violations violations"
+}
 set_thread_count $::threads
 puts [format "eco: detailed route took %d s, %d violations" [expr {[clock seconds] - $start}] $violations]
 set remaining [check_antennas]

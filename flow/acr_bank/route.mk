@@ -27,16 +27,24 @@ $(BLOCK_DIR)/%_rc.slow.spef: $(BLOCK_DIR)/%.odb flow/acr_bank/extract.tcl $(SETU
 	$(ROUTE_ENV) EXTRACT_DB=$(BLOCK_DIR)/$*.odb EXTRACT_PREFIX=$(BLOCK_DIR)/$*_rc \
 	  $(OPENROAD) -log $(BLOCK_DIR)/$*_extract.log flow/acr_bank/extract.tcl
 
-# Repair slew and hold on the extracted routes and route the changed nets, in two rounds
+# Repair slew and hold on the extracted routes and route the changed nets, in three rounds
 # The first round's new buffers are sized on estimated wires: on F6 it mended hold and 36
-# slew pins but left 43 others, among them two of its own buffers at 1.63 ns (F6e).
+# slew pins but left 43 others, among them two of its own buffers at 1.63 ns (F6e). The
+# first two rounds balance the clock tree and, when many nets change, route every signal
+# net again from its guide, which moves wires that the repairs had seen: R4's second round
+# left 91 slew pins and 105 antenna nets on its own routes. The final round mends those on
+# their extracted routes and routes only the nets that it changes.
 $(BLOCK_DIR)/5_eco1.odb: $(BLOCK_DIR)/5_route.odb $(BLOCK_DIR)/5_route_rc.slow.spef flow/acr_bank/eco.tcl \
 	  $(FUNC_SDC) $(SETUP_FILES)
 	$(ROUTE_ENV) ECO_INPUT=5_route ECO_OUTPUT=5_eco1 $(OPENROAD) -log $(BLOCK_DIR)/5_eco1.log flow/acr_bank/eco.tcl
 
-$(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/5_eco1.odb $(BLOCK_DIR)/5_eco1_rc.slow.spef flow/acr_bank/eco.tcl \
+$(BLOCK_DIR)/5_eco2.odb: $(BLOCK_DIR)/5_eco1.odb $(BLOCK_DIR)/5_eco1_rc.slow.spef flow/acr_bank/eco.tcl \
 	  $(FUNC_SDC) $(SETUP_FILES)
-	$(ROUTE_ENV) ECO_INPUT=5_eco1 ECO_OUTPUT=5_eco $(OPENROAD) -log $(BLOCK_DIR)/5_eco.log flow/acr_bank/eco.tcl
+	$(ROUTE_ENV) ECO_INPUT=5_eco1 ECO_OUTPUT=5_eco2 $(OPENROAD) -log $(BLOCK_DIR)/5_eco2.log flow/acr_bank/eco.tcl
+
+$(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/5_eco2.odb $(BLOCK_DIR)/5_eco2_rc.slow.spef flow/acr_bank/eco.tcl \
+	  $(FUNC_SDC) $(SETUP_FILES)
+	$(ROUTE_ENV) ECO_INPUT=5_eco2 ECO_OUTPUT=5_eco ECO_FINAL=1 $(OPENROAD) -log $(BLOCK_DIR)/5_eco.log flow/acr_bank/eco.tcl
 
 # Filler, supplies and the final database
 $(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/5_eco.odb flow/acr_bank/final.tcl $(SETUP_FILES)
