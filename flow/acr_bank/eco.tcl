@@ -73,65 +73,71 @@ repair_hold $::hold_margin
 # Put a diode beside every gate pin that breaks an antenna rule on the detailed routes
 # The router lays some nets differently from their global routes, so the global-route
 # repair misses them (268 nets on F6e2). Clock nets take no diode, by the cell lists.
+proc place_diodes {report} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diodes {}
+  set skipped 0
+  set net_name ""
+  set pin_name ""
+  set done [dict create]
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+      continue
+    }
+    if {![string match *VIOLATED* $line] || [dict exists $done $pin_name]} {
+      continue
+    }
+    dict set done $pin_name 1
+    set net [$block findNet $net_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$net eq "NULL" || $inst eq "NULL"} {
+      error "eco: antenna report names $net_name or $pin_name, which the database lacks"
+    }
+    if {[is_clock_net $net]} {
+      incr skipped
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master [free_name eco_diode]]
+    [$diode findITerm DIODE] connect $net
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+  }
+  close $channel
+  puts "eco: [llength $diodes] antenna diodes placed, $skipped clock-net pins left without"
+  return $diodes
+}
 set antenna_report $::block_dir/${output}_antenna_before.rpt
 puts "eco: antenna nets on the routes: [check_antennas -report_file $antenna_report]"
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set diodes 0
-set skipped 0
-set net_name ""
-set pin_name ""
-set done [dict create]
-set channel [open $antenna_report r]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^Net: (\S+)} $line -> net_name]} {
-    continue
-  }
-  if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
-    continue
-  }
-  if {![string match *VIOLATED* $line] || [dict exists $done $pin_name]} {
-    continue
-  }
-  dict set done $pin_name 1
-  set net [$block findNet $net_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-  if {$net eq "NULL" || $inst eq "NULL"} {
-    error "eco: antenna report names $net_name or $pin_name, which the database lacks"
-  }
-  if {[is_clock_net $net]} {
-    incr skipped
-    continue
-  }
-  set diode [odb::dbInst_create $block $diode_master [free_name eco_diode]]
-  [$diode findITerm DIODE] connect $net
-  lassign [$inst getLocation] x y
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  incr diodes
-}
-close $channel
-puts "eco: $diodes antenna diodes placed, $skipped clock-net pins left to the jumpers"
+place_diodes $antenna_report
 
 # Find the new and resized cells and the nets on their pins
 set changed {}
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend locked $inst
   }
 }
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+proc cell_nets {cells} {
+  set nets [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
     }
   }
+  return $nets
 }
+set nets [cell_nets $changed]
 dict for {name net} $clock_nets {
   if {[$block findNet $name] ne "NULL"} {
     dict set nets $name $net
@@ -143,22 +149,33 @@ puts "eco: [llength $changed] new or resized cells on [dict size $nets] nets"
 # Placed abutting, R2's diodes and padding buffers took the pin access of the cells beside
 # them (DRT-1231), as conb_1 does, which keeps the same padding. With the padding, R3's
 # first round still stopped once, on a pin next to a diode.
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
+proc legalize {changed} {
+  set moving [dict create]
+  foreach inst $changed {
+    dict set moving [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set padded {}
+  foreach inst $changed {
+    lappend padded [sta::find_instance [$inst getName]]
+  }
+  if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
 }
-set padded {}
-foreach inst $changed {
-  lappend padded [sta::find_instance [$inst getName]]
-}
-if {[llength $padded]} {
-  set_placement_padding -instances $padded -left 1 -right 1
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
+legalize $changed
 
 # Route the changed nets again
 # R2's retry after DRT-1231, which took the wires off every net of the cells in the 20 um
@@ -274,63 +291,95 @@ if {$unguided > 0} {
   puts "eco: warning: $unguided nets have no guide, so every signal net is routed globally again"
   global_route -congestion_iterations 40 -allow_congestion -verbose
 }
-set route_end_iteration 12
-set_thread_count 12
-set start [clock seconds]
-set tries 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::block_dir/${output}_drc.rpt -droute_end_iter $route_end_iteration \
-      -save_guide_updates -verbose 1
-  } message]
-  set text [utl::teeStringEnd]
-  incr tries
-  if {!$failed || $message ne "DRT-1231" || $tries > 8} {
-    break
-  }
+proc route_changed {changed drc_report} {
+  set block [ord::get_db_block]
+  set_thread_count 12
+  set start [clock seconds]
+  set tries 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $drc_report -droute_end_iter 12 -save_guide_updates -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    incr tries
+    if {!$failed || $message ne "DRT-1231" || $tries > 8} {
+      break
+    }
 
-  # Take the wires off the net of the pin that the router named, else off the nets around
-  # the changed cells
-  # The router stops at the first pin with no access point. R3's first round stopped on a
-  # register's RESET_B pin whose cell and net the ECO had not touched, once with only the
-  # changed nets unrouted and again with every net within 2 um and 6 um of a changed cell.
-  set pin ""
-  regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  set net NULL
-  if {$pin ne "" && $inst ne "NULL"} {
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm ne "NULL"} {
-      set net [$iterm getNet]
+    # Take the wires off the net of the pin that the router named, else off the nets around
+    # the changed cells
+    # The router stops at the first pin with no access point. R3's first round stopped on a
+    # register's RESET_B pin whose cell and net the ECO had not touched, once with only the
+    # changed nets unrouted and again with every net within 2 um and 6 um of a changed cell.
+    set pin ""
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net NULL
+    if {$pin ne "" && $inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && $tries < 6} {
+      puts "eco: router stopped on $pin; wires taken off its net [$net getName]"
+      destroy_wires [dict create [$net getName] $net]
+    } else {
+      set nets [nearby_nets $changed 2]
+      puts "eco: router stopped ($message, pin '$pin'); wires taken off [dict size $nets] nets within 2 um"
+      destroy_wires $nets
     }
   }
-  if {$net ne "NULL" && $tries < 6} {
-    puts "eco: router stopped on $pin; wires taken off its net [$net getName]"
-    destroy_wires [dict create [$net getName] $net]
-  } else {
-    set nets [nearby_nets $changed 2]
-    puts "eco: router stopped ($message, pin '$pin'); wires taken off [dict size $nets] nets within 2 um"
-    destroy_wires $nets
+  set_thread_count $::threads
+  if {$failed} {
+    return [list 1 $message]
   }
+  set violations [drt::detailed_route_num_drvs]
+  puts [format "eco: detailed route took %d s, %d violations" [expr {[clock seconds] - $start}] $violations]
+  return [list 0 $violations]
 }
+lassign [route_changed $changed $::block_dir/${output}_drc.rpt] failed result
 if {$failed} {
   if {$final} {
-    keep_input "the router stopped ($message)"
+    keep_input "the router stopped ($result)"
   }
-  error "eco: the router stopped again ($message)"
+  error "eco: the router stopped again ($result)"
 }
-set violations [drt::detailed_route_num_drvs]
-if {$final && $violations > 0} {
-  keep_input "the router left $violations violations"
+if {$result > 0} {
+  if {$final} {
+    keep_input "the router left $result violations"
+  }
+  puts "eco: warning: $result router violations remain"
 }
-set_thread_count $::threads
-puts [format "eco: detailed route took %d s, %d violations" [expr {[clock seconds] - $start}] $violations]
-set remaining [check_antennas]
-puts "eco: antenna nets after the ECO: $remaining"
+puts "eco: antenna nets after the ECO: [check_antennas]"
 write_db $::block_dir/$output.odb
 
-if {$violations > 0} {
-  puts "eco: warning: $violations router violations remain"
+# Mend the antennas of the final routes in up to two passes of diodes
+# Diodes placed for the previous routes miss what the reroute of the changed nets breaks,
+# and one diode is not enough beside some long wires: trial T6's final round took R4c's
+# 598 antenna nets to 112, 58 data-net pins among them, most with a diode beside the pin.
+# Each pass routes only its diodes' nets, and a pass that does not route clean is dropped.
+if {$final} {
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set report $::block_dir/${output}_antenna_pass$pass.rpt
+    puts "eco: antenna pass $pass: [check_antennas -report_file $report] nets"
+    global_route -start_incremental
+    set diodes [place_diodes $report]
+    if {![llength $diodes]} {
+      global_route -end_incremental
+      break
+    }
+    legalize $diodes
+    destroy_wires [cell_nets $diodes]
+    global_route -end_incremental
+    lassign [route_changed $diodes $::block_dir/${output}_drc_pass$pass.rpt] failed result
+    if {$failed || $result > 0} {
+      puts "eco: warning: antenna pass $pass did not route clean ($result); the database before it is kept"
+      break
+    }
+    puts "eco: antenna nets after pass $pass: [check_antennas]"
+    write_db $::block_dir/$output.odb
+  }
 }

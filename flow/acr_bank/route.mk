@@ -106,3 +106,10 @@ port_timing: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/acr_bank_$(corner).li
 	    $(OPENROAD) -threads 4 -log $(BLOCK_DIR)/6_port_timing_$$corner.log scripts/port_timing.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Write the integration notes' tables from the views, the port timing and sign-off's report
+.PHONY: integration_tables
+integration_tables:
+	python3 scripts/integration_tables.py --block-dir $(BLOCK_DIR) --signoff-dir $(SIGNOFF_OUT) \
+	  --run $(RUN_NAME) > $(VIEWS_DIR)/integration_tables.rst.part
+	mv $(VIEWS_DIR)/integration_tables.rst.part $(VIEWS_DIR)/integration_tables.rst
