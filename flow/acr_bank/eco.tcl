@@ -34,7 +34,12 @@ proc report_eco {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# Read the extracted parasitics of the routed database
+# Read the extracted parasitics of the routed database over placement estimates
+# The estimates serve the nets that the repairs make or change. Without them the resizer
+# sees no wire on those nets (EST-0027) and sized 22 of the 28 wire buffers that it put on
+# R4c's second-round routes as buf_1, which then drove routed wires at up to 5.9 ns (trial
+# T7); with them it chose buf_4 to buf_16. The extracted nets keep their SPEF values.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::block_dir/${input}_rc.$corner.spef
 }
