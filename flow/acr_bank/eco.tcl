@@ -34,15 +34,13 @@ proc report_eco {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# Read the extracted parasitics of the routed database over placement estimates
-# The estimates serve the nets that the repairs make or change. Without them the resizer
-# sees no wire on those nets (EST-0027) and sized 22 of the 28 wire buffers that it put on
-# R4c's second-round routes as buf_1, which then drove routed wires at up to 5.9 ns (trial
-# T7); with them it chose buf_4 to buf_16. The extracted nets keep their SPEF values.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::block_dir/${input}_rc.$corner.spef
+# Read the extracted parasitics of the routed database
+proc read_extracted {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::block_dir/${::input}_rc.$corner.spef
+  }
 }
+read_extracted
 report_eco before
 
 # Note the instances and masters before the changes
@@ -68,6 +66,16 @@ if {$final} {
   set clock_nets [rebalance_padding [$block findNet core_clk] $pad_master $::pad_margin clock_pad clock_pad_$output]
   report_eco balanced
 }
+
+# Read the extracted parasitics again over placement estimates
+# The estimates serve the nets that the repairs make or change. Without them the resizer
+# sees no wire on those nets (EST-0027) and sized 22 of the 28 wire buffers that it put on
+# R4c's second-round routes as buf_1, which then drove routed wires at up to 5.9 ns (trial
+# T7); with them it chose buf_4 to buf_16. The extracted nets keep their SPEF values. The
+# estimates come after the padding changes, since the resizer stopped on the nets that the
+# rebalance had removed (EST-0104, R7's first round).
+estimate_parasitics -placement
+read_extracted
 
 # Repair slew, capacitance and hold on the extracted parasitics
 # Clock cells stay out of the repairs, as at global route.
