@@ -9,14 +9,14 @@ place it unrotated (R0), so that the record pins face west and ``core_clk``
 enters at the south-west corner beside the clock synthesizer. Ports, registers
 and their behaviour are specified in *Bosunchair-ACR interface*.
 
-The figures on this page come from run R7e, whose ECO rounds, GDS and
-sign-off were made by ``make signoff`` in a checkout of commit 064e852 on the
-placed, clock-tree and routed products of a clean-checkout run of commit
-4f554c6 (R7); the two commits differ only in the ECO script. The views and the
-port timing tables were written after that run by ``make views`` and ``make
-port_timing`` (``RUN_NAME=R7e``), and the tables of this page by ``make
-integration_tables``, which prints them from the run's views, port timing and
-sign-off report. The block is not signed off, as the README states.
+The figures on this page come from run R1, the ``make signoff`` of commit
+343941b from a clean checkout, except where a figure names F6e or F6e2 because
+R1 has no such figure. R1's make run wrote no views. Its views and port timing
+tables were written afterwards by hand, with the view scripts of commit f8bcf8d
+on R1's final database (``VIEW_COMMIT=343941b``, ``RUN_NAME=R1``), and not by a
+make target within the run. The block is not signed off yet, as the README
+states, and a later release run will regenerate every view and table below with
+``make views`` from its own database.
 
 Views
 -----
