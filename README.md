@@ -9,7 +9,7 @@ clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 
 ![Routed layout of run R4c: SRAMs in pink, the logic hub at the south-west with the bridge's core half in it, met5 straps over all](runs/routed-R4c.png)
 
-The block is **not signed off**. The latest run, R4c, is run R4's products
+The block is **not signed off**. The latest run that reached sign-off, R4c, is run R4's products
 (`make signoff` on a clean clone of commit 6754bbe, brought forward to
 0c53009 before its ECO stage) through the first ECO round, with the second
 ECO round and everything after it rerun by commit 91dec8b's ECO; it is not a
@@ -65,28 +65,46 @@ needed.
 
 ### Open
 
-- One clean-checkout `make signoff` of the closing commit. R4 started clean
-  but its ECO stage ran with later commits' ECO script, and R4c reran its
-  second ECO round; main's flow has a new layer RC table since (commit
-  88f547f) that no full run has used.
+- One clean-checkout `make signoff` of the closing commit. R7, a clean
+  clone of commit 4f554c6, stopped in its first ECO round (`EST-0104`,
+  fixed in commit 064e852); no run from a clean checkout has reached
+  sign-off with the current flow (runs/2026-12-24-final-eco.rst).
 - Clock tree. Three attempts: F6's tree (4.046 ns, 0.755 ns on R1), commit
   81ae84d's tree (R2's routed latest 3.665 ns before padding), and the
   bridge's core_clk half placed in the hub with no padding on the port's net
   (commit 6754bbe). R4c reads 3.494 ns and 0.615 ns with sign-off's ss
   parasitics; every core_clk sink now lies within 3.5 mm of the pin.
-- Antennas. R4c leaves 596 nets, R4 105: R4c's second ECO round routed every net from a fresh global route, which has none of the route stage's antenna repair. Clock nets take no diode, and the clock nets that
-  remain break the met3 ratio on the wire from a chain's last repeater into a
-  region buffer; jumpers ahead of the diodes repaired none of them (trial
-  T4). Each ECO round's full reroute lays the data nets anew, so its diodes,
-  placed for the previous routes, miss some of the new violations.
-- Slew and capacitance. R4c leaves 183 pins over 0.75 ns at ss behind buffers such as `wire40680`, whose routes the full reroute lengthened after the ECO had sized them on the previous routes (R4: 91 pins). No third attempt has been run on final routes.
-- Stage margins. R4c fails at every stage on `u_sums0.macro/din0[17]`, 2.8 ns at placement and 0.088 ns extracted, the worst setup endpoint; not analysed.
-- Layer RC table. R4c ran the table of commit 81ae84d (slow met2 +7.0%, fast met4 -7.3% (miss)). The table of
-  commit 88f547f passes on R3's routes, from which its shares were measured;
-  it has not been checked on another database.
-- The ECO routes every signal net again when more than 150 change, which
-  took 1,350 to 1,544 s a round on R4; its repairs are sized on the previous
-  round's routes.
+- Antennas. R4c leaves 596 nets. The ECO now ends with a final round that
+  mends the antennas of its own routes in two diode passes (commit
+  d29a9d6), which took R4c's second-round database from 598 nets to 68 in
+  trial T8. 55 of those are clock-net pins, which take no diode: long trunk
+  wires on met3 into clock buffers (ratios up to 1,907 against 400).
+  Jumpers repaired none of them (T4). Inverter pairs with a large input gate
+  took the block to 24 nets (T9) but moved skew to 0.775 ns, so they belong
+  in the tree stage, which has not been tried. At least five of the 55 are
+  data nets that the flow counted as clock nets because a placement repair
+  used a clock buffer on them; a classification by trace from the clock
+  ports, which matches OpenSTA's clock network, is written but not in the
+  flow.
+- Slew and capacitance. R4c leaves 183 pins over 0.75 ns at ss. Two causes
+  were found: the ECO sized its new buffers on no wire at all (22 `buf_1`
+  wire buffers in one round, fixed in commit 4f554c6), and every net that a
+  round changes is routed again and comes out longer in the hub. On R4c's
+  second-round database a final round left 190 pins (worst 1.55 ns, no
+  capacitance pin, T8) and a second one 106 (T10). Three attempts:
+  global-route repair on the routes' own parasitics, ECO rounds on the
+  extracted routes, and the final round on its own routes.
+- Stage margins. R4c fails at every stage on `u_sums0.macro/din0[17]`,
+  2.8 ns at placement and 0.088 ns extracted: its path passes `wire40676`, a
+  `buf_1` wire buffer of the ECO driving 105 fF at 1.93 ns, the same cause
+  as the slew misses.
+- Layer RC table. R4c ran the table of commit 81ae84d (slow met2 +7.0%, fast
+  met4 -7.3% (miss)). The table of commit 88f547f passes on R3's routes,
+  from which its shares were measured; it has not been checked on another
+  database.
+- The first two ECO rounds route every signal net again when more than 150
+  change, which took 1,350 to 1,544 s a round on R4 and 3,288 s in R7e's
+  first round.
 - CI takes 21 to 25 minutes against the aim of 20, as the machine's load
   varies; placement alone is 19 to 22 minutes of it.
 - The floorplan check does not check utilisation beyond the frozen outline,
