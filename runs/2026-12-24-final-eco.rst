@@ -184,9 +184,61 @@ make rebuilt the ECO rounds and everything after them from R7's products.
 It is a restart at a stage, not the clean-checkout run that the release
 needs.
 
+.. list-table:: R7e's ECO rounds
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - Route
+     - Antenna nets after
+   * - first
+     - 593 padding buffers removed, 69 added; 315 cells on 723 nets, 136
+       diodes
+     - every net from its guide, 3,288 s, 18 markers left after 12
+       iterations
+     - 133
+   * - second
+     - 63 removed, 93 added; 246 cells on 414 nets, 103 diodes
+     - every net from its guide, 3,507 s, 454 markers left
+     - 106
+   * - final
+     - 69 diodes, 88 cells on 109 nets
+     - incremental; stopped once on a ``RESET_B`` pin (DRT-1231), then
+       13,638, 9,615 and 9,173 markers after its first iterations
+     -
+
+R4's full reroutes converged to no marker in 1,350 to 1,544 s; R7e's took
+more than twice as long and did not converge. The second round's 454
+markers (371 shorts, 83 spacing, all on met1 to met3) lie in two spots of
+the hub, 250 of them within 20 um of (400, 630) um and 60 near (665, 580)
+um, where the rounds' new cells and diodes crowd the pins. The final round
+then started from those markers, and its incremental route behaved like
+T5's on R3. Its rule hands on its input when the route is not clean, so the
+final database would carry the second round's 454 markers. R7e was left
+running when the session's records were written and its sign-off was not
+read.
+
+What the next run needs, from these results:
+
+- no full reroute in the first two rounds: the rebalance removed 593
+  padding buffers in R7e's first round, so the clock padding must be
+  settled before the route stage, and the rounds should change few enough
+  nets to route incrementally, as the final round did in T6 to T10;
+- a final round that compares its markers with its input's instead of
+  asking for none;
+- diodes and resized cells spread away from the two hot spots, or a density
+  limit there at placement;
+- the clock-net classification by trace and inverter pairs in the tree
+  stage, before its balance, for the clock-net antennas;
+- buffering of the hub's long nets where their routes are first made, for
+  the slew pins that the ECO cannot mend.
+
 Not checked
 -----------
 
+- No run of this session reached sign-off, so nothing here is a sign-off
+  figure; slew and antenna counts are the flow's own checks on OpenRCX
+  extraction.
 - The clock-net classification by trace and the clock inverter pairs have
   had no full run; neither is in R7.
 - T6 to T9 ran on a database that R4c's fresh global route had made, not on

@@ -67,8 +67,12 @@ needed.
 
 - One clean-checkout `make signoff` of the closing commit. R7, a clean
   clone of commit 4f554c6, stopped in its first ECO round (`EST-0104`,
-  fixed in commit 064e852); no run from a clean checkout has reached
-  sign-off with the current flow (runs/2026-12-24-final-eco.rst).
+  fixed in commit 064e852). R7e, R7's products with the ECO rounds and all
+  after them rebuilt by commit 064e852, left 454 router markers after its
+  second ECO round in two spots of the hub, and its final round's
+  incremental route did not converge from them; its sign-off was not read.
+  No run from a clean checkout has reached sign-off with the current flow
+  (runs/2026-12-24-final-eco.rst).
 - Clock tree. Three attempts: F6's tree (4.046 ns, 0.755 ns on R1), commit
   81ae84d's tree (R2's routed latest 3.665 ns before padding), and the
   bridge's core_clk half placed in the hub with no padding on the port's net
@@ -103,8 +107,8 @@ needed.
   from which its shares were measured; it has not been checked on another
   database.
 - The first two ECO rounds route every signal net again when more than 150
-  change, which took 1,350 to 1,544 s a round on R4 and 3,288 s in R7e's
-  first round.
+  change, which took 1,350 to 1,544 s a round on R4 with no marker left,
+  and 3,288 s and 3,507 s on R7e with 18 and 454 markers left.
 - CI takes 21 to 25 minutes against the aim of 20, as the machine's load
   varies; placement alone is 19 to 22 minutes of it.
 - The floorplan check does not check utilisation beyond the frozen outline,
@@ -126,7 +130,9 @@ needed.
   The interface leaves both that latency and that order free, so no check
   written from it catches the mutant, and the equivalence proof fails on it
   (*Estimator mutant proofs*, section *Not proved*).
-- The hand-off views and port timing in `doc/integration.rst` are R1's.
+- The hand-off views and port timing in `doc/integration.rst` are R1's;
+  `make integration_tables` now writes those tables from a run, and was
+  tried on R4c's products.
 
 ## Building and testing
 
@@ -149,7 +155,10 @@ model and SPEF for each corner in sessions of their own, netlist and SDC),
 through every chain of the latest netlist), `make checks` (cell lists,
 clock insertion and skew, layer RC and stage margins),
 `make check_floorplan_cases` (the floorplan check must fail on four faulty
-copies of the placed design, 1.5 minutes) and `make port_timing` (each
+copies of the placed design, 1.5 minutes), `make integration_tables` (the
+integration notes' run-dependent tables from the views, port timing and
+sign-off report; `tests/cases/integration_tables/run.sh` shows it failing on
+faulty products) and `make port_timing` (each
 corner's Liberty model against the block on sign-off's parasitics, after
 `make signoff`; `tests/cases/port_timing/run.sh` shows it failing on faulty
 models).
