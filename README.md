@@ -14,8 +14,10 @@ The block is **not signed off**. The latest run that reached sign-off, R4c, is r
 0c53009 before its ECO stage) through the first ECO round, with the second
 ECO round and everything after it rerun by commit 91dec8b's ECO; it is not a
 clean-checkout run of one commit (runs/2026-12-23-hub-placement.rst). It
-gives `SIGNOFF FAIL`: 26 checks pass, among them setup (+0.089 ns at ss, extracted) and hold (+0.023 ns) in both modes, routing with no marker, drc, lvs, parasitics, the grid, IR drop, equivalence, crossings and gate-level simulation; electrical fails (183 slew pins at ss, 10 capacitance pins) and antenna stays open (596 nets). Of the own scripts, xcheck, scan_test, check_cells and the mutant proof pass; check_clock (3.494 ns insertion, 0.615 ns skew), check_rc and check_margins fail. R4 itself, with its first version of the second round, read 3.384 ns and 0.374 ns in check_clock but left 36 padding nets open (`SIGNOFF FAIL`, 23 pass). The layer RC table changed after it (commit
-88f547f), so main's flow has not had a full run yet. No release is declared:
+gives `SIGNOFF FAIL`: 26 checks pass, among them setup (+0.089 ns at ss, extracted) and hold (+0.023 ns) in both modes, routing with no marker, drc, lvs, parasitics, the grid, IR drop, equivalence, crossings and gate-level simulation; electrical fails (183 slew pins at ss, 10 capacitance pins) and antenna stays open (596 nets). Of the own scripts, xcheck, scan_test, check_cells and the mutant proof pass; check_clock (3.494 ns insertion, 0.615 ns skew), check_rc and check_margins fail. R4 itself, with its first version of the second round, read 3.384 ns and 0.374 ns in check_clock but left 36 padding nets open (`SIGNOFF FAIL`, 23 pass). The layer RC table (commit
+88f547f) and the ECO (commits d2d6c3b to 064e852) changed after it, and no
+run of main's flow has reached sign-off (R7 and R7e,
+runs/2026-12-24-final-eco.rst). No release is declared:
 release 1.0 waits for one clean-checkout `make signoff` of the closing commit
 that passes, or whose remaining misses have each had three attempts. The RTL
 is frozen from commit c50efa0, with the changes listed in the specification's
@@ -32,7 +34,7 @@ not on extraction.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup, core_clk and hclk, extracted | no violation | passes in both modes at every corner; worst +0.089 ns | R4c (sign-off) |
-| Setup at placement | | core_clk +0.925 ns, hclk +6.165 ns | R4 |
+| Setup at placement | | core_clk +1.425 ns, hclk +6.153 ns | R7 |
 | Hold at ss and ff | no violation | passes; worst +0.023 ns | R4c (sign-off) |
 | Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc, constrained and clocks checks pass | R4c (sign-off) |
 | core_clk insertion delay | at most 3.5 ns | 3.494 ns | R4c (`make check_clock`, sign-off's ss parasitics) |
