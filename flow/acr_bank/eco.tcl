@@ -88,6 +88,7 @@ repair_hold $::hold_margin
 # repair misses them (268 nets on F6e2). Clock nets take no diode, by the cell lists.
 proc place_diodes {report} {
   set block [ord::get_db_block]
+  unset -nocomplain ::clock_network
   set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
   set diodes {}
   set skipped 0

@@ -321,24 +321,48 @@ proc pad_early_branches {net master margin step prefix} {
   return $padded
 }
 
-# Return whether a net is part of a clock tree: it drives or is driven by a clock cell or pin
-# A clock gate's enable net drives only its GATE pin, so it is a data net and may take a diode.
-# So is a tie cell's net: the SRAMs' unused clk1 pins are tied low, and R3 left eight of them
-# over the antenna ratio once their diodes were taken off.
+# Return the nets of the clock networks, traced from the clock ports through clock cells
+# A net is a clock net only if a clock reaches it. Data nets that drive a clkbuf used as a
+# data buffer by the placement repairs had counted as clock nets and took no diode: at least
+# five of the 55 clock-net pins that broke an antenna rule in trial T8. A clock gate's enable and a
+# tie cell's net are data nets too.
+proc clock_network_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set pending {}
+  foreach port {core_clk hclk} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {__(clkbuf|clkinv|dlclkp|sdlclkp)_} [[$inst getMaster] getName]] ||
+          [[$iterm getMTerm] getName] ni {A CLK}} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Return whether a net is part of a clock network
+# The network is traced again whenever the caller drops ::clock_network.
 proc is_clock_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match *__conb_* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
+  if {![info exists ::clock_network]} {
+    set ::clock_network [clock_network_nets]
   }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {__(clkbuf|clkinv)_} [$master getName]] ||
-        [[$iterm getMTerm] getName] in {CLK GCLK clk0 clk1}} {
-      return 1
-    }
-  }
-  return 0
+  return [dict exists $::clock_network [$net getName]]
 }
 
 # Return the tree below a clock net with its padding chains set apart
