@@ -54,8 +54,8 @@ T8's database 411 data nets counted as clock nets, beside the 2,326 nets
 that a trace from the clock ports through clock cells finds. OpenSTA's clock
 network holds exactly those 2,326. At least five of the 55 clock-net pins that
 broke an antenna rule in trial T8 were on such data nets. The fix was
-written and compared with OpenSTA on T8's database, but it came after R7
-had started and is not in commit 4f554c6.
+compared with OpenSTA on T8's database; it came after R7 had started, so it
+is not in R7 or R7e, and it landed in commit dd91b39 without a full run.
 
 Final round
 -----------

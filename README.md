@@ -89,9 +89,9 @@ needed.
   took the block to 24 nets (T9) but moved skew to 0.775 ns, so they belong
   in the tree stage, which has not been tried. At least five of the 55 are
   data nets that the flow counted as clock nets because a placement repair
-  used a clock buffer on them; a classification by trace from the clock
-  ports, which matches OpenSTA's clock network, is written but not in the
-  flow.
+  used a clock buffer on them; the classification by trace from the clock
+  ports (commit dd91b39), which matches OpenSTA's clock network, has had
+  no full run.
 - Slew and capacitance. R4c leaves 183 pins over 0.75 ns at ss. Two causes
   were found: the ECO sized its new buffers on no wire at all (22 `buf_1`
   wire buffers in one round, fixed in commit 4f554c6), and every net that a
