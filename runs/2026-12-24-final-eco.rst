@@ -204,7 +204,8 @@ needs.
    * - final
      - 69 diodes, 88 cells on 109 nets
      - incremental; stopped once on a ``RESET_B`` pin (DRT-1231), then
-       13,638, 9,615 and 9,173 markers after its first iterations
+       13,638, 9,615, 9,173, 8,685 and 8,377 markers after its first five
+       iterations; stopped there
      -
 
 R4's full reroutes converged to no marker in 1,350 to 1,544 s; R7e's took
@@ -214,9 +215,8 @@ the hub, 250 of them within 20 um of (400, 630) um and 60 near (665, 580)
 um, where the rounds' new cells and diodes crowd the pins. The final round
 then started from those markers, and its incremental route behaved like
 T5's on R3. Its rule hands on its input when the route is not clean, so the
-final database would carry the second round's 454 markers. R7e was left
-running when the session's records were written and its sign-off was not
-read.
+final database would carry the second round's 454 markers. R7e was
+stopped during that route, so it has no sign-off.
 
 What the next run needs, from these results:
 

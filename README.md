@@ -72,7 +72,8 @@ needed.
   fixed in commit 064e852). R7e, R7's products with the ECO rounds and all
   after them rebuilt by commit 064e852, left 454 router markers after its
   second ECO round in two spots of the hub, and its final round's
-  incremental route did not converge from them; its sign-off was not read.
+  incremental route did not converge from them (8,377 markers after five
+  iterations, when it was stopped); it has no sign-off.
   No run from a clean checkout has reached sign-off with the current flow
   (runs/2026-12-24-final-eco.rst).
 - Clock tree. Three attempts: F6's tree (4.046 ns, 0.755 ns on R1), commit
