@@ -233,6 +233,9 @@ What the next run needs, from these results:
 - buffering of the hub's long nets where their routes are first made, for
   the slew pins that the ECO cannot mend.
 
+CI passed on clean clones of commit 4f554c6 in 1,561 s beside R7 (CI8) and
+of commit f695df7 in 1,112 s (CI9).
+
 Not checked
 -----------
 

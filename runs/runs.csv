@@ -95,3 +95,4 @@ CI8,4f554c6,".ci/run on a clean clone with an empty HOME, at lower priority besi
 R7,4f554c6,"make signoff on a clean clone: placement core_clk +1.425 ns, hclk +6.153 ns; tree 3.593/0.306 ns on estimates; global route 1,306 antenna nets, 1 after repair, 41 after clock diodes came off; detailed route 2,686 s, no marker, 153 antenna nets; first ECO round stopped in repair_design (EST-0104)",,+1.425,0.000,-0.067 (extracted route),0,0,,2026-12-24-final-eco.rst
 T11,064e852's eco.tcl on R7's routed database,"first ECO round past the rebalance (593 padding buffers removed, 69 added) and the repairs (315 cells on 723 nets, 136 diodes), no unguided net; stopped during its detailed route",,,,,,,,2026-12-24-final-eco.rst
 R7e,R7's products through detailed route (4f554c6); ECO rounds and after by 064e852 in R7's clone,"first ECO round: 593 padding buffers removed, 69 added, 315 cells on 723 nets, full reroute 3,288 s, 18 markers; second: 63 removed, 93 added, 246 cells on 414 nets, full reroute 3,507 s, 454 markers (371 shorts, 83 spacing) in two spots of the hub; final round's incremental route 13,638 to 8,377 markers in five iterations, stopped; no sign-off",,,,,,454 after the second round,,2026-12-24-final-eco.rst
+CI9,f695df7,".ci/run on a clean clone with an empty HOME, machine otherwise idle after the first minutes: passed in 1,112 s",,,,,,,,2026-12-24-final-eco.rst

@@ -58,7 +58,7 @@ not on extraction.
 | Bench, gate-level simulation | all pass | pass | R4c (sign-off) |
 | Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R4c (sign-off) |
 | Coverage | 90% lines and branches | pass | R4c (sign-off) |
-| CI time | about 20 minutes | 21 min 14 s on a clean clone of 85081a0 with the branches side by side (ci7); the flow branch of the current placement took 25 minutes on a loaded machine (C1) | ci7, C1 |
+| CI time | about 20 minutes | 18 min 32 s on a clean clone of f695df7 (CI9); 26 min beside a flow run (CI8) | CI9, CI8 |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
@@ -112,8 +112,8 @@ needed.
 - The first two ECO rounds route every signal net again when more than 150
   change, which took 1,350 to 1,544 s a round on R4 with no marker left,
   and 3,288 s and 3,507 s on R7e with 18 and 454 markers left.
-- CI takes 21 to 25 minutes against the aim of 20, as the machine's load
-  varies; placement alone is 19 to 22 minutes of it.
+- CI took 18 min 32 s on an idle machine (CI9) but 26 minutes beside a
+  flow run (CI8); placement is most of it.
 - The floorplan check does not check utilisation beyond the frozen outline,
   the scan chains (stitched after CI's placement) or each macro's planned
   slot; a macro moved before placement and kept 60 um from its neighbours
