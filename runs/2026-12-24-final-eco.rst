@@ -1,13 +1,14 @@
-ECO rounds on the final routes, and the release run
-===================================================
+ECO rounds on the final routes, runs R7 and R7e
+===============================================
 
 R4 and R4c left three classes open that all arise in the ECO stage: slew
 and capacitance (91 and 183 pins at ss), antennas (105 and 596 nets) and
 the stage margins, whose worst endpoint ``u_sums0.macro/din0[17]`` lost
 1.6 ns between global route and sign-off. This record finds the causes on
 R4c's second-round database, gives the ECO a final round that works on the
-routes that sign-off extracts, and reports the release run R7, ``make
-signoff`` on a clean checkout of commit 4f554c6.
+routes that sign-off extracts, and reports R7, ``make signoff`` on a clean
+checkout of commit 4f554c6, which stopped in its first ECO round, and R7e,
+its restart from the ECO stage, which did not reach sign-off.
 
 Causes
 ------
