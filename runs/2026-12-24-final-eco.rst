@@ -120,23 +120,23 @@ T8 shows the estimate fix and what it leaves. The worst slew fell from
 2.27 ns to 1.55 ns and no capacitance pin is left, but 190 pins still exceed
 0.75 ns. In the session before routing the resizer left about a dozen nets
 over the limit, and 102 of the 190 pins had passed on the input routes, so
-most of the rest comes from the new routes of the changed nets. A diode's net is routed again from a new guide, and in the hub between
+most of the rest comes from the new routes of the changed nets. A diode's
+net is routed again from a new guide, and in the hub between
 the tracking macro and the SRAM columns (x 320 to 920 um, y 560 to 1,080 um)
 those routes are longer than the ones they replace: ``net37744``, a
 ``buf_4`` driving 502 um of half-perimeter, reads 1.50 ns after gaining a
 diode and had passed before. Cells that the repair resized move when they
 no longer fit (``place30045``, ``buf_6`` to ``buf_8``, 40 um). A second final
 round (T10) took the 190 pins to 106, worst 1.23 ns; some nets stay over
-in every round (``place29549/A`` 1.21, 1.23 and 1.15 ns), because their
-drivers are already at the largest size and the resizer does not buffer a
-net whose parasitics come from the SPEF. More rounds converge too slowly
-to close the class; the long nets in the hub need buffering where their
-routes are first made.
+in every round (``place29549/A`` 1.21, 1.23 and 1.15 ns), which the
+resizer did not mend in the session either; why was not analysed. More
+rounds converge too slowly to close the class, so the long nets in the hub
+need buffering where their routes are first made.
 
-Clock-net antennas. 55 pins on clock nets are left after T8, all of them
-met3 side-area ratios where a long trunk wire meets a clock buffer's input
-(ratios up to 1,907 against 400 on a ``clkbuf_16``, whose gate area is
-0.852 um2). Clock nets take no diode. T9 received each such wire on a
+Clock-net antennas. 55 pins on nets that the flow counts as clock nets are
+left after T8, most of them met3 side-area ratios where a long trunk wire
+meets a clock buffer's input (on R4's second round, ratios up to 1,907
+against 400 on a ``clkbuf_16``, whose gate area is 0.852 um2). Clock nets take no diode. T9 received each such wire on a
 ``clkinv_16`` (4.608 um2 of gate) followed by a ``clkinv_16`` or
 ``clkinv_8`` in the old buffer's place, which left 2 of those buffer pins
 and the three clock gate pins, and 24 antenna nets in all. The pairs moved

@@ -85,7 +85,7 @@ needed.
   mends the antennas of its own routes in two diode passes (commit
   d29a9d6), which took R4c's second-round database from 598 nets to 68 in
   trial T8. 55 of those are clock-net pins, which take no diode: long trunk
-  wires on met3 into clock buffers (ratios up to 1,907 against 400).
+  wires on met3 into clock buffers (ratios up to 1,907 against 400 on R4).
   Jumpers repaired none of them (T4). Inverter pairs with a large input gate
   took the block to 24 nets (T9) but moved skew to 0.775 ns, so they belong
   in the tree stage, which has not been tried. At least five of the 55 are
