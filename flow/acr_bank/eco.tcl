@@ -253,30 +253,16 @@ proc destroy_wires {nets} {
     }
   }
 }
-# Route every signal net again from its guide when the changes are many
-# Routed around the old wires, R3's first round of 487 cells on 807 nets still had 9,317
-# markers after five iterations (trial T5), most of them shorts on met1 and met2 in the
-# middle of the hub, where the first detailed route had needed every iteration; from the
-# guides alone the router converges as the first detailed route did.
-# The global router takes every net whose wires came off as changed, and stopped on the
-# congestion of rerouting them all (GRT-0232, R4), so the other wires come off after it
-# and keep their guides. A fresh global route of every net instead (R4c) left 596 antenna
-# nets and 183 slew pins against R4's 105 and 91, since its routes were not those that
-# the repairs had seen. The final round routes its changed nets alone.
-set reroute_limit 150
+# Route the changed nets alone, in every round
+# Rounds that routed every signal net again from its guide when more than 150 nets changed
+# took 3,288 s and 3,507 s on R7's routes and left 18 and 454 markers, in two spots of the
+# hub (R7e); the final round's incremental route could not converge from those (8,377
+# markers after five iterations). An incremental route of 779 changed nets on clean routes
+# converged with no marker in 393 to 434 s (trials T6 and T7), and keeps the wires that the
+# repairs were judged on. The global router gets the changed nets' wires off first, so that
+# it gives them new guides.
 destroy_wires $nets
 global_route -end_incremental
-set reroute [expr {!$final && [dict size $nets] > $reroute_limit}]
-if {$reroute} {
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-  puts "eco: more than $reroute_limit nets changed, so every signal net is routed again from its guide"
-  destroy_wires $nets
-}
 set unguided 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
@@ -288,22 +274,15 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $unguided nets to route have no global route guide"
-# A database with open nets is never handed on: the final round keeps its input instead,
-# and an earlier round stops.
+# A database with open nets or more markers than its input is never handed on: the round
+# keeps its input as its output, so that the next stage starts from clean routes.
 proc keep_input {reason} {
-  puts "eco: warning: $reason; the final round's input is kept as its output"
+  puts "eco: warning: $reason; this round's input is kept as its output"
   file copy -force $::block_dir/$::input.odb $::block_dir/$::output.odb
   exit 0
 }
 if {$unguided > 0} {
-  if {$final} {
-    keep_input "$unguided nets have no guide"
-  }
-  if {!$reroute} {
-    error "eco: $unguided nets have neither wire nor guide"
-  }
-  puts "eco: warning: $unguided nets have no guide, so every signal net is routed globally again"
-  global_route -congestion_iterations 40 -allow_congestion -verbose
+  keep_input "$unguided nets have no guide"
 }
 proc route_changed {changed drc_report} {
   set block [ord::get_db_block]
@@ -356,16 +335,10 @@ proc route_changed {changed drc_report} {
 }
 lassign [route_changed $changed $::block_dir/${output}_drc.rpt] failed result
 if {$failed} {
-  if {$final} {
-    keep_input "the router stopped ($result)"
-  }
-  error "eco: the router stopped again ($result)"
+  keep_input "the router stopped ($result)"
 }
 if {$result > 0} {
-  if {$final} {
-    keep_input "the router left $result violations"
-  }
-  puts "eco: warning: $result router violations remain"
+  keep_input "the router left $result violations"
 }
 puts "eco: antenna nets after the ECO: [check_antennas]"
 write_db $::block_dir/$output.odb

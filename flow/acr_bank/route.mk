@@ -28,12 +28,11 @@ $(BLOCK_DIR)/%_rc.slow.spef: $(BLOCK_DIR)/%.odb flow/acr_bank/extract.tcl $(SETU
 	  $(OPENROAD) -log $(BLOCK_DIR)/$*_extract.log flow/acr_bank/extract.tcl
 
 # Repair slew and hold on the extracted routes and route the changed nets, in three rounds
-# The first round's new buffers are sized on estimated wires: on F6 it mended hold and 36
-# slew pins but left 43 others, among them two of its own buffers at 1.63 ns (F6e). The
-# first two rounds balance the clock tree and, when many nets change, route every signal
-# net again from its guide, which moves wires that the repairs had seen: R4's second round
-# left 91 slew pins and 105 antenna nets on its own routes. The final round mends those on
-# their extracted routes and routes only the nets that it changes.
+# The first two rounds balance the clock tree on the extracted parasitics as well; the final
+# round keeps the tree and adds antenna diodes. Every round routes only the nets that it
+# changes, so the routes it leaves are those that were extracted apart from its repairs, and
+# a round whose route is not clean hands on its input (R7e: full reroutes left 18 and 454
+# markers, and the final round could not converge from them).
 $(BLOCK_DIR)/5_eco1.odb: $(BLOCK_DIR)/5_route.odb $(BLOCK_DIR)/5_route_rc.slow.spef flow/acr_bank/eco.tcl \
 	  $(FUNC_SDC) $(SETUP_FILES)
 	$(ROUTE_ENV) ECO_INPUT=5_route ECO_OUTPUT=5_eco1 $(OPENROAD) -log $(BLOCK_DIR)/5_eco1.log flow/acr_bank/eco.tcl
