@@ -261,6 +261,21 @@ proc destroy_wires {nets} {
 # converged with no marker in 393 to 434 s (trials T6 and T7), and keeps the wires that the
 # repairs were judged on. The global router gets the changed nets' wires off first, so that
 # it gives them new guides.
+# Nets named by an earlier try of this round, whose pins the router could not reach
+set unroute_file $::block_dir/${output}_unroute.txt
+if {[file exists $unroute_file]} {
+  set channel [open $unroute_file r]
+  set named [lsort -unique [split [string trim [read $channel]] \n]]
+  close $channel
+  foreach name $named {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: $unroute_file names net $name, which the database lacks"
+    }
+    dict set nets $name $net
+  }
+  puts "eco: wires taken off [llength $named] nets that an earlier try named"
+}
 destroy_wires $nets
 global_route -end_incremental
 set unguided 0
@@ -284,56 +299,62 @@ proc keep_input {reason} {
 if {$unguided > 0} {
   keep_input "$unguided nets have no guide"
 }
+# Route the changed nets
+# Returns {1 message log} when the router stops, else {0 markers {}}.
 proc route_changed {changed drc_report} {
-  set block [ord::get_db_block]
   set_thread_count 12
   set start [clock seconds]
-  set tries 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $drc_report -droute_end_iter 12 -save_guide_updates -verbose 1
-    } message]
-    set text [utl::teeStringEnd]
-    incr tries
-    if {!$failed || $message ne "DRT-1231" || $tries > 8} {
-      break
-    }
-
-    # Take the wires off the net of the pin that the router named, else off the nets around
-    # the changed cells
-    # The router stops at the first pin with no access point. R3's first round stopped on a
-    # register's RESET_B pin whose cell and net the ECO had not touched, once with only the
-    # changed nets unrouted and again with every net within 2 um and 6 um of a changed cell.
-    set pin ""
-    regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set net NULL
-    if {$pin ne "" && $inst ne "NULL"} {
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net ne "NULL" && $tries < 6} {
-      puts "eco: router stopped on $pin; wires taken off its net [$net getName]"
-      destroy_wires [dict create [$net getName] $net]
-    } else {
-      set nets [nearby_nets $changed 2]
-      puts "eco: router stopped ($message, pin '$pin'); wires taken off [dict size $nets] nets within 2 um"
-      destroy_wires $nets
-    }
-  }
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_report -droute_end_iter 12 -save_guide_updates -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
   set_thread_count $::threads
   if {$failed} {
-    return [list 1 $message]
+    return [list 1 $message $text]
   }
   set violations [drt::detailed_route_num_drvs]
   puts [format "eco: detailed route took %d s, %d violations" [expr {[clock seconds] - $start}] $violations]
-  return [list 0 $violations]
+  return [list 0 $violations {}]
 }
-lassign [route_changed $changed $::block_dir/${output}_drc.rpt] failed result
+
+# The nets to take the wires off when the router finds a pin without access point
+# The router stops at the first such pin (DRT-1231). R3's first round stopped on a
+# register's RESET_B pin whose cell and net the ECO had not touched; with that net's wires
+# off the pin was reached. If the pin is not found, the nets of every cell within 2 um of a
+# changed cell are named.
+proc blocked_nets {text changed} {
+  set block [ord::get_db_block]
+  set pin ""
+  regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$pin ne "" && $inst ne "NULL"} {
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      puts "eco: the router found no access point on $pin, of net [[$iterm getNet] getName]"
+      return [list [[$iterm getNet] getName]]
+    }
+  }
+  set nets [dict keys [nearby_nets $changed 2]]
+  puts "eco: the router stopped on pin '$pin'; [llength $nets] nets within 2 um of a changed cell named"
+  return $nets
+}
+
+# A round whose router stops on a pin without access point names the pin's net and ends
+# with status 3, and make runs it again, taking that net's wires off with the changed
+# nets' before the global route ends. A second detailed_route in the session that stopped
+# did not converge: 7,379 markers after its first iteration on R7's routes (trial T13) and
+# 9,293 with the clock rebalance (T12), against 2,913 when the same net's wires came off
+# before the first call (T14).
+lassign [route_changed $changed $::block_dir/${output}_drc.rpt] failed result text
+if {$failed && [string match *DRT-1231* $result]} {
+  set channel [open $unroute_file a]
+  puts $channel [join [blocked_nets $text $changed] \n]
+  close $channel
+  puts "eco: the round ends to start again with those nets unrouted"
+  exit 3
+}
 if {$failed} {
   keep_input "the router stopped ($result)"
 }

@@ -33,17 +33,30 @@ $(BLOCK_DIR)/%_rc.slow.spef: $(BLOCK_DIR)/%.odb flow/acr_bank/extract.tcl $(SETU
 # changes, so the routes it leaves are those that were extracted apart from its repairs, and
 # a round whose route is not clean hands on its input (R7e: full reroutes left 18 and 454
 # markers, and the final round could not converge from them).
+# A round that ends with status 3 has named the nets of pins that its router could not
+# reach, and runs again with their wires off (at most six tries).
+# $(1) input, $(2) output, $(3) more environment
+define eco_round
+	rm -f $(BLOCK_DIR)/$(2)_unroute.txt $(BLOCK_DIR)/$(2)_try*.log
+	@for try in 1 2 3 4 5 6; do \
+	  $(ROUTE_ENV) ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(3) $(OPENROAD) -log $(BLOCK_DIR)/$(2).log flow/acr_bank/eco.tcl; \
+	  status=$$?; cp $(BLOCK_DIR)/$(2).log $(BLOCK_DIR)/$(2)_try$$try.log; \
+	  test $$status -eq 3 || exit $$status; \
+	done; \
+	echo "eco: $(2): the router still found pins without access point after six tries"; exit 1
+endef
+
 $(BLOCK_DIR)/5_eco1.odb: $(BLOCK_DIR)/5_route.odb $(BLOCK_DIR)/5_route_rc.slow.spef flow/acr_bank/eco.tcl \
 	  $(FUNC_SDC) $(SETUP_FILES)
-	$(ROUTE_ENV) ECO_INPUT=5_route ECO_OUTPUT=5_eco1 $(OPENROAD) -log $(BLOCK_DIR)/5_eco1.log flow/acr_bank/eco.tcl
+	$(call eco_round,5_route,5_eco1)
 
 $(BLOCK_DIR)/5_eco2.odb: $(BLOCK_DIR)/5_eco1.odb $(BLOCK_DIR)/5_eco1_rc.slow.spef flow/acr_bank/eco.tcl \
 	  $(FUNC_SDC) $(SETUP_FILES)
-	$(ROUTE_ENV) ECO_INPUT=5_eco1 ECO_OUTPUT=5_eco2 $(OPENROAD) -log $(BLOCK_DIR)/5_eco2.log flow/acr_bank/eco.tcl
+	$(call eco_round,5_eco1,5_eco2)
 
 $(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/5_eco2.odb $(BLOCK_DIR)/5_eco2_rc.slow.spef flow/acr_bank/eco.tcl \
 	  $(FUNC_SDC) $(SETUP_FILES)
-	$(ROUTE_ENV) ECO_INPUT=5_eco2 ECO_OUTPUT=5_eco ECO_FINAL=1 $(OPENROAD) -log $(BLOCK_DIR)/5_eco.log flow/acr_bank/eco.tcl
+	$(call eco_round,5_eco2,5_eco,ECO_FINAL=1)
 
 # Filler, supplies and the final database
 $(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/5_eco.odb flow/acr_bank/final.tcl $(SETUP_FILES)
