@@ -300,13 +300,16 @@ if {$unguided > 0} {
   keep_input "$unguided nets have no guide"
 }
 # Route the changed nets
+# The router may take up to 20 iterations: on R7's routes a final round's 338 changed nets
+# went from 8,398 markers to 157 in eight iterations, about two minutes each at the end
+# (trial T14), and would not have ended clean in 12.
 # Returns {1 message log} when the router stops, else {0 markers {}}.
 proc route_changed {changed drc_report} {
   set_thread_count 12
   set start [clock seconds]
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $drc_report -droute_end_iter 12 -save_guide_updates -verbose 1
+    detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates -verbose 1
   } message]
   set text [utl::teeStringEnd]
   set_thread_count $::threads

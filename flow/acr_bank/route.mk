@@ -27,12 +27,14 @@ $(BLOCK_DIR)/%_rc.slow.spef: $(BLOCK_DIR)/%.odb flow/acr_bank/extract.tcl $(SETU
 	$(ROUTE_ENV) EXTRACT_DB=$(BLOCK_DIR)/$*.odb EXTRACT_PREFIX=$(BLOCK_DIR)/$*_rc \
 	  $(OPENROAD) -log $(BLOCK_DIR)/$*_extract.log flow/acr_bank/extract.tcl
 
-# Repair slew and hold on the extracted routes and route the changed nets, in three rounds
-# The first two rounds balance the clock tree on the extracted parasitics as well; the final
+# Repair slew and hold on the extracted routes and route the changed nets, in two rounds
+# The first round balances the clock tree on the extracted parasitics as well; the final
 # round keeps the tree and adds antenna diodes. Every round routes only the nets that it
 # changes, so the routes it leaves are those that were extracted apart from its repairs, and
 # a round whose route is not clean hands on its input (R7e: full reroutes left 18 and 454
-# markers, and the final round could not converge from them).
+# markers, and the final round could not converge from them). A second balancing round
+# changed 63 and 93 padding buffers on R7e against 593 and 69 in the first, and an
+# incremental route of R7's routes took 15 minutes or more, so there is one.
 # A round that ends with status 3 has named the nets of pins that its router could not
 # reach, and runs again with their wires off (at most six tries).
 # $(1) input, $(2) output, $(3) more environment
@@ -50,13 +52,9 @@ $(BLOCK_DIR)/5_eco1.odb: $(BLOCK_DIR)/5_route.odb $(BLOCK_DIR)/5_route_rc.slow.s
 	  $(FUNC_SDC) $(SETUP_FILES)
 	$(call eco_round,5_route,5_eco1)
 
-$(BLOCK_DIR)/5_eco2.odb: $(BLOCK_DIR)/5_eco1.odb $(BLOCK_DIR)/5_eco1_rc.slow.spef flow/acr_bank/eco.tcl \
+$(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/5_eco1.odb $(BLOCK_DIR)/5_eco1_rc.slow.spef flow/acr_bank/eco.tcl \
 	  $(FUNC_SDC) $(SETUP_FILES)
-	$(call eco_round,5_eco1,5_eco2)
-
-$(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/5_eco2.odb $(BLOCK_DIR)/5_eco2_rc.slow.spef flow/acr_bank/eco.tcl \
-	  $(FUNC_SDC) $(SETUP_FILES)
-	$(call eco_round,5_eco2,5_eco,ECO_FINAL=1)
+	$(call eco_round,5_eco1,5_eco,ECO_FINAL=1)
 
 # Filler, supplies and the final database
 $(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/5_eco.odb flow/acr_bank/final.tcl $(SETUP_FILES)
