@@ -96,3 +96,8 @@ R7,4f554c6,"make signoff on a clean clone: placement core_clk +1.425 ns, hclk +6
 T11,064e852's eco.tcl on R7's routed database,"first ECO round past the rebalance (593 padding buffers removed, 69 added) and the repairs (315 cells on 723 nets, 136 diodes), no unguided net; stopped during its detailed route",,,,,,,,2026-12-24-final-eco.rst
 R7e,R7's products through detailed route (4f554c6); ECO rounds and after by 064e852 in R7's clone,"first ECO round: 593 padding buffers removed, 69 added, 315 cells on 723 nets, full reroute 3,288 s, 18 markers; second: 63 removed, 93 added, 246 cells on 414 nets, full reroute 3,507 s, 454 markers (371 shorts, 83 spacing) in two spots of the hub; final round's incremental route 13,638 to 8,377 markers in five iterations, stopped; no sign-off",,,,,,454 after the second round,,2026-12-24-final-eco.rst
 CI9,f695df7,".ci/run on a clean clone with an empty HOME, machine otherwise idle after the first minutes: passed in 1,112 s",,,,,,,,2026-12-24-final-eco.rst
+T12,d4580b6's eco.tcl (first round) on R7's routed database,"593 padding buffers removed, 69 added; 322 cells on 730 nets, 143 diodes; router stopped on a RESET_B pin (DRT-1231); second call in the same session 15,696, 9,293, 8,750 markers after iterations 0 to 2; stopped by hand",,,,,,8750 at iteration 2,,2026-12-24-incremental-eco.rst
+T13,d4580b6's eco.tcl (final round) on R7's routed database,"242 cells on 338 nets, 143 diodes; same DRT-1231 stop; second call 13,125 and 7,379 markers after iterations 0 and 1; stopped by hand",,,,,,7379 at iteration 1,,2026-12-24-incremental-eco.rst
+T14,T13 with net36220's wires off before the global route ends,"no DRT-1231; 8,398 to 20 markers in 12 iterations, 1,630 s beside other runs; the round kept its input",,,,,,20,,2026-12-24-incremental-eco.rst
+T15,e58c85c's eco.tcl (first round) on R7's routed database,"first try ended with status 3 on the same pin; second try 10,361 markers after iteration 0; stopped by hand",,,,,,,,2026-12-24-incremental-eco.rst
+CI10,2e12469,".ci/run on a clean clone with an empty HOME, at lower priority beside run R8's placement and tree: passed in 1,155 s",,,,,,,,2026-12-24-incremental-eco.rst

@@ -169,13 +169,15 @@ models).
 `make signoff` rebuilds everything to the GDS, runs the whole
 `signoff run signoff/acr_bank.toml`, then the project's own scripts, and
 fails if either failed. It took 157 minutes on R1. The route stages are
-global route with repairs and repair_antennas, detailed route, then three ECO
+global route with repairs and repair_antennas, detailed route, then two ECO
 rounds (`make eco`). Each round reads the routes, extracted in a session of
-their own, over placement estimates, repairs slew, capacitance and hold, and
-places antenna diodes. The first two also pad the core_clk tree again and,
-when more than 150 nets change, route every signal net again from its guide.
-The final round keeps the tree, routes only the nets it changes, and then
-mends the antennas of its own routes in two passes of diodes. Items that
+their own, over placement estimates, repairs slew, capacitance and hold,
+places antenna diodes and routes only the nets that it changed; a round whose
+route does not end clean hands on its input. The first round also pads the
+core_clk tree again on the extracted parasitics. The final round keeps the
+tree and then mends the antennas of its own routes in two passes of diodes.
+When the router stops on a pin without access point, the round ends and make
+runs it again with that pin's net unrouted. Items that
 fail stand in `signoff/pending`.
 
 `build/` holds every product and is never committed; `make` rebuilds all of it
