@@ -237,9 +237,41 @@ share of the pitch, no diagonal coupling) and for the current one:
      - within 0.1%
 
 The specification's limits are 5% for capacitance and 10% for resistance on
-every layer, so the current table passes at both corners. Note that the shares
-were measured on the same database that the check extracts, so the figures do
-not yet show how well the table carries over to another routing. Note also that
+every layer, so the current table passes at both corners. Those shares were
+measured on the same database that the check extracts. The table also passes
+on another routing, R8's final database (``make signoff`` of commit 2e12469,
+69,920 routed signal nets, 2,380 clock nets left out), which the release
+flow built with it from a clean checkout:
+
+.. list-table:: Layer RC table against extraction on the final database of R8
+   :header-rows: 1
+
+   * - Layer
+     - Slow C
+     - Fast C
+     - R, both corners
+   * - met1
+     - +2.7%
+     - -0.2%
+     - -2.7%
+   * - met2
+     - +4.0%
+     - +0.6%
+     - -1.8%
+   * - met3
+     - +2.5%
+     - +2.1%
+     - -1.0%
+   * - met4
+     - -0.2%
+     - -2.5%
+     - -0.5%
+   * - mcon, via, via2, via3
+     -
+     -
+     - within 0.1%
+
+met2 at the slow corner, +4.0%, is the row nearest the limit. Note also that
 the via rows agree because the table and the extraction take the same
 resistance per cut. They show that the values are carried through, and they do
 not check the values themselves.
@@ -290,34 +322,39 @@ sign-off, the margin check with sign-off's slow parasitics.
    * - ``make check_cells`` (``scripts/check_cells.tcl``)
      - no dont-use cell in the routed netlist, only clock-list cells on the
        clock networks, only hold-list cells among the hold buffers
-     - pass in R1
+     - pass in R1 and R8
    * - ``make check_rc`` (``scripts/check_rc.tcl``)
      - each layer's table value within 5% of extracted capacitance and 10% of
        extracted resistance over the routed signal nets, at both corners
-     - fail in R1 and in rc-81ae84d with earlier tables, pass on R3's routed
-       database with the current one, as given above
+     - fail in R1 and in rc-81ae84d with earlier tables; with the current one
+       pass on R3's routed database and on R8's final database, as given above
    * - ``make check_margins`` (``scripts/check_margins.tcl``)
      - at each stage the 100 worst endpoints' slack after its margin at most
        0.2 ns above their extracted sign-off slack, in either mode
-     - pass in R1, worst excess 0.052 ns at placement, 0.064 ns at the tree and
-       -0.369 ns at global route
+     - fail in R8: at placement 10 of 100 endpoints over, worst excess
+       0.591 ns; at the tree 7, worst 0.429 ns; global route passes, -0.137 ns.
+       R1, with the earlier table and tree, passed
 
-In R1 the cell-list check read 187 cell types in the routed netlist. The
-``core_clk`` network holds 1045 ``clkbuf_16``, 790 ``clkbuf_8`` and 295
+In R8 the cell-list check read 187 cell types in the routed netlist. The
+``core_clk`` network holds 1246 ``clkbuf_16``, 625 ``clkbuf_8`` and 498
 ``sdlclkp_4`` cells for 8102 sinks, the ``hclk`` network 9 ``clkbuf_16`` for
-101 sinks, and hold repair inserted 75 ``dlygate4sd3_1``. The margin check
-lines of R1 read as follows.
+101 sinks, and hold repair inserted 72 ``dlygate4sd3_1``. The margin check
+lines of R8 read as follows.
 
 .. code-block:: text
 
-   margins: place  largest excess 0.052 ns (limit 0.2) at u_intake.media_sequence[19]$_DFFE_PP_/D: 2.604 ns at the stage, 2.102 ns extracted
-   margins: cts    largest excess 0.064 ns (limit 0.2) at u_intake.media_sequence[19]$_DFFE_PP_/D: 2.416 ns at the stage, 2.102 ns extracted
-   margins: grt    largest excess -0.369 ns (limit 0.2) at scan_out[0]: 1.091 ns at the stage, 1.360 ns extracted
+   margins: place  largest excess 0.591 ns (limit 0.2) at u_estimator.lanes[0].lane_multiplier.product[46]$_DFF_P_/D: 2.881 ns at the stage, 1.840 ns extracted
+   margins: cts    largest excess 0.429 ns (limit 0.2) at scan_out[6]: 1.452 ns at the stage, 0.773 ns extracted
+   margins: grt    largest excess -0.137 ns (limit 0.2) at scan_out[4]: 1.527 ns at the stage, 1.563 ns extracted
 
-R1's early stages estimated wires with the table before the recalibration. The
-margins have not been judged against the current table, because no run has yet
-placed, built the tree and routed with it, and the check must run again on the
-first run that does.
+R8 is the first run whose early stages used the current table. Its placement
+and tree margins are too small for some endpoints: at those endpoints the
+early stages are more optimistic than the margins allow for. The causes
+were not analysed endpoint by endpoint. The margins were not refitted to R8, because the
+release run must use the released files unchanged; a refit changes
+``margins.tsv`` and needs a run of its own. In R1, with the earlier table
+and tree, the check passed (worst excess 0.052 ns at placement, 0.064 ns at
+the tree).
 
 On F5, with the same margins, the margin check failed at placement (17 of the
 100 endpoints, worst 0.823 ns) and at the tree (2 of 100, worst 0.484 ns). Its
