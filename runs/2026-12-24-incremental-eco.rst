@@ -155,3 +155,8 @@ setup slack rose from +0.089 ns to +0.781 ns, and skew from 0.615 ns to
 Views: ``make views RUN_NAME=R8`` on R8's final database beside its sign-off
 (3.5 minutes), then ``make port_timing`` and ``make integration_tables``
 after it; the tables in *Bosunchair-ACR integration notes* come from them.
+
+R8r: ``signoff run signoff/acr_bank.toml --only electrical,antenna`` on R8's
+products with R8's pending rows (own output folder), after the stale rows
+came out: both checks ``OPEN`` (9 slew pins at ss in each mode, 34 antenna
+nets), no failing item. A restart of two checks, not a clean run.
