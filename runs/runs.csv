@@ -103,3 +103,4 @@ T15,e58c85c's eco.tcl (first round) on R7's routed database,"first try ended wit
 CI10,2e12469,".ci/run on a clean clone with an empty HOME, at lower priority beside run R8's placement and tree: passed in 1,155 s",,,,,,,,2026-12-24-incremental-eco.rst
 R8,2e12469,"make signoff on a clean clone, 200 min: SIGNOFF FAIL, 26 pass; setup +0.781 ns (+1.104 ns register to register), hold +0.047 ns; electrical 9 slew pins at ss (worst clock_region_45/A 1.025 ns), no capacitance pin, six stale pending rows; antenna 34 nets, all clock nets; IR VPWR 0.31%, VGND 0.12%; 159.0 mW; ECO rounds 767 and 84 nets routed incrementally to no marker (1,514 s, 2,533 s); own: xcheck, scan_test, check_cells, check_rc pass; check_clock 3.519/0.503 ns; check_margins fails at placement (10, worst 0.591 ns) and tree (7, 0.429 ns)",54997,+1.104 (extracted),,+0.047 (extracted),0,0,49.2,2026-12-24-incremental-eco.rst
 R8r,R8's products with 0fe2028's signoff/pending,"signoff run --only electrical,antenna into its own folder: SIGNOFF PARTIAL, electrical and antenna OPEN under the new pending rows, no failing item",,,,,,,,2026-12-24-incremental-eco.rst
+CI11,dfc58a0,".ci/run on a clean clone with an empty HOME, machine otherwise idle: passed in 1,095 s",,,,,,,,2026-12-24-incremental-eco.rst

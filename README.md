@@ -62,7 +62,7 @@ not on extraction. Every figure below is from R8.
 | Bench, gate-level simulation | all pass | pass | R8 (sign-off) |
 | Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R8 (sign-off) |
 | Coverage | 90% lines and branches | pass | R8 (sign-off) |
-| CI time | about 20 minutes | 19 min 15 s on a clean clone of 2e12469 beside R8 (CI10) | CI10 |
+| CI time | about 20 minutes | 18 min 15 s on a clean clone of dfc58a0 (CI11); 19 min 15 s on 2e12469 beside R8 (CI10) | CI11, CI10 |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
