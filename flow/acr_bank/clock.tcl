@@ -201,6 +201,53 @@ odb::dbInst_destroy $pin_buffer
 odb::dbNet_destroy $pin_net
 puts "clock: [llength $pin_buffers] pin buffers on the port"
 
+# Receive every long trunk wire on a pair of clkinv_16
+# A long wire that reaches a buffer's input on met3 before it meets its driver on met4
+# breaks the met3 side-area ratio of 400: on R8 34 trunk nets did, up to 2,007 against
+# the 0.852 um2 gate of a clkbuf_16 input, and clock nets take no diode. A clkinv_16 input
+# has 4.608 um2 of gate, which brings that ratio to 371. At the slow corner the pair is
+# also 0.13 to 0.26 ns faster than a clkbuf_16 (0.3 to 0.9 ns input slew, 0.15 to 0.35 pF
+# load), for 0.033 pF more on the wire before it. Repeaters and region buffers whose
+# driver stands more than pair_distance away become pairs; chain starts beside the pin
+# buffers stay clkbuf_16, so that the pin buffers' loads stay as they were.
+set pair_distance [expr {round(200 * $dbu)}]
+set inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set paired {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(repeater|region)_} [$inst getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] dx dy
+  if {abs($x - $dx) + abs($y - $dy) >= $pair_distance} {
+    lappend paired $inst
+  }
+}
+foreach inst $paired {
+  set name [$inst getName]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  lassign [$inst getLocation] x y
+  odb::dbInst_destroy $inst
+  set first [odb::dbInst_create $block $inverter ${name}_in]
+  set middle [odb::dbNet_create $block ${name}_in_net]
+  $middle setSigType CLOCK
+  [$first findITerm A] connect $input
+  [$first findITerm Y] connect $middle
+  set second [odb::dbInst_create $block $inverter $name]
+  [$second findITerm A] connect $middle
+  [$second findITerm Y] connect $output
+  foreach cell [list $first $second] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+}
+puts "clock: [llength $paired] repeaters and region buffers made clkinv_16 pairs"
+
 # Give the trunk the double width and spacing rule
 # The placement estimate has no rule width, and route.tcl takes the rule off again before
 # global routing, so the trunk delays above are those of a minimum-width wire.

@@ -280,6 +280,15 @@ proc branch_latest {net arrivals cells_name} {
   return $result
 }
 
+# Return whether an instance is the input inverter of a clock trunk pair (clock.tcl)
+# Its input is the end of a long trunk wire, where a padding buffer's small gate would break
+# the antenna ratio that the pair is there to keep, so branches are padded behind it, at
+# the pair's second inverter.
+proc pair_input {inst} {
+  return [expr {[string match clock_*_in [$inst getName]] &&
+    [string match sky130_fd_sc_hd__clkinv_* [[$inst getMaster] getName]]}]
+}
+
 # Put buffers in front of every branch whose sinks all arrive at least margin ahead of the latest sink
 # Branches are taken from the root down, so that one chain delays as many sinks as it can. A chain
 # has one buffer for the margin and one more for each further step that the branch is early by.
@@ -302,7 +311,7 @@ proc pad_early_branches {net master margin step prefix} {
         continue
       }
       set early [expr {$latest - [dict get $cells $inst]}]
-      if {$early >= $margin && $parent ne $net} {
+      if {$early >= $margin && $parent ne $net && ![pair_input $inst]} {
         lassign [$inst getLocation] x y
         set input $parent
         for {set count [expr {int(($early - $margin) / $step) + 1}]} {$count > 0} {incr count -1} {
@@ -425,7 +434,7 @@ proc padding_plan {nodes latest margin pad_delay {shift 0.0} {root 1}} {
     lassign $node iterm pads delay node_latest children
     set early [expr {$latest - $node_latest - $shift}]
     set count 0
-    if {$early >= $margin && !$root} {
+    if {$early >= $margin && !$root && ![pair_input [$iterm getInst]]} {
       set count [expr {int(($early - $margin) / $pad_delay) + 1}]
     }
     lappend plan $node $count
