@@ -14,8 +14,13 @@ final: $(BLOCK_DIR)/6_final.odb
 gds: $(BLOCK_DIR)/6_final.gds
 route_picture: $(BLOCK_DIR)/6_final.png
 
+# Guides of the clock trunk, routed alone on met3 and met4
+$(BLOCK_DIR)/5_0_clock_guides.tsv: $(CTS_DB) flow/acr_bank/clock_guides.tcl $(FUNC_SDC) $(SETUP_FILES)
+	$(ROUTE_ENV) ROUTE_INPUT=$(CTS_DB) $(OPENROAD) -log $(BLOCK_DIR)/5_0_clock_guides.log flow/acr_bank/clock_guides.tcl
+
 # Global route, repair and antennas
-$(BLOCK_DIR)/5_1_grt.odb: $(CTS_DB) flow/acr_bank/route.tcl scripts/endpoint_slacks.tcl $(FUNC_SDC) $(SETUP_FILES)
+$(BLOCK_DIR)/5_1_grt.odb: $(CTS_DB) $(BLOCK_DIR)/5_0_clock_guides.tsv flow/acr_bank/route.tcl scripts/endpoint_slacks.tcl \
+	  $(FUNC_SDC) $(SETUP_FILES)
 	$(ROUTE_ENV) ROUTE_INPUT=$(CTS_DB) $(OPENROAD) -log $(BLOCK_DIR)/5_1_grt.log flow/acr_bank/route.tcl
 
 # Detailed route

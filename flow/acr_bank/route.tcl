@@ -183,4 +183,37 @@ estimate_parasitics -global_routing
 report_stage repaired
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_endpoint_slacks $::block_dir/grt.endpoints.tsv
+
+# Guide the clock trunk on met3 and met4
+# clock_guides.tcl routed the trunk nets alone, on the clock layers; their guides take the
+# place of this route's, which had put 107 of R8's 422 trunk nets on met1 and met2.
+set guide_file $::block_dir/5_0_clock_guides.tsv
+if {[info exists ::env(CLOCK_GUIDES)]} {
+  set guide_file $::env(CLOCK_GUIDES)
+}
+set tech [[ord::get_db] getTech]
+set channel [open $guide_file r]
+set lines [split [string trimright [read $channel] \n] \n]
+close $channel
+if {[lindex $lines 0] ne "net\tlayer\tvia_layer\txmin\tymin\txmax\tymax\tcongested\tjumper\tterm"} {
+  error "$guide_file: unexpected header"
+}
+set guided {}
+foreach line [lrange $lines 1 end] {
+  lassign [split $line \t] name layer via_layer x0 y0 x1 y1 congested jumper term
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$tech findLayer $layer] eq "NULL" || [$tech findLayer $via_layer] eq "NULL"} {
+    error "$guide_file: cannot apply '$line'"
+  }
+  if {![dict exists $guided $name]} {
+    $net clearGuides
+    dict set guided $name 1
+  }
+  set box [odb::Rect]
+  $box init $x0 $y0 $x1 $y1
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box $congested]
+  $guide setIsJumper $jumper
+  $guide setIsConnectedToTerm $term
+}
+puts "route: clock trunk guides on met3 and met4 for [dict size $guided] nets from $guide_file"
 write_db $::block_dir/5_1_grt.odb
