@@ -83,6 +83,71 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clki
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
 repair_hold $::hold_margin
 
+# Halve the extracted data nets whose loads still break the slew limit
+# On an extracted net whose driver is already at its largest allowed size the resizer
+# leaves the wire as routed: R8's final round reported no slew violation left after
+# repair_design, yet place37222/A stayed at 0.844 ns (buf_12 wire40395 driving 0.27 pF over
+# 0.5 mm) and place38126/A at 0.767 ns, and sign-off read the same two pins. A buffer
+# halfway between the driver and those loads takes each half's RC delay to about a quarter.
+# Clock nets are left to the tree; input pins of diodes follow their net.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc split_slow_nets {master} {
+  set block [ord::get_db_block]
+  set loads [dict create]
+  foreach pin [slew_violators] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
+        [[$inst getMaster] getType] eq "CORE_ANTENNACELL" || [is_clock_net [$iterm getNet]]} {
+      continue
+    }
+    dict lappend loads [[$iterm getNet] getName] $iterm
+  }
+  set split 0
+  dict for {name iterms} $loads {
+    set iterms [lsort -unique $iterms]
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [pin_centroid $iterms] x1 y1
+    lassign [free_location [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}] \
+      [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]] x y
+    set buffer [odb::dbInst_create $block $master [free_name eco_split]]
+    set output [odb::dbNet_create $block "[$buffer getName]_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: [llength $iterms] loads of $name over the slew limit moved behind [$buffer getName]"
+    incr split
+  }
+  puts "eco: $split nets halved for slew"
+}
+unset -nocomplain ::clock_network
+split_slow_nets [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+
 # Put a diode beside every gate pin that breaks an antenna rule on the detailed routes
 # The router lays some nets differently from their global routes, so the global-route
 # repair misses them (268 nets on F6e2). Clock nets take no diode, by the cell lists.
@@ -322,25 +387,32 @@ proc route_changed {changed drc_report} {
 }
 
 # The nets to take the wires off when the router finds a pin without access point
-# The router stops at the first such pin (DRT-1231). R3's first round stopped on a
-# register's RESET_B pin whose cell and net the ECO had not touched; with that net's wires
-# off the pin was reached. If the pin is not found, the nets of every cell within 2 um of a
-# changed cell are named.
+# The router stops on such pins (DRT-1231), and may name more than one before it does: R8's
+# first round named two RESET_B pins in its first try, and took three tries while only the
+# first was named. R3's first round stopped on a register's RESET_B pin whose cell and net
+# the ECO had not touched; with that net's wires off the pin was reached. If no named pin
+# is found in the design, the nets of every cell within 2 um of a changed cell are named.
 proc blocked_nets {text changed} {
   set block [ord::get_db_block]
-  set pin ""
-  regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$pin ne "" && $inst ne "NULL"} {
+  set nets {}
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       puts "eco: the router found no access point on $pin, of net [[$iterm getNet] getName]"
-      return [list [[$iterm getNet] getName]]
+      lappend nets [[$iterm getNet] getName]
     }
   }
+  if {[llength $nets]} {
+    return [lsort -unique $nets]
+  }
   set nets [dict keys [nearby_nets $changed 2]]
-  puts "eco: the router stopped on pin '$pin'; [llength $nets] nets within 2 um of a changed cell named"
+  puts "eco: the router stopped on pins '[join [dict values $pins] ,]'; [llength $nets] nets within 2 um of a changed cell named"
   return $nets
 }
 
