@@ -203,9 +203,11 @@ puts "clock: [llength $pin_buffers] pin buffers on the port"
 
 # Receive every long trunk wire on a pair of clkinv_16
 # A long wire that reaches a buffer's input on met3 before it meets its driver on met4
-# breaks the met3 side-area ratio of 400: on R8 34 trunk nets did, up to 2,007 against
-# the 0.852 um2 gate of a clkbuf_16 input, and clock nets take no diode. A clkinv_16 input
-# has 4.608 um2 of gate, which brings that ratio to 371. At the slow corner the pair is
+# breaks the met3 side-area ratio of 400: on R8 34 trunk nets did, up to 2,363 against
+# the 0.852 um2 gate of a clkbuf_16 input (clock_repeater_149_net into clock_region_76/A),
+# and clock nets take no diode. A clkinv_16 input has 4.608 um2 of gate, which brings that
+# worst ratio to 437 and every ratio up to 2,163 under 400 (about 1.09 mm of met3 on the
+# receiver's side of the wire). At the slow corner the pair is
 # also 0.13 to 0.26 ns faster than a clkbuf_16 (0.3 to 0.9 ns input slew, 0.15 to 0.35 pF
 # load), for 0.033 pF more on the wire before it. Repeaters and region buffers whose
 # driver stands more than pair_distance away become pairs; chain starts beside the pin
