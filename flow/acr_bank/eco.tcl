@@ -54,6 +54,89 @@ foreach inst [$block getInsts] {
 # 36 of its new padding nets without a guide, and the detailed router left them open.
 global_route -start_incremental
 
+# Halve the trunk wires that still break an antenna rule on the detailed routes
+# A pair's clkinv_16 input takes a met3 side-area ratio of 400 up to about 1.09 mm of met3
+# on its side of the wire; a longer piece that reaches the receiver before it meets the
+# driver on met4 still breaks the rule, and clock nets take no diode. A second pair halfway
+# along the wire halves that piece; the rebalance that follows pads the branch to its
+# place in the tree again. Only two-pin nets into a clock buffer or inverter input are
+# halved.
+proc split_antenna_trunk {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  unset -nocomplain ::clock_network
+  puts "eco: antenna nets on the routes before the trunk split: [check_antennas -report_file $report]"
+  set pins {}
+  set net_name ""
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line] && [lsearch -exact $pins $pin_name] < 0} {
+      lappend pins $pin_name
+    }
+  }
+  close $channel
+  set inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+  set changed [dict create]
+  set split 0
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [string range $pin [expr {$slash + 1}] end] ne "A" ||
+        ![regexp {__(clkbuf|clkinv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set load [$inst findITerm A]
+    set net [$load getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_net $net] || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$load getAvgXY] found x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) < 200 * $dbu} {
+      continue
+    }
+    lassign [free_location [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}] \
+      [expr {round($::macro_halo * $dbu)}]] x y
+    set name [free_name clock_split]
+    set first [odb::dbInst_create $block $inverter ${name}_in]
+    set second [odb::dbInst_create $block $inverter $name]
+    set middle [odb::dbNet_create $block ${name}_in_net]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach new [list $middle $output] {
+      $new setSigType CLOCK
+    }
+    [$first findITerm A] connect $net
+    [$first findITerm Y] connect $middle
+    [$second findITerm A] connect $middle
+    [$second findITerm Y] connect $output
+    $load disconnect
+    $load connect $output
+    foreach cell [list $first $second] {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    foreach changed_net [list $net $middle $output] {
+      dict set changed [$changed_net getName] $changed_net
+    }
+    puts "eco: [$net getName] into $pin halved by the pair $name"
+    incr split
+  }
+  puts "eco: $split trunk wires halved for antennas"
+  unset -nocomplain ::clock_network
+  if {$split} {
+    estimate_parasitics -placement
+    read_extracted
+  }
+  return $changed
+}
+
 # Balance the core_clk tree on the extracted parasitics
 # Padding chosen on placement estimates does not survive the routes: F6e2's tree, balanced
 # to 0.308 ns at the clock-tree stage, read 0.755 ns extracted, its latest sink behind three
@@ -62,8 +145,12 @@ if {$final} {
   set clock_nets [dict create]
   puts "eco: final round, the clock tree is kept as routed"
 } else {
+  set split_nets [split_antenna_trunk $::block_dir/${output}_clock_antenna.rpt]
   set pad_master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
   set clock_nets [rebalance_padding [$block findNet core_clk] $pad_master $::pad_margin clock_pad clock_pad_$output]
+  dict for {name net} $split_nets {
+    dict set clock_nets $name $net
+  }
   report_eco balanced
 }
 
