@@ -104,3 +104,10 @@ CI10,2e12469,".ci/run on a clean clone with an empty HOME, at lower priority bes
 R8,2e12469,"make signoff on a clean clone, 200 min: SIGNOFF FAIL, 26 pass; setup +0.781 ns (+1.104 ns register to register), hold +0.047 ns; electrical 9 slew pins at ss (worst clock_region_45/A 1.025 ns), no capacitance pin, six stale pending rows; antenna 34 nets, all clock nets; IR VPWR 0.31%, VGND 0.12%; 159.0 mW; ECO rounds 767 and 84 nets routed incrementally to no marker (1,514 s, 2,533 s); own: xcheck, scan_test, check_cells, check_rc pass; check_clock 3.519/0.503 ns; check_margins fails at placement (10, worst 0.591 ns) and tree (7, 0.429 ns)",54997,+1.104 (extracted),,+0.047 (extracted),0,0,49.2,2026-12-24-incremental-eco.rst
 R8r,R8's products with 0fe2028's signoff/pending,"signoff run --only electrical,antenna into its own folder: SIGNOFF PARTIAL, electrical and antenna OPEN under the new pending rows, no failing item",,,,,,,,2026-12-24-incremental-eco.rst
 CI11,dfc58a0,".ci/run on a clean clone with an empty HOME, machine otherwise idle: passed in 1,095 s",,,,,,,,2026-12-24-incremental-eco.rst
+T16,9444af0's cts.tcl on R8's 3_scan.odb,"243 clkinv_16 pairs; latest sink 3.182 ns before padding (R8 3.459 ns), 3.131 ns and skew 0.300 ns after five padding rounds, placement estimates",,,,,,,,2026-12-24-clock-trunk.rst
+T17,5665102's route stage on R8's 4_cts.odb,"1,906 trunk nets guided on met3-met4; detailed route 0 markers after 11 iterations (about 32 min); 192 antenna nets (R8 137), 77 trunk nets up to a met3 ratio of 2,808",,,,,,0,,2026-12-24-clock-trunk.rst
+T18,5cd66aa's slew split on R8's final database and sign-off SPEF,"2 data nets split; loads 0.038 and 0.118 ns, new buffer inputs 0.42 and 0.56 ns; no route",,,,,,,,2026-12-24-clock-trunk.rst
+T19,R8's final database and sign-off SPEF,"flow constraints: core_clk -1.39 ns, all at SCE pins fed by scan_en; with scan_en and test_mode at 0: +0.77 ns (scan_out[6]) and +1.10 ns register to register, as sign-off",,,,,,,,2026-12-24-clock-trunk.rst
+T20,19a348e's ECO first round on T17's routed database,cut off by a machine stop; no figure,,,,,,,,2026-12-24-clock-trunk.rst
+CI12,5cd66aa,".ci/run on a clean clone with an empty HOME, beside run R9: passed in 1,134 s",,,,,,,,2026-12-24-clock-trunk.rst
+R9,5cd66aa,"make signoff on a clean clone, cut off by a machine stop in detailed route; tree 3.131/0.300 ns on estimates, 4 antenna nets after global route; no products",,+1.425 (placement),,,,,,2026-12-24-clock-trunk.rst
