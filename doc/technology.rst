@@ -290,17 +290,26 @@ the extracted timing of the routed block.
      - Margin (ns)
      - Reason
    * - placement
-     - 0.45
+     - 0.90
      - ideal clocks hide skew and clock variation on the 1 to 3 mm trunk, and
-       Steiner wires miss the detours around ten macros
+       Steiner wires miss the detours around ten macros; on R8 the stage read
+       up to 1.041 ns above extracted slack (a multiplier product register)
    * - clock tree
-     - 0.25
+     - 0.55
      - clocks are propagated, but wires are still estimates and hold repair has
-       yet to load the setup paths
+       yet to load the setup paths; on R8 the stage read up to 0.679 ns above
+       extracted slack (``scan_out[6]``, a clock-to-output path)
    * - global route
      - 0.10
      - the routed topology is known, and only the layer RC against extraction
-       and the detailed detours remain
+       and the detailed detours remain; on R8 the stage's own slack, before
+       the margin, was at least 0.037 ns below extracted slack at each of the
+       100 endpoints
+
+The placement and tree margins were refitted in commit af6c6d5 to R8's margin
+check: each is the largest excess that R8's stage showed over extracted slack,
+less the check's 0.2 ns window, with about 0.06 ns to spare (0.45 and 0.25 ns before). A larger
+margin makes the stage repair harder; it does not move the check's window.
 
 The placement stage reports its worst slack after the margin. The tree and
 global-route stages repair setup to it. Each of the three stages keeps its
@@ -347,14 +356,14 @@ lines of R8 read as follows.
    margins: cts    largest excess 0.429 ns (limit 0.2) at scan_out[6]: 1.452 ns at the stage, 0.773 ns extracted
    margins: grt    largest excess -0.137 ns (limit 0.2) at scan_out[4]: 1.527 ns at the stage, 1.563 ns extracted
 
-R8 is the first run whose early stages used the current table. Its placement
-and tree margins are too small for some endpoints: at those endpoints the
-early stages are more optimistic than the margins allow for. The causes
-were not analysed endpoint by endpoint. The margins were not refitted to R8, because the
-release run must use the released files unchanged; a refit changes
-``margins.tsv`` and needs a run of its own. In R1, with the earlier table
-and tree, the check passed (worst excess 0.052 ns at placement, 0.064 ns at
-the tree).
+R8 is the first run whose early stages used the current table. It ran with
+the earlier margins (0.45 and 0.25 ns), which were too small for some
+endpoints: there the early stages are more optimistic than the margins
+allowed for. The causes were not analysed endpoint by endpoint. The margins
+were refitted to R8 afterwards (commit af6c6d5), so the check on R8 does not
+judge the released values; the release run does. In R1, with the earlier
+table and tree, the check passed (worst excess 0.052 ns at placement,
+0.064 ns at the tree).
 
 On F5, with the same margins, the margin check failed at placement (17 of the
 100 endpoints, worst 0.823 ns) and at the tree (2 of 100, worst 0.484 ns). Its
