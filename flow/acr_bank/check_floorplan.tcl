@@ -69,6 +69,40 @@ foreach inst $macros {
     "[$inst getName] [$inst getOrient] [$inst getPlacementStatus]"
 }
 
+# Check each macro in its slot of the frozen floorplan
+# The slots are the lower-left corners that the floorplan stage gives the macros on the frozen
+# outline: the 4 x 4 grid of the specification's floorplan section, each top edge snapped to
+# 0.8 um above a multiple of 6.9 um, and the tracking macro on the hub's north side. A macro
+# moved off its slot but still clear of its neighbours passes the channel checks below.
+set slots {
+  u_cand0    112.70 1136.76
+  u_cand1    897.92 1136.76
+  u_cand2   1683.60  108.66
+  u_cand3   1683.60  619.26
+  u_state0   112.70 1654.26
+  u_state1   897.92 1654.26
+  u_sums0   2468.82  108.66
+  u_sums1   1683.60 1136.76
+  u_sums2   2468.82  619.26
+  u_tracking 402.96  638.30
+}
+foreach {name slot_x slot_y} $slots {
+  set found {}
+  foreach inst $macros {
+    if {[regexp "(^|\[./\])${name}(\[./\]|\$)" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    result 0 "[llength $found] macros named $name"
+    continue
+  }
+  set inst [lindex $found 0]
+  lassign [$inst getLocation] x y
+  result [expr {abs([um $x] - $slot_x) < 0.01 && abs([um $y] - $slot_y) < 0.01}] \
+    [format "%s at %.2f %.2f um (slot %.2f %.2f um)" [$inst getName] [um $x] [um $y] $slot_x $slot_y]
+}
+
 # Check the channels between macros and to the core edge
 foreach a $macros {
   set box [$a getBBox]

@@ -17,6 +17,16 @@ switch $fault {
     $inst setPlacementStatus $status
     puts "fault: u_cand1.macro moved 50 um east"
   }
+  slot {
+    # Move estimator state 0 20 um west, still more than a channel from the core edge
+    set inst [$block findInst u_state0.macro]
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - 20 * $dbu}] $y
+    $inst setPlacementStatus $status
+    puts "fault: u_state0.macro moved 20 um west"
+  }
   pin {
     # Move the record valid pin from the west edge to the east half of the south edge
     set bpin [lindex [[$block findBTerm rec_valid] getBPins] 0]

@@ -23,9 +23,10 @@ mkdir -p "$OUT" || fail "cannot create $OUT"
 
 # Each fault and the failure that the check must report for it
 # The check must also run to its end, so that a crash is not taken for a catch.
-faults=(macro pin layer utilization)
+faults=(macro slot pin layer utilization)
 declare -A expected=(
   [macro]='^check: FAIL  u_cand1\.macro to u_sums1\.macro '
+  [slot]='^check: FAIL  u_state0\.macro at [0-9.]+ [0-9.]+ um \(slot '
   [pin]='^check: FAIL  rec_valid at .* not on the west edge '
   [layer]='^check: FAIL  signal layers met1 to met5 in the database '
   [utilization]='^check: FAIL  core [0-9.]+ x [0-9.]+ um \(frozen '

@@ -105,10 +105,9 @@ Each miss below stands in `signoff/pending` with its R8 figure.
   that its limit of 20 allows (149 markers held over four iterations before
   it). A round that ends with markers hands on its input, so a run whose
   final round misses would lose that round's repairs and diodes.
-- The floorplan check does not check utilisation beyond the frozen outline,
-  the scan chains (stitched after CI's placement) or each macro's planned
-  slot; a macro moved before placement and kept 60 um from its neighbours
-  would pass.
+- The floorplan check does not check utilisation beyond the frozen outline
+  or the scan chains (stitched after CI's placement). Each macro's slot is
+  checked against the frozen floorplan's corners.
 - Mutants. Sign-off's draw on the current RTL leaves three survivors (29 of
   30 caught over all modules, 18 of 20 in control logic, runs mut-b9abea9,
   mut-f3e1e3e, R4 and R8). `seed_y_pair_ready` never reset is proved to change
@@ -145,8 +144,9 @@ model and SPEF for each corner in sessions of their own, netlist and SDC),
 `make xcheck` (four-state reset check in Icarus), `make scan_test` (shift
 through every chain of the latest netlist), `make checks` (cell lists,
 clock insertion and skew, layer RC and stage margins),
-`make check_floorplan_cases` (the floorplan check must fail on four faulty
-copies of the placed design, 1.5 minutes), `make integration_tables` (the
+`make check_floorplan_cases` (the floorplan check must fail on five faulty
+copies of the placed design: a macro in a channel, a macro off its slot, a
+pin off its edge, met5 for signals, a smaller core; 2 minutes), `make integration_tables` (the
 integration notes' run-dependent tables from the views, port timing and
 sign-off report; `tests/cases/integration_tables/run.sh` shows it failing on
 faulty products) and `make port_timing` (each
