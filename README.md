@@ -96,7 +96,13 @@ Each miss below stands in `signoff/pending` with its R8 figure.
   on R1 and have not been refitted to R8.
 - The flow's own timing of the routes reads core_clk setup -1.2 to -1.4 ns
   (the ECO's log lines), while sign-off reads +0.781 ns on the same
-  database. The flow's figures were not reconciled with sign-off's.
+  database. Trial T19 (runs/2026-12-24-clock-trunk.rst) traced the
+  difference: the flow times `scan_en` and `test_mode` free, so that their
+  paths are repaired, and every one of its worst endpoints is an `SCE` pin
+  fed from `scan_en`; with both held at 0, as sign-off's modes hold them,
+  the flow's session reads +0.77 ns and +1.10 ns register to register on
+  R8, against sign-off's +0.781 and +1.104 ns. The flow's negative figures
+  are the free `scan_en` paths, which no sign-off mode times.
 - A round whose router stops on a pin without access point is run again
   from the start; R8's first round took three tries, since the script names
   only the first pin that the router reports (two were reported in the first
