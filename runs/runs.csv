@@ -111,3 +111,4 @@ T19,R8's final database and sign-off SPEF,"flow constraints: core_clk -1.39 ns, 
 T20,19a348e's ECO first round on T17's routed database,cut off by a machine stop; no figure,,,,,,,,2026-12-24-clock-trunk.rst
 CI12,5cd66aa,".ci/run on a clean clone with an empty HOME, beside run R9: passed in 1,134 s",,,,,,,,2026-12-24-clock-trunk.rst
 R9,5cd66aa,"make signoff on a clean clone, cut off by a machine stop in detailed route; tree 3.131/0.300 ns on estimates, 4 antenna nets after global route; no products",,+1.425 (placement),,,,,,2026-12-24-clock-trunk.rst
+CI13,aa11378,".ci/run on a clean clone with an empty HOME, beside runs R10 and R11 (placement to detailed route): passed in 1,349 s",,,,,,,,2026-12-24-clock-trunk.rst
