@@ -168,3 +168,87 @@ sink and 0.300 ns skew on placement estimates; after the tree, core_clk
 -1.034 ns in the flow's constraints (the ``scan_en`` paths, see *Flow and
 sign-off timing*); trunk guides for 1,646 nets; 4 antenna nets left after
 the global-route repair (R8: 35). It left no products.
+
+**CI13.** ``.ci/run`` on a clean clone of aa11378, with an empty HOME,
+beside R10 and R11 (placement to detailed route): passed in 1,349 s.
+
+**R10 and R11.** ``make signoff`` on clean clones of ddaf880 (R10, without
+the ECO's trunk split) and 19a348e (R11, with it), started side by side at
+16:00. Both ran the same stages up to the ECO, and their products agree
+there:
+
+- placement: core_clk +1.425 ns at the stage (as R8 and R9);
+- tree: 243 pairs, padding in five rounds (233, 324, 52, 4, 0 buffers),
+  latest sink 3.131 ns and skew 0.300 ns on placement estimates; SRAM clock
+  pins 2.85 to 3.02 ns;
+- global route: 4 antenna nets left after repair (R8: 35), 6,886 diodes;
+- detailed route: 0 markers in 2,591 s (beside the other run), 121 antenna
+  nets, 10 of them clock nets (7 at the inputs of pairs whose trunk wire
+  leaves more than about 1.09 mm of met3 on the receiver's side, 3 at
+  padding buffers placed 270 to 285 um from their region buffer on nets of
+  three to six loads). R8's detailed routes had 137 antenna nets.
+
+The ECO's first round ran three tries in both runs: the first two stopped on
+pins without access point (``RESET_B`` of two registers, nets ``net36263``
+and ``net36197``), the third routed. R11's round split 7 trunk wires (the 7
+pair inputs above), rebalanced the tree on extracted parasitics (128 padding
+buffers removed, 88 added), split 6 data nets for slew, placed 131 diodes
+(3 clock-net pins left without) and routed 599 nets: 11,847 markers after
+iteration 0, 26 after iteration 13, 9 after 16, 5 after the 20th and last
+(2,609 s). A round that ends with markers keeps its input, so R11's first
+round handed on the detailed route unchanged. R10's first round was at
+1,057 markers after iteration 10 when it was stopped at 19:00 to give R11
+the cores: its result could at best have equalled R11's, and the split is
+what this record set out to run.
+
+R11's final round, on the detailed route, placed the same 131 diodes and 6
+slew splits and routed 342 nets: 11,323 markers after iteration 0, 30 after
+the 20th (3,915 s). It too kept its input. R11's final database is therefore
+the detailed route with filler and decap: no ECO change reached it.
+
+Sign-off of R11 (``make signoff``, 16:00 to about 20:35): ``SIGNOFF FAIL``,
+26 checks pass, among them setup +1.029 ns at ss (the best of any run so
+far; R8 +0.781 ns), hold +0.033 ns at ff, routing with no marker, drc, lvs,
+IR drop (0.34%) and clocks (clock-pin slew 112 ps at tt). Electrical fails
+on slew: 222 pins at ss and 40 at tt, every one a data pin that the ECO
+repairs (worst ``place38110/A`` 1.519 ns); no clock pin is over the limit,
+against R8's 7 clock region inputs. Antenna reads 121 nets (above). Record
+failed against R8's figures in ``runs/signoff.csv`` (power 163.09 mW against
+158.97 mW, 4,454 excepted endpoints against 4,468); the file now holds
+R11's. Own scripts: xcheck, scan_test, check_cells, check_rc (both corners,
+within 2.7%) pass; check_clock reads insertion 3.142 ns (passes; R8
+3.519 ns) and skew 0.604 ns (4 ps over, the tree balanced only on placement
+estimates); check_margins fails with 2 endpoints at placement (worst
+0.437 ns) and 1 at the tree (0.269 ns), against R8's 10 and 7.
+
+What R11 shows: the pairs and trunk guides took the clock trunk off the
+slew list and cut its antenna nets at detailed route to 10, and the refitted
+margins bring the margin check near its limit. What it does not show: the
+ECO's trunk split, rebalance, slew splits and diodes, which never reached a
+database. The open cause is the ECO's incremental route, which in both
+rounds stalled over its last iterations in one or two spots (R11's first
+round: five markers on met1 around 525 to 552 um, 586 um, among
+``u_regs.channel_group[14]`` registers).
+
+**T21.** R11's first ECO round again, on R11's detailed route with 12
+threads (at lower priority beside R11's sign-off), with a second pass: the
+nets at the markers left after the 20 iterations, and the nets of the cells
+within 5 um of them, routed again in the same session. The first pass
+repeated R11's exactly (11,847 to 5 markers). The second pass took 72 nets
+off and started at 1,443 markers after its iteration 0; by its 20th
+iteration it was back at the same 5 markers in the same places (1,443, 599,
+638, 555, 510, 418, 407, 349, 226, 226, 108, 77, 37, 11, 11, 11, 5, 5, 5,
+5, 5). The markers do not come from the router's order of work. The change
+was not taken into the flow.
+
+Where the rounds stall: R11's final round left its 30 markers in the same
+spot as the first round's 5 (met1 and met2 at x 524 to 558 um, y 577 to
+587 um), which both rounds' shared changes reach (diodes and slew splits;
+the final round made no clock change). R11's detailed route has 98 cells
+in a 45 x 18 um box there, 30 um south of the tracking macro's halo: five
+``sram_input`` buffers of the tracking macro, 13 global-route diodes, about
+25 repair buffers and logic of the ``u_regs.channel_group[14]`` registers.
+Which of the rounds' new cells went there was not read (the rounds' routed
+databases were not kept). The next step is to read that, keep the ECO's new
+cells out of such spots (the legalizer pads them one site either side) and
+read the placement density there, before a further clean run.

@@ -112,3 +112,8 @@ T20,19a348e's ECO first round on T17's routed database,cut off by a machine stop
 CI12,5cd66aa,".ci/run on a clean clone with an empty HOME, beside run R9: passed in 1,134 s",,,,,,,,2026-12-24-clock-trunk.rst
 R9,5cd66aa,"make signoff on a clean clone, cut off by a machine stop in detailed route; tree 3.131/0.300 ns on estimates, 4 antenna nets after global route; no products",,+1.425 (placement),,,,,,2026-12-24-clock-trunk.rst
 CI13,aa11378,".ci/run on a clean clone with an empty HOME, beside runs R10 and R11 (placement to detailed route): passed in 1,349 s",,,,,,,,2026-12-24-clock-trunk.rst
+R10,ddaf880,"make signoff on a clean clone beside R11, stopped at 19:00 in its first ECO round (third try, 1,057 markers after iteration 10); stages before the ECO as R11's",,+1.425 (placement),,,,,,2026-12-24-clock-trunk.rst
+R11,19a348e,"make signoff on a clean clone beside R10, 274 min: SIGNOFF FAIL, 26 pass; both ECO rounds ended with router markers (5 and 30 after 20 iterations) and kept their inputs, so the final database is the detailed route; setup +1.029 ns, hold +0.033 ns; electrical 222 slew pins ss and 40 tt, all data pins, none on the clock; antenna 121 nets (10 clock nets); record against R8's figures; IR 0.34%; 163.1 mW; own: xcheck, scan_test, check_cells, check_rc pass; check_clock 3.142 ns and skew 0.604 ns; check_margins 2 at placement (0.437 ns) and 1 at the tree (0.269 ns)",54997,+1.029 (extracted),,+0.033 (extracted),0,0,49.9,2026-12-24-clock-trunk.rst
+R11r,R11's products with the updated signoff/pending,"signoff run --only electrical,antenna into its own folder: SIGNOFF PARTIAL, electrical and antenna OPEN, no failing item",,,,,,,,2026-12-24-clock-trunk.rst
+T21,R11's detailed route with a second route pass at the markers (not committed),"first pass as R11's first round (11,847 to 5 markers); second pass on 72 nets: 1,443 markers after iteration 0, back to the same 5 after iteration 20",,,,,,5,,2026-12-24-clock-trunk.rst
+CI14,daddbe5,".ci/run on a clean clone with an empty HOME, beside R11's ECO rounds: passed in 1,503 s",,,,,,,,2026-12-24-clock-trunk.rst
