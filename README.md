@@ -9,60 +9,66 @@ clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 
 ![Routed layout of run R8: SRAMs in pink, the logic hub at the south-west with the bridge's core half in it, met5 straps over all](runs/routed-R8.png)
 
-The block is **not signed off**. Run R8, `make signoff` on a clean clone of
-commit 2e12469 (runs/2026-12-24-incremental-eco.rst), gives `SIGNOFF FAIL`:
-26 checks pass, among them setup (+0.781 ns at ss, extracted, worst over
-every path type) and hold (+0.047 ns at ff) in both modes, routing with no
-marker, drc, lvs, parasitics, the grid, IR drop, clocks, equivalence,
-crossings, gate-level simulation and mutants. Electrical fails on 9 slew
-pins at ss (no capacitance pin, tt and ff pass) and antenna stays open
-(34 nets, all clock nets); the other failing items of electrical are six
-`signoff/pending` rows of R4c under which nothing failed any more, since
-removed. Of the own scripts, xcheck, scan_test, check_cells and check_rc
-(both corners) pass; check_clock misses the insertion delay by 19 ps
-(3.519 ns, skew 0.503 ns passes) and check_margins fails at placement and
-at the tree. No release is declared: release 1.0 waits for a clean-checkout
-`make signoff` of the closing commit that passes, or whose remaining misses
-have each had three attempts. The RTL is frozen from commit c50efa0, with
-the changes listed in the specification's floorplan section; the outline is
-3264.62 x 2184.16 um (die, 7.130 mm2), the specification's die-area goal.
-The hand-off views of R8 (`make views RUN_NAME=R8` on R8's final database)
-are described in `doc/integration.rst`.
+The block is **not signed off**. The latest run, R11, `make signoff` on a
+clean clone of commit 19a348e (runs/2026-12-24-clock-trunk.rst), gives
+`SIGNOFF FAIL`: 26 checks pass, among them setup (+1.029 ns at ss,
+extracted, worst over every path type) and hold (+0.033 ns at ff) in both
+modes, routing with no marker, drc, lvs, parasitics, the grid, IR drop,
+clocks, equivalence, crossings, gate-level simulation and mutants. Both of
+R11's ECO rounds ended their route with markers in one crowded spot and
+kept their inputs, so R11's final database is its detailed route: the ECO's
+slew repair, diodes and balance of the clock tree on extracted parasitics
+never reached it. Electrical therefore fails on 222 data pins over the slew
+limit at ss and 40 at tt, and antenna on 121 nets (10 clock nets), where
+R8 (commit 2e12469, whose rounds routed clean) left 9 slew pins and 34
+clock-net antennas. The clock-trunk changes of R11 took every clock pin off
+the slew list and brought the insertion delay to 3.142 ns (R8 3.519 ns). Of
+the own scripts, xcheck, scan_test, check_cells, check_rc (both corners)
+and the mutant proof pass; check_clock misses the skew by 4 ps (0.604 ns)
+and check_margins fails on 2 endpoints at placement and 1 at the tree. No
+release is declared: release 1.0 waits for a clean-checkout `make signoff`
+of the closing commit that passes, or whose remaining misses have each had
+three attempts. The RTL is frozen from commit c50efa0, with the changes
+listed in the specification's floorplan section; the outline is 3264.62 x
+2184.16 um (die, 7.130 mm2), the specification's die-area goal. The
+hand-off views of R8 (`make views RUN_NAME=R8` on R8's final database) are
+described in `doc/integration.rst`; no views were written from R11.
 
 ## Targets
 
 Figures at ss 1.60 V 100 C with 5% OCV and 0.40 ns setup uncertainty unless
 stated. Placement and clock-tree figures rest on the flow's wire estimate,
-not on extraction. Every figure below is from R8.
+not on extraction. The figures are R11's, with R8's, the last run whose ECO
+rounds routed clean, beside them where they differ.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, core_clk and hclk, extracted | no violation | passes in both modes at every corner; worst +0.781 ns (output `scan_out[6]`), register to register +1.104 ns | R8 (sign-off) |
-| Setup at placement | | core_clk +1.425 ns, hclk +6.153 ns | R8 |
-| Hold at ss and ff | no violation | passes; worst +0.047 ns at ff | R8 (sign-off) |
-| Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc, constrained and clocks checks pass; port skew 0.175 ns at ss | R8 (sign-off) |
-| core_clk insertion delay | at most 3.5 ns | 3.519 ns at `u_estimator.hold_first[2]` (miss by 19 ps) | R8 (`make check_clock`, sign-off's ss parasitics) |
-| core_clk skew | at most 0.6 ns | 0.503 ns | R8 |
-| Clock-pin slew at tt | 150 ps | 130 ps, the clocks check passes | R8 (sign-off) |
-| Slew and capacitance | 0.75 ns, Liberty limits | 9 pins over 0.75 ns at ss, worst 1.025 ns at `clock_region_45/A` (7 clock region buffer inputs, 2 data pins up to 0.844 ns); none at tt and ff; no capacitance pin (miss) | R8 (sign-off) |
-| Static IR drop | 3% of 1.8 V | VPWR 0.31% (5.52 mV), VGND 0.12% (2.16 mV) | R8 (sign-off) |
-| Routing, DRC, LVS | no marker, clean | no router marker, drc and lvs clean, every net with parasitics | R8 (sign-off) |
-| Antenna | no violation | 34 nets, all clock nets (miss) | R8 (sign-off) |
-| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes | R8 |
-| Layer RC against extraction | 5% C, 10% R | passes at both corners on R8's routes: slow C +2.7%, +4.0%, +2.5%, -0.2%, fast C -0.2%, +0.6%, +2.1%, -2.5% on met1 to met4, R within 2.7%, vias within 0.1% | R8 (`make check_rc`) |
-| Stage margins | within 0.2 ns of sign-off | fail: at placement 10 of 100 endpoints over, worst 0.591 ns; at the tree 7, worst 0.429 ns; global route passes | R8 |
-| Scan | 8 chains, core_clk chains within 5% | `make scan_test` shifts all 8 chains of the final netlist | R8 |
-| No unknown control output after reset | four-state simulation | `make xcheck` passes | R8 |
-| Size | the specification's Size section | 57,046 cells synthesized, 54,997 cells at sign-off (buffers and ties aside), `MULTIPLIERS = 1` | R8 (sign-off) |
-| Utilisation | 45% at floorplan | 49.2% of the core in cells and macros in the final database (sign-off cell area 698,212 um2 and 2.75 mm2 of macros over 7.016 mm2) | R8 |
-| Die area | at most 7,130,453 um2 | 7,130,452 um2 | R8 (sign-off) |
-| Sustained record rate | 4 cycles a record | 4 | R8, bench `workload` |
-| 256 updates of a sweep | 15,552 cycles (200 us) | 12,326 | R8, bench `workload` |
-| Workload power | | 159.0 mW at tt (an estimate, the SRAMs from their typical-only Liberty) | R8 (sign-off) |
-| Bench, gate-level simulation | all pass | pass | R8 (sign-off) |
-| Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R8 (sign-off) |
-| Coverage | 90% lines and branches | pass | R8 (sign-off) |
-| CI time | about 20 minutes | 18 min 15 s on a clean clone of dfc58a0 (CI11); 19 min 15 s on 2e12469 beside R8 (CI10) | CI11, CI10 |
+| Setup, core_clk and hclk, extracted | no violation | passes in both modes at every corner; worst +1.029 ns (R8 +0.781 ns) | R11 (sign-off) |
+| Setup at placement | | core_clk +1.425 ns, hclk +6.153 ns | R11 |
+| Hold at ss and ff | no violation | passes; worst +0.033 ns at ff (R8 +0.047 ns) | R11 (sign-off) |
+| Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc, constrained and clocks checks pass; port skew 0.135 ns at ss | R11 (sign-off) |
+| core_clk insertion delay | at most 3.5 ns | 3.142 ns at `u_state0.dout_q[17]` (R8 3.519 ns, a miss) | R11 (`make check_clock`, sign-off's ss parasitics) |
+| core_clk skew | at most 0.6 ns | 0.604 ns (miss by 4 ps; R8 0.503 ns after the ECO's balance, which R11 lost) | R11 |
+| Clock-pin slew at tt | 150 ps | 112 ps, the clocks check passes | R11 (sign-off) |
+| Slew and capacitance | 0.75 ns, Liberty limits | 222 pins over 0.75 ns at ss and 40 at tt, all data pins, worst 1.519 ns at `place38110/A`; no clock pin; no capacitance pin (miss; R8 9 pins at ss, 7 of them clock inputs) | R11 (sign-off) |
+| Static IR drop | 3% of 1.8 V | 0.34% (6.2 mV), the worse rail | R11 (sign-off) |
+| Routing, DRC, LVS | no marker, clean | no router marker, drc and lvs clean, every net with parasitics | R11 (sign-off) |
+| Antenna | no violation | 121 nets, 111 data nets without the ECO's diodes and 10 clock nets (miss; R8 34 clock nets) | R11 (sign-off) |
+| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes | R11 |
+| Layer RC against extraction | 5% C, 10% R | passes at both corners on R11's routes: slow C within 2.6%, R within 2.7%, vias within 0.1% | R11 (`make check_rc`) |
+| Stage margins | within 0.2 ns of sign-off | fail: at placement 2 of 100 endpoints over, worst 0.437 ns; at the tree 1, 0.269 ns; global route passes (R8: 10 and 7 with the earlier margins) | R11 |
+| Scan | 8 chains, core_clk chains within 5% | `make scan_test` shifts all 8 chains of the final netlist | R11 |
+| No unknown control output after reset | four-state simulation | `make xcheck` passes | R11 |
+| Size | the specification's Size section | 57,046 cells synthesized, 54,997 cells at sign-off (buffers and ties aside), `MULTIPLIERS = 1` | R11 (sign-off) |
+| Utilisation | 45% at floorplan | 49.9% of the core in cells and macros (sign-off cell area 706,543 um2 and 2.75 mm2 of macros over 7.016 mm2) | R11 (sign-off) |
+| Die area | at most 7,130,453 um2 | 7,130,452 um2 | R11 (sign-off) |
+| Sustained record rate | 4 cycles a record | 4 | R11, bench `workload` |
+| 256 updates of a sweep | 15,552 cycles (200 us) | 12,326 | R11, bench `workload` |
+| Workload power | | 163.1 mW at tt (an estimate, the SRAMs from their typical-only Liberty) | R11 (sign-off) |
+| Bench, gate-level simulation | all pass | pass | R11 (sign-off) |
+| Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R11 (sign-off) |
+| Coverage | 90% lines and branches | pass | R11 (sign-off) |
+| CI time | about 20 minutes | 18 min 15 s on a clean clone of dfc58a0 on an idle machine (CI11); 22 to 25 min beside full runs (CI13 on aa11378, CI14 on daddbe5) | CI11, CI13, CI14 |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
@@ -71,29 +77,41 @@ needed.
 
 ### Open
 
-Each miss below stands in `signoff/pending` with its R8 figure.
+Each miss below stands in `signoff/pending` with its R11 figure.
 
-- Antennas: 34 clock nets on R8. Clock nets take no diode by the cell
-  lists. Attempts: diodes at global route and after detailed route (data
-  nets now clean), jumpers at global route (T4, repaired no clock net),
-  inverter pairs after the tree (T9: 68 to 24 nets on R4c's routes, but
-  skew 0.775 ns). Next: inverter pairs or a shorter met3 trunk segment in the
-  tree stage, before balancing.
-- Slew: 9 pins at ss on R8, 7 of them clock region buffer inputs at the end
-  of the same long met3 trunk wires, worst 1.025 ns. Attempts: global-route
+- ECO rounds that do not route clean. Both of R11's rounds ended their 20
+  router iterations with markers (5 and 30) in one spot of met1 and met2
+  (x 524 to 558 um, y 577 to 587 um, 30 um south of the tracking macro's
+  halo, 98 cells in 45 x 18 um), and each kept its input, so none of their
+  repairs reached the final database. Routing the nets at the markers
+  again in the same session came back to the same 5 markers (trial T21).
+  Which of the rounds' new cells crowd that spot was not read. This is the
+  cause of R11's slew and antenna figures below and of its clock skew.
+- Antennas: 121 nets on R11, 111 of them data nets that the ECO's diodes
+  mend (R8 left none), and 10 clock nets: 7 at `clkinv_16` pair inputs with
+  more than about 1.09 mm of met3 on the receiver's side, and 3 at padding
+  buffers placed 270 to 285 um from their region buffer. Clock nets take no
+  diode by the cell lists. Attempts: jumpers at global route (T4, repaired
+  no clock net), inverter pairs after the tree (T9: 68 to 24 nets on R4c's
+  routes, but skew 0.775 ns), pairs in the tree with the trunk guided on
+  met3 and met4 (R11: 10 clock nets on the detailed routes, R8 had 34 after
+  its ECO), and a second pair on each long wire in the ECO (19a348e, run in
+  R11 but lost with the round). The padding buffers' long wires are not yet
+  addressed.
+- Slew: 222 pins at ss and 40 at tt on R11, every one a data pin that the
+  lost ECO rounds repair; no clock pin (R8: 9 at ss, 7 of them clock region
+  inputs, which the pairs and trunk guides took off). Attempts: global-route
   repair on the routes' own parasitics, ECO rounds on the extracted routes
-  (R4c: 183 pins), ECO rounds that route only their changes (R8: 9). The
-  remedy for the clock pins is the same tree-stage change as for antennas.
-- Clock insertion: 3.519 ns against 3.5 ns on R8 (skew 0.503 ns passes).
-  Attempts: F6's tree (4.046 ns), commit 81ae84d's tree (3.665 ns unpadded
-  on R2), the bridge's core_clk half in the hub (R4c 3.494 ns, 0.615 ns),
-  the ECO's rebalance on extracted parasitics (R8). The latest sink sits
-  behind padding chosen on the first round's routes; the ECO's final round
-  keeps the tree.
-- Stage margins: at placement 10 of 100 endpoints exceed the 0.2 ns window
-  (worst 0.591 ns at a multiplier product register) and at the tree 7
-  (worst 0.429 ns at `scan_out[6]`); the margins of the set-up were chosen
-  on R1 and have not been refitted to R8.
+  (R4c: 183 pins), ECO rounds that route only their changes (R8: 9), the
+  ECO's slew split of data nets (5cd66aa, in R11's lost rounds).
+- Clock skew: 0.604 ns against 0.6 ns on R11 (insertion 3.142 ns passes),
+  with the tree balanced only on placement estimates, since the ECO's
+  balance on extracted parasitics was lost. R8, with that balance, read
+  0.503 ns and an insertion delay of 3.519 ns.
+- Stage margins: with the margins refitted to R8 (0.90 and 0.55 ns), at
+  placement 2 of 100 endpoints exceed the 0.2 ns window (worst 0.437 ns at
+  `u_regs.ind_rdata[21]`) and at the tree 1 (0.269 ns at
+  `u_regs.ind_rdata[25]`); R8 had 10 and 7 with the earlier margins.
 - The flow's own timing of the routes reads core_clk setup -1.2 to -1.4 ns
   (the ECO's log lines), while sign-off reads +0.781 ns on the same
   database. Trial T19 (runs/2026-12-24-clock-trunk.rst) traced the
@@ -104,19 +122,15 @@ Each miss below stands in `signoff/pending` with its R8 figure.
   R8, against sign-off's +0.781 and +1.104 ns. The flow's negative figures
   are the free `scan_en` paths, which no sign-off mode times.
 - A round whose router stops on a pin without access point is run again
-  from the start; R8's first round took three tries, since the script names
-  only the first pin that the router reports (two were reported in the first
-  try).
-- R8's final ECO round reached no router marker only in the last iteration
-  that its limit of 20 allows (149 markers held over four iterations before
-  it). A round that ends with markers hands on its input, so a run whose
-  final round misses would lose that round's repairs and diodes.
+  from the start with every named pin's net unrouted (5cd66aa); R11's rounds
+  took three tries each, since the router named a second `RESET_B` pin only
+  after the first was unrouted.
 - The floorplan check does not check utilisation beyond the frozen outline
   or the scan chains (stitched after CI's placement). Each macro's slot is
   checked against the frozen floorplan's corners.
 - Mutants. Sign-off's draw on the current RTL leaves three survivors (29 of
   30 caught over all modules, 18 of 20 in control logic, runs mut-b9abea9,
-  mut-f3e1e3e, R4 and R8). `seed_y_pair_ready` never reset is proved to change
+  mut-f3e1e3e, R4, R8 and R11). `seed_y_pair_ready` never reset is proved to change
   no estimator output from a core reset on, by SymbiYosys and yices in
   `tests/equiv` (`make mutant_proofs`, 2 min 23 s; the proof fails on
   `written_low` stuck at 0 and without its invariants). `written_low` stuck
