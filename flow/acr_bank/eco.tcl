@@ -315,7 +315,7 @@ puts "eco: [llength $changed] new or resized cells on [dict size $nets] nets"
 # Placed abutting, R2's diodes and padding buffers took the pin access of the cells beside
 # them (DRT-1231), as conb_1 does, which keeps the same padding. With the padding, R3's
 # first round still stopped once, on a pin next to a diode.
-proc legalize {changed} {
+proc legalize {changed {padding 1}} {
   set moving [dict create]
   foreach inst $changed {
     dict set moving [$inst getName] 1
@@ -332,7 +332,7 @@ proc legalize {changed} {
     lappend padded [sta::find_instance [$inst getName]]
   }
   if {[llength $padded]} {
-    set_placement_padding -instances $padded -left 1 -right 1
+    set_placement_padding -instances $padded -left $padding -right $padding
   }
   detailed_placement
   foreach inst $locked {
@@ -519,6 +519,110 @@ if {$failed && [string match *DRT-1231* $result]} {
 }
 if {$failed} {
   keep_input "the router stopped ($result)"
+}
+
+# Clear the spots where the router left markers by moving the cells there apart
+# R11's first round routed 11,847 markers down to 5, all in one spot of about 45 x 18 um
+# 30 um south of the tracking macro's halo, and its final round left 30; both kept their
+# inputs, so the final database had none of the ECO's repairs. Routing the 72 nets around
+# those 5 markers again with the cells unmoved gave the same 5 after 20 iterations (trial
+# T21): the spot is short of room, not of routing effort. Each pass moves the round's new
+# and resized cells within 5 um of a marker, and every other cell that a marker touches
+# bar the clock tree's, to places with two free sites on each side, takes the wires off
+# every net of the cells within 5 um of a marker and of the moved cells, and routes those
+# nets again. A pass that stops or leaves more markers than it found ends the round with
+# its input kept.
+proc marker_boxes {report} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
+           $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    }
+  }
+  close $channel
+  return $boxes
+}
+proc cells_near {boxes reach} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach &&
+          [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}
+proc clear_markers {changed drc_report pass markers} {
+  set boxes [marker_boxes $drc_report]
+  if {![llength $boxes]} {
+    keep_input "$drc_report gives no marker box for $markers violations"
+  }
+  set moved [dict create]
+  foreach inst $changed {
+    dict set moved [$inst getName] 0
+  }
+  set near [cells_near $boxes 5.0]
+  set movers {}
+  foreach inst $near {
+    if {[dict exists $moved [$inst getName]]} {
+      lappend movers $inst
+    }
+  }
+  foreach inst [cells_near $boxes 0.0] {
+    if {![dict exists $moved [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+        ![regexp {__(clkbuf|clkinv|fill|decap|tap)} [[$inst getMaster] getName]] &&
+        [lsearch -exact $movers $inst] < 0} {
+      lappend movers $inst
+    }
+  }
+  if {![llength $movers]} {
+    keep_input "no cell to move near the $markers markers that the router left"
+  }
+  global_route -start_incremental
+  set nets [cell_nets [concat $near $movers]]
+  set before {}
+  foreach inst $movers {
+    lappend before [$inst getLocation]
+  }
+  if {[catch {legalize $movers 2} message]} {
+    keep_input "marker pass $pass could not place the cells near the markers ($message)"
+  }
+  set shifted 0
+  foreach inst $movers location $before {
+    if {[$inst getLocation] ne $location} {
+      incr shifted
+    }
+  }
+  puts "eco: marker pass $pass: $shifted of [llength $movers] cells near $markers markers moved, wires taken off [dict size $nets] nets"
+  destroy_wires $nets
+  global_route -end_incremental
+  return [route_changed $movers $::block_dir/${::output}_drc_markers$pass.rpt]
+}
+set drc_report $::block_dir/${output}_drc.rpt
+for {set pass 1} {$result > 0 && $pass <= 2} {incr pass} {
+  set markers $result
+  lassign [clear_markers $changed $drc_report $pass $markers] failed result
+  if {$failed} {
+    keep_input "the router stopped in marker pass $pass ($result)"
+  }
+  if {$result > $markers} {
+    keep_input "marker pass $pass left $result violations, more than the $markers it found"
+  }
+  set drc_report $::block_dir/${output}_drc_markers$pass.rpt
 }
 if {$result > 0} {
   keep_input "the router left $result violations"

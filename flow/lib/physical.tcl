@@ -289,6 +289,29 @@ proc pair_input {inst} {
     [string match sky130_fd_sc_hd__clkinv_* [[$inst getMaster] getName]]}]
 }
 
+# Return where padding in front of a load pin goes, in database units
+# Padding sits beside the load, unless the load is 200 um or more from the net's driver: the
+# chain then sits beside the driver. A clkbuf_8 padding buffer at the far end of a long
+# branch has a smaller gate than the cell it pads, and R11's detailed routes broke the
+# antenna rule at three of them, 252 to 284 um from their region buffer (the farthest three
+# padding buffers of the tree, measured on R12's tree); beside the driver, the long wire
+# ends at the padded cell's own input, as it did before padding.
+proc pad_location {load net} {
+  set inst [$load getInst]
+  lassign [$inst getLocation] x y
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [list $x $y]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$driver getAvgXY] found x0 y0
+  lassign [$load getAvgXY] found x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) >= 200 * $dbu} {
+    return [[$driver getInst] getLocation]
+  }
+  return [list $x $y]
+}
+
 # Put buffers in front of every branch whose sinks all arrive at least margin ahead of the latest sink
 # Branches are taken from the root down, so that one chain delays as many sinks as it can. A chain
 # has one buffer for the margin and one more for each further step that the branch is early by.
@@ -312,7 +335,7 @@ proc pad_early_branches {net master margin step prefix} {
       }
       set early [expr {$latest - [dict get $cells $inst]}]
       if {$early >= $margin && $parent ne $net && ![pair_input $inst]} {
-        lassign [$inst getLocation] x y
+        lassign [pad_location $iterm $parent] x y
         set input $parent
         for {set count [expr {int(($early - $margin) / $step) + 1}]} {$count > 0} {incr count -1} {
           set buffer [clock_buffer $master $prefix $x $y]
@@ -485,7 +508,7 @@ proc rebalance_padding {net master margin prefix name_prefix} {
       incr removed
     }
     while {$have < $count} {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [pad_location $iterm [$iterm getNet]] x y
       set buffer [clock_buffer $master $name_prefix $x $y]
       set input [$iterm getNet]
       [$buffer findITerm A] connect $input
