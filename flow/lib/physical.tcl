@@ -292,10 +292,11 @@ proc pair_input {inst} {
 # Return where padding in front of a load pin goes, in database units
 # Padding sits beside the load, unless the load is 200 um or more from the net's driver: the
 # chain then sits beside the driver. A clkbuf_8 padding buffer at the far end of a long
-# branch has a smaller gate than the cell it pads, and R11's detailed routes broke the
-# antenna rule at three of them, 252 to 284 um from their region buffer (the farthest three
-# padding buffers of the tree, measured on R12's tree); beside the driver, the long wire
-# ends at the padded cell's own input, as it did before padding.
+# branch has a smaller gate than the cell it pads. R11's and R12's detailed routes broke the
+# antenna rule at three padding buffer inputs, 284, 260 and 151 um from their region buffer
+# (driver pin to input pin on R12's tree); beside the driver, the long wire ends at the
+# padded cell's own input, as it did before padding. The 200 um rule moves the first two;
+# the third, under it, stays beside its load.
 proc pad_location {load net} {
   set inst [$load getInst]
   lassign [$inst getLocation] x y
