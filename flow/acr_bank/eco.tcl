@@ -315,7 +315,7 @@ puts "eco: [llength $changed] new or resized cells on [dict size $nets] nets"
 # Placed abutting, R2's diodes and padding buffers took the pin access of the cells beside
 # them (DRT-1231), as conb_1 does, which keeps the same padding. With the padding, R3's
 # first round still stopped once, on a pin next to a diode.
-proc legalize {changed {padding 1}} {
+proc legalize {changed} {
   set moving [dict create]
   foreach inst $changed {
     dict set moving [$inst getName] 1
@@ -332,7 +332,7 @@ proc legalize {changed {padding 1}} {
     lappend padded [sta::find_instance [$inst getName]]
   }
   if {[llength $padded]} {
-    set_placement_padding -instances $padded -left $padding -right $padding
+    set_placement_padding -instances $padded -left 1 -right 1
   }
   detailed_placement
   foreach inst $locked {
@@ -521,20 +521,23 @@ if {$failed} {
   keep_input "the router stopped ($result)"
 }
 
-# Clear the spots where the router left markers by moving the cells there apart
+# Route the nets at the router's last markers again, with their neighbours
 # R11's first round routed 11,847 markers down to 5, all in one spot of about 45 x 18 um
 # 30 um south of the tracking macro's halo, and its final round left 30; both kept their
-# inputs, so the final database had none of the ECO's repairs. Routing the 72 nets around
-# those 5 markers again with the cells unmoved gave the same 5 after 20 iterations (trial
-# T21): the spot is short of room, not of routing effort. Each pass moves the round's new
-# and resized cells within 5 um of a marker, and every other cell that a marker touches
-# bar the clock tree's, to places with two free sites on each side, takes the wires off
-# every net of the cells within 5 um of a marker and of the moved cells, and routes those
-# nets again. A pass that stops or leaves more markers than it found ends the round with
-# its input kept.
-proc marker_boxes {report} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# inputs, so the final database had none of the ECO's repairs. In trial T23 (R12's first
+# round, 9 markers there, all shorts at the pins of one unchanged nand2_1) moving the
+# round's new cells near the markers and routing the nets of every cell within 5 um again
+# gave the same 9 markers: the net that crossed the pins, _32539_, has no pin near the spot,
+# kept its wire and stayed fixed for the router. With the wires off the nets that the
+# markers name as well (28 nets), the same database routed to no marker in 672 s (trial
+# T25). Each pass takes the wires off the nets named in the marker report and the nets of
+# every cell within 5 um of a marker, and routes them again. A pass whose router stops, or
+# that leaves more markers than it found, ends the round with its input kept.
+proc marker_nets {report reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set boxes {}
+  set nets [dict create]
   set channel [open $report r]
   while {[gets $channel line] >= 0} {
     if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
@@ -542,14 +545,26 @@ proc marker_boxes {report} {
       lappend boxes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
     }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net eq "NULL"} {
+          keep_input "$report names net $name, which the database lacks"
+        }
+        if {[$net getSigType] ni {POWER GROUND}} {
+          dict set nets $name $net
+        }
+      }
+    }
   }
   close $channel
-  return $boxes
-}
-proc cells_near {boxes reach} {
-  set block [ord::get_db_block]
-  set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
-  set cells {}
+  if {![llength $boxes]} {
+    keep_input "$report gives no marker box"
+  }
+  set reach [expr {round($reach * $dbu)}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
@@ -559,58 +574,25 @@ proc cells_near {boxes reach} {
       lassign $area x0 y0 x1 y1
       if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach &&
           [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
-        lappend cells $inst
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+          }
+        }
         break
       }
     }
   }
-  return $cells
+  return $nets
 }
 proc clear_markers {changed drc_report pass markers} {
-  set boxes [marker_boxes $drc_report]
-  if {![llength $boxes]} {
-    keep_input "$drc_report gives no marker box for $markers violations"
-  }
-  set moved [dict create]
-  foreach inst $changed {
-    dict set moved [$inst getName] 0
-  }
-  set near [cells_near $boxes 5.0]
-  set movers {}
-  foreach inst $near {
-    if {[dict exists $moved [$inst getName]]} {
-      lappend movers $inst
-    }
-  }
-  foreach inst [cells_near $boxes 0.0] {
-    if {![dict exists $moved [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
-        ![regexp {__(clkbuf|clkinv|fill|decap|tap)} [[$inst getMaster] getName]] &&
-        [lsearch -exact $movers $inst] < 0} {
-      lappend movers $inst
-    }
-  }
-  if {![llength $movers]} {
-    keep_input "no cell to move near the $markers markers that the router left"
-  }
+  set nets [marker_nets $drc_report 5.0]
+  puts "eco: marker pass $pass: wires taken off [dict size $nets] nets at and around $markers markers"
   global_route -start_incremental
-  set nets [cell_nets [concat $near $movers]]
-  set before {}
-  foreach inst $movers {
-    lappend before [$inst getLocation]
-  }
-  if {[catch {legalize $movers 2} message]} {
-    keep_input "marker pass $pass could not place the cells near the markers ($message)"
-  }
-  set shifted 0
-  foreach inst $movers location $before {
-    if {[$inst getLocation] ne $location} {
-      incr shifted
-    }
-  }
-  puts "eco: marker pass $pass: $shifted of [llength $movers] cells near $markers markers moved, wires taken off [dict size $nets] nets"
   destroy_wires $nets
   global_route -end_incremental
-  return [route_changed $movers $::block_dir/${::output}_drc_markers$pass.rpt]
+  return [route_changed $changed $::block_dir/${::output}_drc_markers$pass.rpt]
 }
 set drc_report $::block_dir/${output}_drc.rpt
 for {set pass 1} {$result > 0 && $pass <= 2} {incr pass} {

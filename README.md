@@ -180,9 +180,12 @@ fails if either failed. It took 157 minutes on R1 and 200 minutes on R8. The rou
 global route with repairs and repair_antennas, detailed route, then two ECO
 rounds (`make eco`). Each round reads the routes, extracted in a session of
 their own, over placement estimates, repairs slew, capacitance and hold,
-places antenna diodes and routes only the nets that it changed; a round whose
-route does not end clean hands on its input. The first round also pads the
-core_clk tree again on the extracted parasitics. The final round keeps the
+places antenna diodes and routes only the nets that it changed. A round whose
+route ends with markers takes the wires off the nets that the markers name
+and the nets of every cell within 5 um of them and routes those again, in
+up to two passes, and hands on its input if markers remain. The first round also pads the core_clk tree again on the
+extracted parasitics; padding goes beside the driver on branches of 200 um
+or more, in the tree stage as well. The final round keeps the
 tree and then mends the antennas of its own routes in two passes of diodes.
 When the router stops on a pin without access point, the round ends and make
 runs it again with that pin's net unrouted. Items that
