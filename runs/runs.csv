@@ -117,3 +117,10 @@ R11,19a348e,"make signoff on a clean clone beside R10, 274 min: SIGNOFF FAIL, 26
 R11r,R11's products with the updated signoff/pending,"signoff run --only electrical,antenna into its own folder: SIGNOFF PARTIAL, electrical and antenna OPEN, no failing item",,,,,,,,2026-12-24-clock-trunk.rst
 T21,R11's detailed route with a second route pass at the markers (not committed),"first pass as R11's first round (11,847 to 5 markers); second pass on 72 nets: 1,443 markers after iteration 0, back to the same 5 after iteration 20",,,,,,5,,2026-12-24-clock-trunk.rst
 CI14,daddbe5,".ci/run on a clean clone with an empty HOME, beside R11's ECO rounds: passed in 1,503 s",,,,,,,,2026-12-24-clock-trunk.rst
+CI15,69f524c,".ci/run on a clean clone with an empty HOME, beside R12: passed in 1,272 s",,,,,,,,2026-12-24-marker-pass.rst
+R12,69f524c,"make signoff on a clean clone (R11's flow), stopped at 22:45 in its first ECO round; tree, detailed route (0 markers, 41 min 27 s, 121 antenna nets) and first ECO try as R11's",,+1.425 (placement),,,,0,,2026-12-24-marker-pass.rst
+T22,3978800's tree stage on R12's scan database,"padding rounds 233, 324, 56, 4, 0; latest sink 3.131 ns, skew 0.300 ns on estimates; farthest padding buffer 173 um from its driver (R12: 284 um)",,,,,,,,2026-12-24-marker-pass.rst
+T23,3978800's first ECO round on R12's detailed route,"three tries; route 9 markers after 20 iterations (2,474 s); marker pass 1 moved 1 cell, 27 nets, same 9 markers (921 s); stopped in pass 2",,,,,,9,,2026-12-24-marker-pass.rst
+T24,as T23 with the two RESET_B nets unrouted from the start,"one try, 9 markers (2,742 s), database written with them; shorts at the pins of the untouched _78551_, crossed by _32539_, which has no pin near",,,,,,9,,2026-12-24-marker-pass.rst
+T25,T24's database,"wires off the 3 nets named by the markers and the nets of cells within 5 um (28 nets), routed again: 479 markers after iteration 0, 0 after iteration 11, 672 s",,,,,,0,,2026-12-24-marker-pass.rst
+R13,3978800,"make signoff on a clean clone beside T23 to T25, stopped at 01:18 in its first ECO round (second try); tree 3.131 ns / 0.300 ns on estimates; detailed route 0 markers, 143 antenna nets (clock: 8 pair inputs, clock_pad_266 and clock_pad_265); first round split 8 trunk wires, placed 162 diodes",,,,,,0,,2026-12-24-marker-pass.rst

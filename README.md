@@ -25,7 +25,11 @@ clock-net antennas. The clock-trunk changes of R11 took every clock pin off
 the slew list and brought the insertion delay to 3.142 ns (R8 3.519 ns). Of
 the own scripts, xcheck, scan_test, check_cells, check_rc (both corners)
 and the mutant proof pass; check_clock misses the skew by 4 ps (0.604 ns)
-and check_margins fails on 2 endpoints at placement and 1 at the tree. No
+and check_margins fails on 2 endpoints at placement and 1 at the tree. Runs R12
+and R13 after it (runs/2026-12-24-marker-pass.rst) were stopped before
+sign-off: R12 repeated R11 to its first ECO round and served trials T23 to
+T25, which found why the rounds keep their markers and led to the marker
+pass of commit 2c7ecc0, not yet run from a clean checkout. No
 release is declared: release 1.0 waits for a clean-checkout `make signoff`
 of the closing commit that passes, or whose remaining misses have each had
 three attempts. The RTL is frozen from commit c50efa0, with the changes
@@ -82,11 +86,16 @@ Each miss below stands in `signoff/pending` with its R11 figure.
 - ECO rounds that do not route clean. Both of R11's rounds ended their 20
   router iterations with markers (5 and 30) in one spot of met1 and met2
   (x 524 to 558 um, y 577 to 587 um, 30 um south of the tracking macro's
-  halo, 98 cells in 45 x 18 um), and each kept its input, so none of their
-  repairs reached the final database. Routing the nets at the markers
-  again in the same session came back to the same 5 markers (trial T21).
-  Which of the rounds' new cells crowd that spot was not read. This is the
-  cause of R11's slew and antenna figures below and of its clock skew.
+  halo), and each kept its input, so none of their repairs reached the
+  final database. This is the cause of R11's slew and antenna figures below
+  and of its clock skew. Cause found on R12's first round (trials T23 to
+  T25, runs/2026-12-24-marker-pass.rst): the markers are shorts at the pins
+  of a cell that the round did not touch, crossed by a net with no pin
+  near, whose wire the router held fixed; routing the nets at the markers
+  again with their neighbours' (T21) or moving the round's cells there
+  (T23) left the same markers, and taking the crossing net's wire off as
+  well routed clean in 672 s (T25). Commit 2c7ecc0 makes that the ECO's
+  marker pass. No clean-checkout run of it has reached sign-off yet.
 - Antennas: 121 nets on R11, 111 of them data nets that the ECO's diodes
   mend (R8 left none), and 10 clock nets: 7 at `clkinv_16` pair inputs with
   more than about 1.09 mm of met3 on the receiver's side, and 3 at padding
@@ -96,8 +105,11 @@ Each miss below stands in `signoff/pending` with its R11 figure.
   routes, but skew 0.775 ns), pairs in the tree with the trunk guided on
   met3 and met4 (R11: 10 clock nets on the detailed routes, R8 had 34 after
   its ECO), and a second pair on each long wire in the ECO (19a348e, run in
-  R11 but lost with the round). The padding buffers' long wires are not yet
-  addressed.
+  R11 but lost with the round). Padding beside the driver on branches of
+  200 um or more (3978800) took `clock_pad_474` and `clock_pad_307` off
+  R13's detailed routes, but `clock_pad_266` (151 um) stays and
+  `clock_pad_265` (164 um) is new: the distance alone does not decide which
+  padding input breaks the rule.
 - Slew: 222 pins at ss and 40 at tt on R11, every one a data pin that the
   lost ECO rounds repair; no clock pin (R8: 9 at ss, 7 of them clock region
   inputs, which the pairs and trunk guides took off). Attempts: global-route
