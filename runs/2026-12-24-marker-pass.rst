@@ -85,6 +85,14 @@ markers name and the nets of every cell within 5 um of a marker (28 nets),
 routed again in a session of its own (8 threads): 479 markers after
 iteration 0, 0 after iteration 11, 672 s.
 
+T25's database is R12's first ECO round carried through. Read on it with
+the flow's own tools (not sign-off): ``check_antennas`` 29 nets (R12's
+detailed route: 121); on its OpenRCX extraction with the sign-off rules,
+17 pins over the 0.75 ns slew limit at ss, worst 0.90 ns (R11's sign-off:
+222), hold +0.300 ns at ss and +0.034 ns at ff; and ``check_clock.tcl``
+on that extraction: insertion 3.022 ns, skew 0.419 ns, ``PASS clock``
+(R11: 3.142 ns and 0.604 ns, without the round's rebalance).
+
 Commit 2c7ecc0 makes each marker pass T25's: the wires come off the nets
 named in the router's marker report and the nets of the cells within 5 um
 of a marker, and those nets are routed again; no cell is moved. A pass

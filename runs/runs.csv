@@ -124,3 +124,5 @@ T23,3978800's first ECO round on R12's detailed route,"three tries; route 9 mark
 T24,as T23 with the two RESET_B nets unrouted from the start,"one try, 9 markers (2,742 s), database written with them; shorts at the pins of the untouched _78551_, crossed by _32539_, which has no pin near",,,,,,9,,2026-12-24-marker-pass.rst
 T25,T24's database,"wires off the 3 nets named by the markers and the nets of cells within 5 um (28 nets), routed again: 479 markers after iteration 0, 0 after iteration 11, 672 s",,,,,,0,,2026-12-24-marker-pass.rst
 R13,3978800,"make signoff on a clean clone beside T23 to T25, stopped at 01:18 in its first ECO round (second try); tree 3.131 ns / 0.300 ns on estimates; detailed route 0 markers, 143 antenna nets (clock: 8 pair inputs, clock_pad_266 and clock_pad_265); first round split 8 trunk wires, placed 162 diodes",,,,,,0,,2026-12-24-marker-pass.rst
+T25e,T25's database (R12's first ECO round carried through) with the flow's extraction,"check_antennas 29 nets; 17 slew pins over 0.75 ns at ss, worst 0.90 ns; hold +0.300 ns ss, +0.034 ns ff; check_clock insertion 3.022 ns, skew 0.419 ns, pass",,,,+0.034 (flow extraction),,0,,2026-12-24-marker-pass.rst
+CI16,2355037,".ci/run on a clean clone with an empty HOME, beside trial T26: passed in 1,395 s",,,,,,,,2026-12-24-marker-pass.rst
