@@ -95,7 +95,11 @@ Each miss below stands in `signoff/pending` with its R11 figure.
   again with their neighbours' (T21) or moving the round's cells there
   (T23) left the same markers, and taking the crossing net's wire off as
   well routed clean in 672 s (T25). Commit 2c7ecc0 makes that the ECO's
-  marker pass. No clean-checkout run of it has reached sign-off yet.
+  marker pass. On T25's database, R12's first round carried through, the
+  flow's own checks read 17 slew pins at ss (worst 0.90 ns), 29 antenna
+  nets, and `check_clock` 3.022 ns insertion and 0.419 ns skew (pass), on
+  OpenRCX extraction, not sign-off. No clean-checkout run of 2c7ecc0 has
+  reached sign-off yet.
 - Antennas: 121 nets on R11, 111 of them data nets that the ECO's diodes
   mend (R8 left none), and 10 clock nets: 7 at `clkinv_16` pair inputs with
   more than about 1.09 mm of met3 on the receiver's side, and 3 at padding
