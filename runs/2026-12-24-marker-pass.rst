@@ -127,3 +127,20 @@ So the padding rule takes two padding inputs off the antenna list and puts
 one on it; a distance from the driver does not decide the rule. The two
 padding inputs left on R13's routes are the two clock-net pins that the ECO
 cannot mend (clock nets take no diode).
+
+T26: the final round of 2c7ecc0
+-------------------------------
+
+**T26.** T25's database as the first round's output, extracted by
+``extract.tcl``, then the final ECO round of 2c7ecc0 (``ECO_FINAL=1``,
+three-try loop as in ``route.mk``), beside CI16. The round found 29
+antenna nets on the routes and placed 33 diodes (4 clock-net pins left
+without), split 2 data nets for slew, added 4 hold buffers, and routed
+56 new or resized cells on 74 nets in one try. Its route went 7,727
+markers after iteration 0, 1,702 after 10, 292 after 16 and 106 after
+the 20th (5,491 s, about 5 minutes an iteration beside CI16). Marker
+pass 1 took the wires off 359 nets at and around the 106 markers; it was
+still routing when this session's work was handed in, so T26 has no
+result. A final round of 74 nets that starts at 7,727 markers and ends at
+106 is a weakness of the incremental route on these routes, as R11's final
+round (11,323 to 30) was.

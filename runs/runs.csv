@@ -126,3 +126,4 @@ T25,T24's database,"wires off the 3 nets named by the markers and the nets of ce
 R13,3978800,"make signoff on a clean clone beside T23 to T25, stopped at 01:18 in its first ECO round (second try); tree 3.131 ns / 0.300 ns on estimates; detailed route 0 markers, 143 antenna nets (clock: 8 pair inputs, clock_pad_266 and clock_pad_265); first round split 8 trunk wires, placed 162 diodes",,,,,,0,,2026-12-24-marker-pass.rst
 T25e,T25's database (R12's first ECO round carried through) with the flow's extraction,"check_antennas 29 nets; 17 slew pins over 0.75 ns at ss, worst 0.90 ns; hold +0.300 ns ss, +0.034 ns ff; check_clock insertion 3.022 ns, skew 0.419 ns, pass",,,,+0.034 (flow extraction),,0,,2026-12-24-marker-pass.rst
 CI16,2355037,".ci/run on a clean clone with an empty HOME, beside trial T26: passed in 1,395 s",,,,,,,,2026-12-24-marker-pass.rst
+T26,2c7ecc0's final ECO round on T25's database,"33 diodes, 56 cells on 74 nets; route 7,727 markers after iteration 0, 106 after 20 (5,491 s); marker pass 1 on 359 nets still running when the work was handed in: no result",,,,,,106,,2026-12-24-marker-pass.rst

@@ -98,8 +98,10 @@ Each miss below stands in `signoff/pending` with its R11 figure.
   marker pass. On T25's database, R12's first round carried through, the
   flow's own checks read 17 slew pins at ss (worst 0.90 ns), 29 antenna
   nets, and `check_clock` 3.022 ns insertion and 0.419 ns skew (pass), on
-  OpenRCX extraction, not sign-off. No clean-checkout run of 2c7ecc0 has
-  reached sign-off yet.
+  OpenRCX extraction, not sign-off. The final round on that database (T26)
+  routed its 74 nets from 7,727 markers to 106 in 20 iterations and was
+  still in its first marker pass when this work was handed in. No
+  clean-checkout run of 2c7ecc0 has reached sign-off yet.
 - Antennas: 121 nets on R11, 111 of them data nets that the ECO's diodes
   mend (R8 left none), and 10 clock nets: 7 at `clkinv_16` pair inputs with
   more than about 1.09 mm of met3 on the receiver's side, and 3 at padding
