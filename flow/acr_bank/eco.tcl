@@ -303,13 +303,48 @@ proc cell_nets {cells} {
   }
   return $nets
 }
+# A net whose only change is a new diode keeps its wire
+# The router wires a new pin onto a net that keeps its wire (trial T36, on R12's first
+# round carried through: two diodes on _06134_ wired by 3 markers after iteration 0 and none
+# after iteration 1, the net's antenna violation gone). Taking the wires off every diode's net rerouted long nets through the
+# hub band south of the tracking macro, where their routes ripped up those of unchanged
+# nets: R13's first round read 20,745 and 11,063 markers after iterations 0 and 1 with
+# every net routed again (trial T31), 8,007 and 1,827 with the 130 diode-only nets kept
+# (T37). Nets of resized cells, new buffers and padding changes are routed again.
+proc diode_only {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $::masters $name]} {
+      if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+        return 0
+      }
+    } elseif {[dict get $::masters $name] ne [[$inst getMaster] getName]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc rerouted_nets {nets} {
+  set rerouted [dict create]
+  dict for {name net} $nets {
+    if {![diode_only $net]} {
+      dict set rerouted $name $net
+    }
+  }
+  return $rerouted
+}
 set nets [cell_nets $changed]
+set all_nets [dict size $nets]
+set nets [rerouted_nets $nets]
+set kept [expr {$all_nets - [dict size $nets]}]
 dict for {name net} $clock_nets {
   if {[$block findNet $name] ne "NULL"} {
     dict set nets $name $net
   }
 }
-puts "eco: [llength $changed] new or resized cells on [dict size $nets] nets"
+puts "eco: [llength $changed] new or resized cells on $all_nets nets, $kept of them changed by\
+  diodes alone and keeping their wires; [dict size $nets] nets to route again"
 
 # Legalize the new and resized cells alone, each a site clear of its neighbours
 # Placed abutting, R2's diodes and padding buffers took the pin access of the cells beside
@@ -616,7 +651,8 @@ write_db $::block_dir/$output.odb
 # Diodes placed for the previous routes miss what the reroute of the changed nets breaks,
 # and one diode is not enough beside some long wires: trial T6's final round took R4c's
 # 598 antenna nets to 112, 58 data-net pins among them, most with a diode beside the pin.
-# Each pass routes only its diodes' nets, and a pass that does not route clean is dropped.
+# Each pass routes only its diodes' nets, which keep their wires, and a pass that does not
+# route clean is dropped.
 if {$final} {
   for {set pass 1} {$pass <= 2} {incr pass} {
     set report $::block_dir/${output}_antenna_pass$pass.rpt
@@ -628,7 +664,6 @@ if {$final} {
       break
     }
     legalize $diodes
-    destroy_wires [cell_nets $diodes]
     global_route -end_incremental
     lassign [route_changed $diodes $::block_dir/${output}_drc_pass$pass.rpt] failed result
     if {$failed || $result > 0} {
