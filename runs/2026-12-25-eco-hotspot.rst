@@ -46,6 +46,12 @@ that the round resized, 56 were moved more than 5 um by the legalization
 (``u_tracking.dout_q[5]``, ``sdfxtp_1`` to ``sdfxtp_2``, in the band);
 the round's total displacement was 4,806 um, at most 201 um.
 
+**T27.** The final round of T26 (T25's database) run again and stopped
+before its route, to list its 56 changed cells: 21 of them stand in
+x 500 to 800, y 540 to 600 um; the resized ``place36994`` moved 62.9 um
+and ``place37827`` 32.3 um in legalization; total displacement 706 um,
+at most 116 um. (No trial was numbered T28.)
+
 **T29 and T30.** R12's first round carried through (T25's database), the
 wires taken off four nets and routed again in a session of their own
 (8 threads): four nets in the east of the die, 0 markers at every
