@@ -127,3 +127,17 @@ R13,3978800,"make signoff on a clean clone beside T23 to T25, stopped at 01:18 i
 T25e,T25's database (R12's first ECO round carried through) with the flow's extraction,"check_antennas 29 nets; 17 slew pins over 0.75 ns at ss, worst 0.90 ns; hold +0.300 ns ss, +0.034 ns ff; check_clock insertion 3.022 ns, skew 0.419 ns, pass",,,,+0.034 (flow extraction),,0,,2026-12-24-marker-pass.rst
 CI16,2355037,".ci/run on a clean clone with an empty HOME, beside trial T26: passed in 1,395 s",,,,,,,,2026-12-24-marker-pass.rst
 T26,2c7ecc0's final ECO round on T25's database,"33 diodes, 56 cells on 74 nets; route 7,727 markers after iteration 0, 106 after 20 (5,491 s); marker pass 1 on 359 nets still running when the work was handed in: no result",,,,,,106,,2026-12-24-marker-pass.rst
+R14,c9b2e53,"make signoff on a clean clone, stopped at 03:38 in placement: its stages to the detailed route are R13's, and its first ECO round would have started as R13's second try (20,454 markers after iteration 0)",,,,,,,,2026-12-25-eco-hotspot.rst
+T27,T25's database,"final round of 2c7ecc0 stopped before its route: 56 changed cells, 21 in the hub band; resized place36994 moved 62.9 um; total displacement 706 um",,,,,,,,2026-12-25-eco-hotspot.rst
+T29,T25's database,"wires off four nets in the east of the die and routed again: 0 markers, 188 s",,,,,,0,,2026-12-25-eco-hotspot.rst
+T30,T25's database,"wires off four nets in the hub band and routed again: 15 markers after iteration 0, 0 after iteration 1, 254 s",,,,,,0,,2026-12-25-eco-hotspot.rst
+T31,R13's detailed route,"R13's first ECO round (second try) with 2c7ecc0's eco.tcl and a marker report each iteration: 20,745, 11,063 and 9,477 markers after iterations 0 to 2; 6,128 of the 9,477 in x 500-700, y 500-600 um, 6,255 naming only unchanged nets; stopped",,,,,,9477,,2026-12-25-eco-hotspot.rst
+T32,R13's detailed route,"the same round stopped before its route: 429 cells on 735 nets, 131 nets crossing the band; 56 of 80 resized cells moved over 5 um, up to 52 um",,,,,,,,2026-12-25-eco-hotspot.rst
+T33,R13's detailed route,"the same round with neighbours within 3 um free to move in legalization: 508 moved, 1,372 nets; 30,268 and 16,502 markers after iterations 0 and 1; dropped",,,,,,16502,,2026-12-25-eco-hotspot.rst
+T34,R13's tree database,"met3 global-route adjustment 0.20: global route clean in 77 s, detailed route 0 markers in 2,055 s, 109 antenna nets; first ECO round 21,776, 12,357 and 11,140 markers after iterations 0 to 2; not taken",,,,,0,11140,,2026-12-25-eco-hotspot.rst
+T35,R13's floorplan database,"repair_design -max_wire_length 300 before routing: 3,568 buffers at placement, core_clk -0.137 ns (R13 +1.425 ns); -3.884 ns after the tree; global route 63 congested gcells; stopped; not taken",,-0.137 (placement),,,63 gcells,,,2026-12-25-eco-hotspot.rst
+T36,T25's database,"two diodes on net _06134_ with its wire kept: routed 3 markers to 0, an L1M1 via in each diode, check_antennas on the net 0",,,,,,0,,2026-12-25-eco-hotspot.rst
+T37,R13's detailed route,"first ECO round with diode-only nets keeping their wires (130 of 734 kept): 8,007, 1,827, 1,565 markers after iterations 0 to 2, 0 after iteration 9, 530 s; 19 antenna nets after",,,,,,0,,2026-12-25-eco-hotspot.rst
+T38,T37's database,"final round of 0d01d21: 52 cells on 96 nets, 83 routed again, 1,525 markers to 0 in 291 s; antenna passes to 2 nets, both clock nets; final database written",,,,,,0,,2026-12-25-eco-hotspot.rst
+T39,T38's final database,"signoff run --only timing,electrical,antenna,routing,clocks,parasitics: setup +0.645 ns, hold +0.060 ns, routing and clocks pass; antenna 2 clock nets (clock_pad_266/A, clock_pad_265/A); slew 32 pins at ss on 2 nets, worst 0.825 ns, none at tt or ff",,+0.645,,+0.060,,0,,2026-12-25-eco-hotspot.rst
+T41,T38's input,"final round with the slew split at 0.65 ns and diodes moved with their loads (6 threads): 15 nets halved, 111 nets routed; signoff run --only: slew 47 pins at ss, antenna 3 nets; not taken",,+0.645,,+0.060,,0,,2026-12-25-eco-hotspot.rst
