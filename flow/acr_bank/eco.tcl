@@ -189,6 +189,31 @@ proc slew_violators {} {
   }
   return $pins
 }
+# The diodes on a net within reach of the loads that move behind a split buffer
+# The global route's diodes sit beside the gate that they protect; left on the driver's half
+# they protect nothing there and end its long wire: T38's final round moved place38146/A
+# behind eco_split_4 and left its 8 diodes on net39440, which sign-off then read at 0.83 ns,
+# over the slew limit, and T42's third round at 0.759 ns.
+proc nearby_diodes {net loads reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" || [lsearch -exact $loads $iterm] >= 0} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    foreach load $loads {
+      set other [[$load getInst] getBBox]
+      if {[$box xMax] >= [$other xMin] - $reach && [$box xMin] <= [$other xMax] + $reach &&
+          [$box yMax] >= [$other yMin] - $reach && [$box yMin] <= [$other yMax] + $reach} {
+        lappend diodes $iterm
+        break
+      }
+    }
+  }
+  return $diodes
+}
 proc split_slow_nets {master} {
   set block [ord::get_db_block]
   set loads [dict create]
@@ -213,6 +238,7 @@ proc split_slow_nets {master} {
     if {$driver eq "NULL"} {
       continue
     }
+    set iterms [concat $iterms [nearby_diodes $net $iterms 10.0]]
     lassign [[$driver getInst] getLocation] x0 y0
     lassign [pin_centroid $iterms] x1 y1
     lassign [free_location [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}] \

@@ -32,7 +32,7 @@ $(BLOCK_DIR)/%_rc.slow.spef: $(BLOCK_DIR)/%.odb flow/acr_bank/extract.tcl $(SETU
 	$(ROUTE_ENV) EXTRACT_DB=$(BLOCK_DIR)/$*.odb EXTRACT_PREFIX=$(BLOCK_DIR)/$*_rc \
 	  $(OPENROAD) -log $(BLOCK_DIR)/$*_extract.log flow/acr_bank/extract.tcl
 
-# Repair slew and hold on the extracted routes and route the changed nets, in two rounds
+# Repair slew and hold on the extracted routes and route the changed nets, in three rounds
 # The first round balances the clock tree on the extracted parasitics as well; the final
 # round keeps the tree and adds antenna diodes. Every round routes only the nets that it
 # changes, so the routes it leaves are those that were extracted apart from its repairs, and
@@ -57,9 +57,17 @@ $(BLOCK_DIR)/5_eco1.odb: $(BLOCK_DIR)/5_route.odb $(BLOCK_DIR)/5_route_rc.slow.s
 	  $(FUNC_SDC) $(SETUP_FILES)
 	$(call eco_round,5_route,5_eco1)
 
-$(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/5_eco1.odb $(BLOCK_DIR)/5_eco1_rc.slow.spef flow/acr_bank/eco.tcl \
+# The final round runs twice: its route lays again some nets that it did not change, and the
+# second one repairs those on their own extraction. On trial products sign-off's electrical
+# check read 32 slew pins at ss after one (T39), 8 after a second that changed 5 cells on 14
+# nets (T42), and 1 with the split's diodes moved with their loads as well (T43).
+$(BLOCK_DIR)/5_eco2.odb: $(BLOCK_DIR)/5_eco1.odb $(BLOCK_DIR)/5_eco1_rc.slow.spef flow/acr_bank/eco.tcl \
 	  $(FUNC_SDC) $(SETUP_FILES)
-	$(call eco_round,5_eco1,5_eco,ECO_FINAL=1)
+	$(call eco_round,5_eco1,5_eco2,ECO_FINAL=1)
+
+$(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/5_eco2.odb $(BLOCK_DIR)/5_eco2_rc.slow.spef flow/acr_bank/eco.tcl \
+	  $(FUNC_SDC) $(SETUP_FILES)
+	$(call eco_round,5_eco2,5_eco,ECO_FINAL=1)
 
 # Filler, supplies and the final database
 $(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/5_eco.odb flow/acr_bank/final.tcl $(SETUP_FILES)

@@ -291,8 +291,10 @@ proc pair_input {inst} {
 
 # Return where padding in front of a load pin goes, in database units
 # Padding sits beside the load, unless the load is 200 um or more from the net's driver: the
-# chain then sits beside the driver. A clkbuf_8 padding buffer at the far end of a long
-# branch has a smaller gate than the cell it pads. R11's and R12's detailed routes broke the
+# chain then sits beside the driver. A clkbuf_8 padding buffer (antenna gate area 0.426 um2)
+# at the far end of a long branch has a smaller gate than a clkbuf_16 (0.852 um2) or a pair's
+# clkinv_16 (4.608 um2) that it pads, though not than a clock gate's CLK pin (sdlclkp_4,
+# 0.4065 um2), which a long wire breaks alike. R11's and R12's detailed routes broke the
 # antenna rule at three padding buffer inputs, 284, 260 and 151 um from their region buffer
 # (driver pin to input pin on R12's tree); beside the driver, the long wire ends at the
 # padded cell's own input, as it did before padding. The 200 um rule moves the first two;
