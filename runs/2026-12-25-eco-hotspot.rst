@@ -228,3 +228,81 @@ and ``rec_data[2]`` at ``hold40631/A`` (met2 ratio 641.75). Worse than
 T38 on both counts: not taken. The more nets the final round routes, the
 more unchanged long nets its router lays again, and those carry the
 global route's diode piles.
+
+**T42: a second final round.** T38's final-round database (before filler)
+extracted, then a second final round with T41's diodes-follow-loads change
+alone (split still at 0.75 ns; route at 6 threads), ``final.tcl``, the GDS
+and ``signoff run --only electrical,antenna,routing``. The flow saw
+``net28495`` over the limit (0.80 ns on its extraction) and its repair
+resized 4 cells and inserted 1 buffer; 5 cells on 14 nets routed clean.
+Sign-off: 8 slew pins at ss, all diodes of ``net39440`` at 0.759 ns (the
+ones T38's split had left behind), none at tt or ff; antenna the 2 clock
+nets; routing passes.
+
+**T43: the flow of commit 295003e on T37's products.** T38's input, two
+final rounds (``5_eco1`` to ``5_eco2`` to ``5_eco``) with the diodes
+within 10 um of the loads that a slew split moves moved with them (route
+at 5 threads), ``final.tcl``, GDS, and the same ``signoff run --only``.
+First final round: ``net39440``'s load and its 8 diodes behind
+``eco_split_4``, 52 cells on 96 nets, 1,568 markers to none in 366 s,
+antenna passes 12 to 7 to 2 nets plus their diodes; second: 5 cells on
+13 nets, clean. Sign-off: 1 slew pin at ss (``eco_split_4/A`` 0.78 ns, the
+split buffer's own input at the end of the driver's half), none at tt or
+ff; antenna the 2 clock nets; routing passes. Commit 295003e makes both
+changes the flow; no clean run of it has been made.
+
+**T40: padding beside the driver from 120 um.** R13's scan database
+through the tree, global and detailed route (4 threads) and both rounds of
+0d01d21 (6 threads) with the padding rule at 120 um instead of 200 um.
+Tree 3.131 ns and 0.300 ns on estimates, as R13; detailed route 139
+antenna nets (R13: 143). The first round found no padding input on the
+antenna list (9 trunk wires split, 142 diodes, no clock-net pin left
+without), but its final round found one clock-net pin,
+``u_estimator.clock_gate.gate_copy223/CLK`` on ``clock_region_71_net``, a
+clock gate 178 um from its region inverter that no chain pads (it sits at
+the same distance on T38's routes and passes there). A clock gate's CLK
+pin (``sdlclkp_4``, antenna gate area 0.4065 um2) is no larger than a
+``clkbuf_8``'s input (0.426 um2), so where a padding buffer or a clock gate
+stands at the end of a long leaf wire depends on the route, and moving
+chains does not decide it. Not taken; the comment in ``pad_location`` now
+states the gate areas.
+
+R15: commit 0d01d21 from a clean checkout
+-----------------------------------------
+
+R15 is ``make signoff SIGNOFF_ARGS="--record -j 8"`` on a clean clone of
+0d01d21, started at 05:50, beside the trials above. Up to the detailed
+route it repeated R13 (57,203 and 34,848 markers after the router's first
+two iterations, 0 at the end, 143 antenna nets).
+
+- First ECO round: the first try stopped on a pin without access point, as
+  R13's; the second kept the wires of 130 diode-only nets, routed 604, and
+  went 7,999, 1,839 and 1,539 markers after iterations 0 to 2 (T37: 8,007,
+  1,827, 1,565) to none in 672 s; 19 antenna nets after it.
+- Final round: 19 diodes (2 clock-net pins without), 53 cells on 96 nets,
+  83 routed again. Its route went 2,700, 932, 875, 564, 459, 397, 344 and
+  342 markers after iterations 0 to 7, and ended its 20 iterations at 11
+  (1,855 s), where T38's same round on T37's products had routed clean in
+  291 s. The 11 markers are shorts on met1 and met2 between data nets
+  (``net29052``, ``net27834``, ``net36416``, ``cand_addr[33]`` and others)
+  at x 398 to 408, y 636 to 641 um: the tracking macro's south-west corner
+  (402.96, 638.30). Marker pass 1 took the wires off those 15 nets (no cell
+  stands within 5 um, inside the macro's halo) and routed them to the same
+  11 markers (799 s); pass 2 started on the same 15 nets at 08:20.
+
+R15 could not reach sign-off before this work was handed in (STATE_R15),
+so it has no sign-off figures. The stall is a weakness of the final round:
+a marker pass that frees only the nets at the markers does not clear a
+jam at a macro corner, where no cell stands near and the nets around it
+keep their wires.
+
+Pending rows
+------------
+
+``signoff/pending`` now carries the figures of the trial products of the
+current flow (T43) beside R11's: the tt slew rows are gone (no pin over the
+limit at tt on T39, T42 or T43, so they would fail as rows with nothing
+under them), and the ss slew and antenna rows give T43's one pin and two
+clock nets. **T44**: ``signoff run --only electrical,antenna`` on T43's
+products with those rows (own output folder): both checks ``OPEN``, with
+every failure under a row, none failing as a stale row.

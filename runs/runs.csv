@@ -141,3 +141,7 @@ T37,R13's detailed route,"first ECO round with diode-only nets keeping their wir
 T38,T37's database,"final round of 0d01d21: 52 cells on 96 nets, 83 routed again, 1,525 markers to 0 in 291 s; antenna passes to 2 nets, both clock nets; final database written",,,,,,0,,2026-12-25-eco-hotspot.rst
 T39,T38's final database,"signoff run --only timing,electrical,antenna,routing,clocks,parasitics: setup +0.645 ns, hold +0.060 ns, routing and clocks pass; antenna 2 clock nets (clock_pad_266/A, clock_pad_265/A); slew 32 pins at ss on 2 nets, worst 0.825 ns, none at tt or ff",,+0.645,,+0.060,,0,,2026-12-25-eco-hotspot.rst
 T41,T38's input,"final round with the slew split at 0.65 ns and diodes moved with their loads (6 threads): 15 nets halved, 111 nets routed; signoff run --only: slew 47 pins at ss, antenna 3 nets; not taken",,+0.645,,+0.060,,0,,2026-12-25-eco-hotspot.rst
+T40,R13's scan database,"padding beside the driver from 120 um, tree to both ECO rounds of 0d01d21 (4 and 6 threads): tree 3.131/0.300 ns; 139 antenna nets after detailed route; no padding input on the antenna list, but gate_copy223/CLK (178 um, unpadded) on clock_region_71_net in the final round; 2 antenna nets at the end; not taken",,,,,,0,,2026-12-25-eco-hotspot.rst
+T42,T38's final-round database,"a second final round with diodes moved with their loads (6 threads), 5 cells on 14 nets; signoff run --only electrical,antenna,routing: 8 slew pins at ss (net39440's diodes, 0.759 ns), antenna 2 clock nets, routing passes",,,,,,0,,2026-12-25-eco-hotspot.rst
+T43,T38's input (T37's database),"295003e's two final rounds (5 threads): 83 and 13 nets routed clean; signoff run --only electrical,antenna,routing: 1 slew pin at ss (eco_split_4/A 0.78 ns), none at tt or ff, antenna 2 clock nets, routing passes",,,,,,0,,2026-12-25-eco-hotspot.rst
+T44,T43's products,"signoff run --only electrical,antenna with the new pending rows: both OPEN, no stale row",,,,,,,,2026-12-25-eco-hotspot.rst
