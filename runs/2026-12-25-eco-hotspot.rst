@@ -288,10 +288,12 @@ two iterations, 0 at the end, 143 antenna nets).
   at x 398 to 408, y 636 to 641 um: the tracking macro's south-west corner
   (402.96, 638.30). Marker pass 1 took the wires off those 15 nets (no cell
   stands within 5 um, inside the macro's halo) and routed them to the same
-  11 markers (799 s); pass 2 started on the same 15 nets at 08:20.
+  11 markers (799 s); pass 2 did the same (847 s), and the round kept its
+  input, so R15's final database carries the first round's repairs only.
 
-R15 could not reach sign-off before this work was handed in (STATE_R15),
-so it has no sign-off figures. The stall is a weakness of the final round:
+R15 then went on to the final database, the GDS and sign-off, which had not
+ended when this work was handed in at 08:45, so R15 has no sign-off
+figures. The stall is a weakness of the final round:
 a marker pass that frees only the nets at the markers does not clear a
 jam at a macro corner, where no cell stands near and the nets around it
 keep their wires.

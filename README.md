@@ -25,11 +25,25 @@ clock-net antennas. The clock-trunk changes of R11 took every clock pin off
 the slew list and brought the insertion delay to 3.142 ns (R8 3.519 ns). Of
 the own scripts, xcheck, scan_test, check_cells, check_rc (both corners)
 and the mutant proof pass; check_clock misses the skew by 4 ps (0.604 ns)
-and check_margins fails on 2 endpoints at placement and 1 at the tree. Runs R12
-and R13 after it (runs/2026-12-24-marker-pass.rst) were stopped before
-sign-off: R12 repeated R11 to its first ECO round and served trials T23 to
-T25, which found why the rounds keep their markers and led to the marker
-pass of commit 2c7ecc0, not yet run from a clean checkout. No
+and check_margins fails on 2 endpoints at placement and 1 at the tree. R11 is
+still the latest run to reach sign-off. Runs R12 to R15 after it
+(runs/2026-12-24-marker-pass.rst, runs/2026-12-25-eco-hotspot.rst) were
+stopped before sign-off. Trials T27 to T43 on R13's products found why the
+ECO rounds kept their markers: taking the wires off every diode's net
+rerouted long nets through the hub band south of the tracking macro and
+set off a cascade there. With those nets keeping their wires (commit
+0d01d21) R13's first round routed clean in 530 s (T37; 20,745 markers after
+its first iteration before, 8,007 after), and on trial products the final
+round did too (T38). `signoff run --only timing,electrical,antenna,routing,clocks,parasitics`
+on T38's final database (T39, not a full sign-off) passed setup
+(+0.645 ns), hold (+0.060 ns), routing and clocks, and read 32 slew pins at
+ss on two nets and 2 clock-net antennas; a second final round (T42) took
+the slew pins to 8. R15, `make signoff` on a clean clone of 0d01d21,
+routed its first ECO round clean (672 s, 19 antenna nets after it), but
+its final round's route ended its 20 iterations at 11 markers at the
+tracking macro's south-west corner, both marker passes left the same 11,
+and the round kept its input; R15 had not reached sign-off when this work
+was handed in. No
 release is declared: release 1.0 waits for a clean-checkout `make signoff`
 of the closing commit that passes, or whose remaining misses have each had
 three attempts. The RTL is frozen from commit c50efa0, with the changes
@@ -81,47 +95,57 @@ needed.
 
 ### Open
 
-Each miss below stands in `signoff/pending` with its R11 figure.
+Each miss below stands in `signoff/pending`, with the figure of the trial products of the current flow where no clean run of it exists, and R11's beside it.
 
 - ECO rounds that do not route clean. Both of R11's rounds ended their 20
-  router iterations with markers (5 and 30) in one spot of met1 and met2
-  (x 524 to 558 um, y 577 to 587 um, 30 um south of the tracking macro's
-  halo), and each kept its input, so none of their repairs reached the
-  final database. This is the cause of R11's slew and antenna figures below
-  and of its clock skew. Cause found on R12's first round (trials T23 to
-  T25, runs/2026-12-24-marker-pass.rst): the markers are shorts at the pins
-  of a cell that the round did not touch, crossed by a net with no pin
-  near, whose wire the router held fixed; routing the nets at the markers
-  again with their neighbours' (T21) or moving the round's cells there
-  (T23) left the same markers, and taking the crossing net's wire off as
-  well routed clean in 672 s (T25). Commit 2c7ecc0 makes that the ECO's
-  marker pass. On T25's database, R12's first round carried through, the
-  flow's own checks read 17 slew pins at ss (worst 0.90 ns), 29 antenna
-  nets, and `check_clock` 3.022 ns insertion and 0.419 ns skew (pass), on
-  OpenRCX extraction, not sign-off. The final round on that database (T26)
-  routed its 74 nets from 7,727 markers to 106 in 20 iterations and was
-  still in its first marker pass when this work was handed in. No
-  clean-checkout run of 2c7ecc0 has reached sign-off yet.
-- Antennas: 121 nets on R11, 111 of them data nets that the ECO's diodes
-  mend (R8 left none), and 10 clock nets: 7 at `clkinv_16` pair inputs with
-  more than about 1.09 mm of met3 on the receiver's side, and 3 at padding
-  buffers placed 270 to 285 um from their region buffer. Clock nets take no
-  diode by the cell lists. Attempts: jumpers at global route (T4, repaired
-  no clock net), inverter pairs after the tree (T9: 68 to 24 nets on R4c's
-  routes, but skew 0.775 ns), pairs in the tree with the trunk guided on
-  met3 and met4 (R11: 10 clock nets on the detailed routes, R8 had 34 after
-  its ECO), and a second pair on each long wire in the ECO (19a348e, run in
-  R11 but lost with the round). Padding beside the driver on branches of
-  200 um or more (3978800) took `clock_pad_474` and `clock_pad_307` off
-  R13's detailed routes, but `clock_pad_266` (151 um) stays and
-  `clock_pad_265` (164 um) is new: the distance alone does not decide which
-  padding input breaks the rule.
+  router iterations with markers in the hub band south of the tracking
+  macro and kept their inputs, so none of their repairs reached the final
+  database: the cause of R11's slew and antenna figures and of its clock
+  skew. Cause (runs/2026-12-25-eco-hotspot.rst): every round took the wires
+  off each new diode's net, and those long nets, laid again through the
+  band (met3 at 71% of its tracks there against 33 to 36% elsewhere in the
+  hub, on R13's routes), ripped up the routes of unchanged nets; two thirds
+  of the markers named only unchanged nets (T31). Since commit 0d01d21 a
+  net whose only change is a new diode keeps its wire, and the router wires
+  the diode onto it (T36): R13's first round then routed clean in 530 s
+  (T37) and R15's in 672 s. Still open: R15's final round ended at 11 markers
+  at the tracking macro's south-west corner and kept its input (marker
+  passes on the 15 nets there left the same 11), where the same round on
+  T37's products routed clean in 291 s (T38), so
+  a round's route can still stall, and a stalled route costs up to 20
+  iterations of several minutes before the marker passes start. Tried and
+  dropped: neighbours free to move in the round's legalization (T33, more
+  markers), a met3 adjustment of 0.20 at global route (T34, no change in
+  the round), repeaters every 300 um before routing (T35, setup -0.137 ns at
+  placement against +1.425 ns).
+- Antennas: 121 nets on R11 (111 data nets that the ECO's diodes mend and
+  10 clock nets). On trial products with the ECO's repairs carried through
+  (T39, T42, T43) 2 nets remain, both clock nets at padding buffer inputs:
+  `clock_pad_266/A` (met3 ratio 426.8 against 400, 150.8 um from
+  `clock_region_49`) and `clock_pad_265/A` (494.2, 166.0 um from
+  `clock_region_50`). Clock nets take no diode by the cell lists. Attempts:
+  jumpers at global route (T4, repaired no clock net), inverter pairs after
+  the tree (T9: 68 to 24 nets on R4c's routes, but skew 0.775 ns), pairs in
+  the tree with the trunk guided on met3 and met4 (R11: 10 clock nets on the
+  detailed routes, R8 had 34 after its ECO), a second pair on each long wire
+  in the ECO (19a348e, which now reaches the final database), padding beside
+  the driver on branches of 200 um or more (3978800: two of R12's three
+  padding inputs off, `clock_pad_265` new), and the same from 120 um (trial
+  T40: both padding inputs pass, but `gate_copy223/CLK`, a clock gate
+  178 um from its region inverter and never padded, breaks the rule on that
+  run's routes). A clock gate's CLK pin has about a `clkbuf_8`'s gate
+  (0.4065 against 0.426 um2), so a long leaf wire on met3 breaks the rule
+  whatever sits at its end: the next attempt is a repeater or a met4 hop on
+  such wires.
 - Slew: 222 pins at ss and 40 at tt on R11, every one a data pin that the
-  lost ECO rounds repair; no clock pin (R8: 9 at ss, 7 of them clock region
-  inputs, which the pairs and trunk guides took off). Attempts: global-route
-  repair on the routes' own parasitics, ECO rounds on the extracted routes
-  (R4c: 183 pins), ECO rounds that route only their changes (R8: 9), the
-  ECO's slew split of data nets (5cd66aa, in R11's lost rounds).
+  lost ECO rounds repair. On trial products with the rounds carried through:
+  32 pins at ss on two nets after one final round (T39: diodes that the
+  final round's split had left on the slow half of `net39440`, and
+  `net28495`, which its route had laid again from 0.244 to 0.341 pF), none
+  at tt or ff; 8 after a second final round (T42); 1 with the split's
+  diodes moved with their loads (T43: `eco_split_4/A` 0.78 ns, the split
+  buffer's own input). Commit 295003e makes both the flow; no clean run of
+  it yet. An earlier split at 0.65 ns (T41) gave 47 pins: dropped.
 - Clock skew: 0.604 ns against 0.6 ns on R11 (insertion 3.142 ns passes),
   with the tree balanced only on placement estimates, since the ECO's
   balance on extracted parasitics was lost. R8, with that balance, read
@@ -195,10 +219,11 @@ models).
 `make signoff` rebuilds everything to the GDS, runs the whole
 `signoff run signoff/acr_bank.toml`, then the project's own scripts, and
 fails if either failed. It took 157 minutes on R1 and 200 minutes on R8. The route stages are
-global route with repairs and repair_antennas, detailed route, then two ECO
-rounds (`make eco`). Each round reads the routes, extracted in a session of
+global route with repairs and repair_antennas, detailed route, then three ECO
+rounds (`make eco`), the last two of the final kind. Each round reads the routes, extracted in a session of
 their own, over placement estimates, repairs slew, capacitance and hold,
-places antenna diodes and routes only the nets that it changed. A round whose
+places antenna diodes and routes only the nets that it changed; a net whose
+only change is a new diode keeps its wire. A round whose
 route ends with markers takes the wires off the nets that the markers name
 and the nets of every cell within 5 um of them and routes those again, in
 up to two passes, and hands on its input if markers remain. The first round also pads the core_clk tree again on the
