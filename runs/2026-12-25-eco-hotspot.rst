@@ -291,9 +291,25 @@ two iterations, 0 at the end, 143 antenna nets).
   11 markers (799 s); pass 2 did the same (847 s), and the round kept its
   input, so R15's final database carries the first round's repairs only.
 
-R15 then went on to the final database, the GDS and sign-off, which had not
-ended when this work was handed in at 08:45, so R15 has no sign-off
-figures. The stall is a weakness of the final round:
+R15 then went on to the final database, the GDS and sign-off (its clone's
+pending rows are R11's). ``SIGNOFF FAIL``, 26 checks pass, among them
+setup +0.637 ns, hold +0.006 ns, routing (no marker), drc, lvs, clocks, IR
+drop, power (163.1 mW), gate-level simulation and mutants. Electrical fails:
+64 pins over 0.75 ns at ss, worst ``place30007/A`` 1.226 ns (the final
+round's repairs were lost with its route), none at tt, so R11's two tt rows
+failed as rows with nothing under them. Antenna is open on 19 nets, the
+first round's leftovers (``sums_dout_q[0]`` at
+``u_accumulator.forget_shift0[0]/SCD``, met1 ratio 465.46, and others).
+Of the own scripts, xcheck, scan_test, check_cells and check_clock pass:
+insertion 3.116 ns and skew 0.453 ns with sign-off's ss parasitics (R11:
+3.142 and 0.604 ns), the first clean run in which the first round's
+rebalance on extracted parasitics reached the final database. check_rc,
+check_margins and the mutant proof were still running when this work was
+handed in at 09:05. ``runs/signoff.csv`` and the README's targets table
+stay R11's; R15's figures are in this record and ``runs/runs.csv``. Hold
+at +0.006 ns is thin: the first round's hold repair works to a 0.05 ns
+margin on the flow's extraction, and the final round, whose repairs would
+have followed, was lost. The stall is a weakness of the final round:
 a marker pass that frees only the nets at the markers does not clear a
 jam at a macro corner, where no cell stands near and the nets around it
 keep their wires.

@@ -145,3 +145,5 @@ T40,R13's scan database,"padding beside the driver from 120 um, tree to both ECO
 T42,T38's final-round database,"a second final round with diodes moved with their loads (6 threads), 5 cells on 14 nets; signoff run --only electrical,antenna,routing: 8 slew pins at ss (net39440's diodes, 0.759 ns), antenna 2 clock nets, routing passes",,,,,,0,,2026-12-25-eco-hotspot.rst
 T43,T38's input (T37's database),"295003e's two final rounds (5 threads): 83 and 13 nets routed clean; signoff run --only electrical,antenna,routing: 1 slew pin at ss (eco_split_4/A 0.78 ns), none at tt or ff, antenna 2 clock nets, routing passes",,,,,,0,,2026-12-25-eco-hotspot.rst
 T44,T43's products,"signoff run --only electrical,antenna with the new pending rows: both OPEN, no stale row",,,,,,,,2026-12-25-eco-hotspot.rst
+R15,0d01d21,"make signoff on a clean clone, 05:50 to past 09:05: SIGNOFF FAIL, 26 pass; first ECO round clean (672 s), final round ended at 11 markers at the tracking macro's south-west corner and kept its input; electrical 64 slew pins at ss (worst place30007/A 1.226 ns), none at tt (two stale tt rows); antenna 19 nets; check_clock 3.116 ns / 0.453 ns pass; xcheck, scan_test, check_cells pass; check_rc, check_margins, mutant proof unfinished at hand-in",,+0.637,,+0.006,,0,,2026-12-25-eco-hotspot.rst
+CI17,295003e,".ci/run on a clean clone with an empty HOME, beside R15 and trials: passed in 1,187 s",,,,,,,,2026-12-25-eco-hotspot.rst

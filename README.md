@@ -42,8 +42,13 @@ the slew pins to 8. R15, `make signoff` on a clean clone of 0d01d21,
 routed its first ECO round clean (672 s, 19 antenna nets after it), but
 its final round's route ended its 20 iterations at 11 markers at the
 tracking macro's south-west corner, both marker passes left the same 11,
-and the round kept its input; R15 had not reached sign-off when this work
-was handed in. No
+and the round kept its input. R15's sign-off: `SIGNOFF FAIL`, 26 checks
+pass (setup +0.637 ns, hold +0.006 ns, routing, drc, lvs, clocks, IR drop);
+electrical fails on 64 slew pins at ss (worst 1.226 ns) and on R11's two tt
+rows, under which nothing failed; antenna is open on 19 nets; check_clock
+passes at 3.116 ns insertion and 0.453 ns skew (R11: 0.604 ns, a miss);
+check_rc, check_margins and the mutant proof had not ended at hand-in. The
+targets table below stays R11's. No
 release is declared: release 1.0 waits for a clean-checkout `make signoff`
 of the closing commit that passes, or whose remaining misses have each had
 three attempts. The RTL is frozen from commit c50efa0, with the changes
