@@ -270,6 +270,7 @@ proc place_diodes {report} {
   set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
   set diodes {}
   set skipped 0
+  set swapped 0
   set net_name ""
   set pin_name ""
   set done [dict create]
@@ -290,7 +291,19 @@ proc place_diodes {report} {
     if {$net eq "NULL" || $inst eq "NULL"} {
       error "eco: antenna report names $net_name or $pin_name, which the database lacks"
     }
+    # Give a padding buffer twice the gate area in place of a diode
+    # A clkbuf_16 input has 0.852 um2 of gate against a clkbuf_8's 0.426 um2, so it halves
+    # the ratio of the leaf wire before it. On T43's routes clock_pad_266/A and
+    # clock_pad_265/A read met3 ratios of 426.8 and 494.2 against 400; swapped, both passed
+    # (trial T47).
     if {[is_clock_net $net]} {
+      set pin [string range $pin_name [expr {[string last / $pin_name] + 1}] end]
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_8" && $pin eq "A"} {
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+        puts "eco: [$inst getName] on $net_name to clkbuf_16 for its gate area"
+        incr swapped
+        continue
+      }
       incr skipped
       continue
     }
@@ -302,7 +315,7 @@ proc place_diodes {report} {
     lappend diodes $diode
   }
   close $channel
-  puts "eco: [llength $diodes] antenna diodes placed, $skipped clock-net pins left without"
+  puts "eco: [llength $diodes] antenna diodes placed, $swapped padding buffers enlarged, $skipped clock-net pins left without"
   return $diodes
 }
 set antenna_report $::block_dir/${output}_antenna_before.rpt

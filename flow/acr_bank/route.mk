@@ -57,17 +57,22 @@ $(BLOCK_DIR)/5_eco1.odb: $(BLOCK_DIR)/5_route.odb $(BLOCK_DIR)/5_route_rc.slow.s
 	  $(FUNC_SDC) $(SETUP_FILES)
 	$(call eco_round,5_route,5_eco1)
 
-# The final round runs twice: its route lays again some nets that it did not change, and the
-# second one repairs those on their own extraction. On trial products sign-off's electrical
-# check read 32 slew pins at ss after one (T39), 8 after a second that changed 5 cells on 14
-# nets (T42), and 1 with the split's diodes moved with their loads as well (T43).
+# The final round runs three times: its route lays again some nets that it did not change,
+# and the next one repairs those on their own extraction. On trial products sign-off's
+# electrical check read 32 slew pins at ss after one (T39), 8 after a second that changed 5
+# cells on 14 nets (T42), 1 with the split's diodes moved with their loads as well (T43), and
+# none after a third (T47). A clean round took about 6 minutes there, and its extraction 1.
 $(BLOCK_DIR)/5_eco2.odb: $(BLOCK_DIR)/5_eco1.odb $(BLOCK_DIR)/5_eco1_rc.slow.spef flow/acr_bank/eco.tcl \
 	  $(FUNC_SDC) $(SETUP_FILES)
 	$(call eco_round,5_eco1,5_eco2,ECO_FINAL=1)
 
-$(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/5_eco2.odb $(BLOCK_DIR)/5_eco2_rc.slow.spef flow/acr_bank/eco.tcl \
+$(BLOCK_DIR)/5_eco3.odb: $(BLOCK_DIR)/5_eco2.odb $(BLOCK_DIR)/5_eco2_rc.slow.spef flow/acr_bank/eco.tcl \
 	  $(FUNC_SDC) $(SETUP_FILES)
-	$(call eco_round,5_eco2,5_eco,ECO_FINAL=1)
+	$(call eco_round,5_eco2,5_eco3,ECO_FINAL=1)
+
+$(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/5_eco3.odb $(BLOCK_DIR)/5_eco3_rc.slow.spef flow/acr_bank/eco.tcl \
+	  $(FUNC_SDC) $(SETUP_FILES)
+	$(call eco_round,5_eco3,5_eco,ECO_FINAL=1)
 
 # Filler, supplies and the final database
 $(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/5_eco.odb flow/acr_bank/final.tcl $(SETUP_FILES)

@@ -224,8 +224,8 @@ models).
 `make signoff` rebuilds everything to the GDS, runs the whole
 `signoff run signoff/acr_bank.toml`, then the project's own scripts, and
 fails if either failed. It took 157 minutes on R1 and 200 minutes on R8. The route stages are
-global route with repairs and repair_antennas, detailed route, then three ECO
-rounds (`make eco`), the last two of the final kind. Each round reads the routes, extracted in a session of
+global route with repairs and repair_antennas, detailed route, then four ECO
+rounds (`make eco`), the last three of the final kind. Each round reads the routes, extracted in a session of
 their own, over placement estimates, repairs slew, capacitance and hold,
 places antenna diodes and routes only the nets that it changed; a net whose
 only change is a new diode keeps its wire. A round whose
@@ -235,6 +235,8 @@ up to two passes, and hands on its input if markers remain. The first round also
 extracted parasitics; padding goes beside the driver on branches of 200 um
 or more, in the tree stage as well. The final round keeps the
 tree and then mends the antennas of its own routes in two passes of diodes.
+A clock net takes no diode, so a `clkbuf_8` padding buffer whose input breaks
+an antenna rule becomes a `clkbuf_16`, with twice the gate area.
 When the router stops on a pin without access point, the round ends and make
 runs it again with that pin's net unrouted. Items that
 fail stand in `signoff/pending`.
