@@ -264,6 +264,7 @@ split_slow_nets [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 # Put a diode beside every gate pin that breaks an antenna rule on the detailed routes
 # The router lays some nets differently from their global routes, so the global-route
 # repair misses them (268 nets on F6e2). Clock nets take no diode, by the cell lists.
+set ::antenna_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 proc place_diodes {report} {
   set block [ord::get_db_block]
   unset -nocomplain ::clock_network
@@ -291,16 +292,29 @@ proc place_diodes {report} {
     if {$net eq "NULL" || $inst eq "NULL"} {
       error "eco: antenna report names $net_name or $pin_name, which the database lacks"
     }
-    # Give a padding buffer twice the gate area in place of a diode
-    # A clkbuf_16 input has 0.852 um2 of gate against a clkbuf_8's 0.426 um2, so it halves
-    # the ratio of the leaf wire before it. On T43's routes clock_pad_266/A and
-    # clock_pad_265/A read met3 ratios of 426.8 and 494.2 against 400; swapped, both passed
-    # (trial T47).
+    # Give a clock pin a larger gate in place of a diode
+    # A clkbuf_16 input has 0.852 um2 of gate against a clkbuf_8's 0.426 um2 and a clock
+    # gate's 0.4065 um2 at CLK, so it halves the ratio of the leaf wire before it. On T43's
+    # routes clock_pad_266/A and clock_pad_265/A read met3 ratios of 426.8 and 494.2 against
+    # 400; swapped, both passed (trial T47). No clock gate is larger than sdlclkp_4, so its
+    # CLK pin gets a clkbuf_16 beside it, which delays its branch by about 0.15 ns at ss.
     if {[is_clock_net $net]} {
       set pin [string range $pin_name [expr {[string last / $pin_name] + 1}] end]
-      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_8" && $pin eq "A"} {
-        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+      set cell [[$inst getMaster] getName]
+      if {$cell eq "sky130_fd_sc_hd__clkbuf_8" && $pin eq "A"} {
+        $inst swapMaster $::antenna_buffer
         puts "eco: [$inst getName] on $net_name to clkbuf_16 for its gate area"
+        incr swapped
+        continue
+      }
+      if {[string match sky130_fd_sc_hd__sdlclkp_* $cell] && $pin eq "CLK"} {
+        lassign [$inst getLocation] x y
+        set buffer [clock_buffer $::antenna_buffer clock_antenna $x $y]
+        [$buffer findITerm A] connect $net
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm X] getNet]
+        puts "eco: $pin_name on $net_name behind [$buffer getName] for its gate area"
         incr swapped
         continue
       }
@@ -315,7 +329,7 @@ proc place_diodes {report} {
     lappend diodes $diode
   }
   close $channel
-  puts "eco: [llength $diodes] antenna diodes placed, $swapped padding buffers enlarged, $skipped clock-net pins left without"
+  puts "eco: [llength $diodes] antenna diodes placed, $swapped clock pins given a clkbuf_16 gate, $skipped clock-net pins left without"
   return $diodes
 }
 set antenna_report $::block_dir/${output}_antenna_before.rpt
