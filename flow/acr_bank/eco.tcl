@@ -531,9 +531,13 @@ foreach net [$block getNets] {
 puts "eco: $unguided nets to route have no global route guide"
 # A database with open nets or more markers than its input is never handed on: the round
 # keeps its input as its output, so that the next stage starts from clean routes.
+# A final round notes that it kept its input, since the next one would repeat it exactly.
 proc keep_input {reason} {
   puts "eco: warning: $reason; this round's input is kept as its output"
   file copy -force $::block_dir/$::input.odb $::block_dir/$::output.odb
+  if {$::final} {
+    close [open $::block_dir/$::output.kept w]
+  }
   exit 0
 }
 if {$unguided > 0} {

@@ -41,11 +41,18 @@ $(BLOCK_DIR)/%_rc.slow.spef: $(BLOCK_DIR)/%.odb flow/acr_bank/extract.tcl $(SETU
 # changed 63 and 93 padding buffers on R7e against 593 and 69 in the first, and an
 # incremental route of R7's routes took 15 minutes or more, so there is one.
 # A round that ends with status 3 has named the nets of pins that its router could not
-# reach, and runs again with their wires off (at most six tries).
+# reach, and runs again with their wires off (at most six tries). A final round that kept
+# its input hands it on unchanged to the next, which would otherwise repeat the same work
+# (R15's kept round took 58 minutes).
 # $(1) input, $(2) output, $(3) more environment
 define eco_round
-	rm -f $(BLOCK_DIR)/$(2)_unroute.txt $(BLOCK_DIR)/$(2)_try*.log
-	@for try in 1 2 3 4 5 6; do \
+	rm -f $(BLOCK_DIR)/$(2)_unroute.txt $(BLOCK_DIR)/$(2)_try*.log $(BLOCK_DIR)/$(2).kept
+	@if [ -f $(BLOCK_DIR)/$(1).kept ]; then \
+	  echo "eco: $(2): $(1) kept its input, so this round would repeat it; its input is handed on"; \
+	  cp $(BLOCK_DIR)/$(1).odb $(BLOCK_DIR)/$(2).odb && touch $(BLOCK_DIR)/$(2).kept; \
+	  exit $$?; \
+	fi; \
+	for try in 1 2 3 4 5 6; do \
 	  $(ROUTE_ENV) ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(3) $(OPENROAD) -log $(BLOCK_DIR)/$(2).log flow/acr_bank/eco.tcl; \
 	  status=$$?; cp $(BLOCK_DIR)/$(2).log $(BLOCK_DIR)/$(2)_try$$try.log; \
 	  test $$status -eq 3 || exit $$status; \

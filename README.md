@@ -231,7 +231,9 @@ places antenna diodes and routes only the nets that it changed; a net whose
 only change is a new diode keeps its wire. A round whose
 route ends with markers takes the wires off the nets that the markers name
 and the nets of every cell within 5 um of them and routes those again, in
-up to two passes, and hands on its input if markers remain. The first round also pads the core_clk tree again on the
+up to two passes, and hands on its input if markers remain. A final round
+after one that kept its input hands that input on without running, since it
+would repeat the same work. The first round also pads the core_clk tree again on the
 extracted parasitics; padding goes beside the driver on branches of 200 um
 or more, in the tree stage as well. The final round keeps the
 tree and then mends the antennas of its own routes in two passes of diodes.
