@@ -622,9 +622,14 @@ if {$failed} {
 # gave the same 9 markers: the net that crossed the pins, _32539_, has no pin near the spot,
 # kept its wire and stayed fixed for the router. With the wires off the nets that the
 # markers name as well (28 nets), the same database routed to no marker in 672 s (trial
-# T25). Each pass takes the wires off the nets named in the marker report and the nets of
-# every cell within 5 um of a marker, and routes them again. A pass whose router stops, or
-# that leaves more markers than it found, ends the round with its input kept.
+# T25). Each pass takes the wires off the nets named in the marker report, the nets of
+# every cell within 5 um of a marker and the data nets whose guides pass within 5 um of
+# one, and routes them again. A pass whose router stops, or that leaves more markers than
+# it found, ends the round with its input kept. The guides count since markers also come
+# in a macro's halo, where no cell stands: R15's final round and trial T48's left 11 and 5
+# shorts at the tracking macro's south-west corner, and passes that took the wires off the
+# 15 and 6 nets named there left the same markers. Clock nets keep their wires, since the
+# final round keeps the tree as extracted.
 proc marker_nets {report reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -671,6 +676,30 @@ proc marker_nets {report reach} {
           if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set nets [$net getName] $net
           }
+        }
+        break
+      }
+    }
+  }
+  unset -nocomplain ::clock_network
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set hit 0
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach &&
+            [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        if {![is_clock_net $net]} {
+          dict set nets [$net getName] $net
         }
         break
       }
