@@ -147,7 +147,9 @@ T43,T38's input (T37's database),"295003e's two final rounds (5 threads): 83 and
 T44,T43's products,"signoff run --only electrical,antenna with the new pending rows: both OPEN, no stale row",,,,,,,,2026-12-25-eco-hotspot.rst
 R15,0d01d21,"make signoff on a clean clone, 05:50 to past 09:05: SIGNOFF FAIL, 26 pass; first ECO round clean (672 s), final round ended at 11 markers at the tracking macro's south-west corner and kept its input; electrical 64 slew pins at ss (worst place30007/A 1.226 ns), none at tt (two stale tt rows); antenna 19 nets; check_clock 3.116 ns / 0.453 ns pass; xcheck, scan_test, check_cells pass; check_rc, check_margins, mutant proof unfinished at hand-in",,+0.637,,+0.006,,0,,2026-12-25-eco-hotspot.rst
 CI17,295003e,".ci/run on a clean clone with an empty HOME, beside R15 and trials: passed in 1,187 s",,,,,,,,2026-12-25-eco-hotspot.rst
-R16,0f736a5,"make signoff on a clean clone, started 09:24; stopped at 09:54 in its tree stage once T47 showed a change to the ECO (commit e8db869), no figures",,,,,,,,2026-12-25-clock-pin-antennas.rst
+R16,0f736a5,"make signoff on a clean clone, started 09:24; stopped at 09:54 in its tree stage once T47 had shown a change to the ECO (commit e8db869), no figures",,,,,,,,2026-12-25-clock-pin-antennas.rst
+R17,e8db869 to 9385fa0,"make signoff on clean clones of e8db869 (09:55), 7c77a69 (10:06) and 9385fa0 (10:21), each stopped before routing for the next ECO change (T46, T48), no figures",,,,,,,,2026-12-25-clock-pin-antennas.rst
 T45,R15's products,"own checks left unfinished in R15, run on its final database and sign-off parasitics: check_rc passes at both corners (slow C +2.7/+3.7/+1.9/-1.0%, fast -0.3/+0.4/+1.6/-2.8%, R -2.7 to -0.5%, vias 0.0%); check_margins fails (placement 2 of 100, worst 0.409 ns at u_intake.media_sequence[17]; tree 2, worst 0.280 ns at u_regs.ind_rdata[20]; global route passes); mutant proof passes (1 min 56 s)",,,,,,,,2026-12-25-clock-pin-antennas.rst
 T46,R15's detailed route,"295003e's ECO rounds (R16's flow): first round three tries, routed clean in 702 s, 25 antenna nets after it, 3 clock-net pins left without (clock_pad_266/A, clock_pad_265/A, gate_copy223/CLK met3 ratio 508.8); first final round at 37 markers after 12 iterations, stopped at 10:21",,,,+0.012 fast (before final round),,37 (stopped),,2026-12-25-clock-pin-antennas.rst
 T47,T43's final routes,"one more final round with clkbuf_8 padding inputs on clock-net antennas swapped to clkbuf_16 (3 cells on 6 nets, route 223 s, clean); signoff run --only timing,electrical,antenna,routing,clocks,parasitics: every item passes but the stale pending rows (no antenna net, no slew pin); check_clock 3.110 ns / 0.446 ns",,+0.645,,+0.059,,0,,2026-12-25-clock-pin-antennas.rst
+T48,T46's first-round products,"7c77a69's first final round: 2 padding buffers to clkbuf_16 and clock_antenna_0 at gate_copy223/CLK, 0 clock-net pins left without; 65 cells on 109 nets; route ended its 20 iterations at 5 markers (2,142 s), all at the tracking macro's south-west corner inside its halo, where no cell stands; stopped in marker pass 1 (6 nets freed)",,,,,,5 (stopped),,2026-12-25-clock-pin-antennas.rst
