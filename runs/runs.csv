@@ -153,3 +153,5 @@ T45,R15's products,"own checks left unfinished in R15, run on its final database
 T46,R15's detailed route,"295003e's ECO rounds (R16's flow): first round three tries, routed clean in 702 s, 25 antenna nets after it, 3 clock-net pins left without (clock_pad_266/A, clock_pad_265/A, gate_copy223/CLK met3 ratio 508.8); first final round at 37 markers after 12 iterations, stopped at 10:21",,,,+0.012 fast (before final round),,37 (stopped),,2026-12-25-clock-pin-antennas.rst
 T47,T43's final routes,"one more final round with clkbuf_8 padding inputs on clock-net antennas swapped to clkbuf_16 (3 cells on 6 nets, route 223 s, clean); signoff run --only timing,electrical,antenna,routing,clocks,parasitics: every item passes but the stale pending rows (no antenna net, no slew pin); check_clock 3.110 ns / 0.446 ns",,+0.645,,+0.059,,0,,2026-12-25-clock-pin-antennas.rst
 T48,T46's first-round products,"7c77a69's first final round: 2 padding buffers to clkbuf_16 and clock_antenna_0 at gate_copy223/CLK, 0 clock-net pins left without; 65 cells on 109 nets; route ended its 20 iterations at 5 markers (2,142 s), all at the tracking macro's south-west corner inside its halo, where no cell stands; stopped in marker pass 1 (6 nets freed)",,,,,,5 (stopped),,2026-12-25-clock-pin-antennas.rst
+T49,T46's first-round products,"f617ebd's first final round (T48's round with the guide-based marker pass): the same 5 markers after 20 iterations (2,106 s); marker pass 1 freed 92 nets (6 named, 86 with guides within 5 um) and routed them to the same 5 markers, same nets and places (2,290 s); stopped in pass 2",,,,,,5 (stopped),,2026-12-25-clock-pin-antennas.rst
+T50,T46's first-round products,"T48's round again to the end of its first route (nice 19), routed database written with its 5 markers for reading: two nets laid on one met1 track at the mouth of the channel west of the tracking macro, where met4 and met2 tracks carry long vertical nets",,,,,,5,,2026-12-25-clock-pin-antennas.rst
