@@ -623,13 +623,15 @@ if {$failed} {
 # kept its wire and stayed fixed for the router. With the wires off the nets that the
 # markers name as well (28 nets), the same database routed to no marker in 672 s (trial
 # T25). Each pass takes the wires off the nets named in the marker report, the nets of
-# every cell within 5 um of a marker and the data nets whose guides pass within 5 um of
-# one, and routes them again. A pass whose router stops, or that leaves more markers than
-# it found, ends the round with its input kept. The guides count since markers also come
-# in a macro's halo, where no cell stands: R15's final round and trial T48's left 11 and 5
+# every cell within 5 um of a marker and the nets whose guides pass within 5 um of one,
+# and routes them again. A pass whose router stops, or that leaves more markers than it
+# found, ends the round with its input kept. The guides count since markers also come in a
+# macro's halo, where no cell stands: R15's final round and trial T48's left 11 and 5
 # shorts at the tracking macro's south-west corner, and passes that took the wires off the
-# 15 and 6 nets named there left the same markers. Clock nets keep their wires, since the
-# final round keeps the tree as extracted.
+# 15 and 6 nets named there left the same markers. So did a pass over the 92 data nets
+# with guides there (T49). With the two clock nets there freed as well, the same 5 markers
+# routed to none in 1,492 s (T51), so clock nets are freed too, although the final round
+# otherwise keeps the tree as routed.
 proc marker_nets {report reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -681,7 +683,6 @@ proc marker_nets {report reach} {
       }
     }
   }
-  unset -nocomplain ::clock_network
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} {
       continue
@@ -698,9 +699,7 @@ proc marker_nets {report reach} {
         }
       }
       if {$hit} {
-        if {![is_clock_net $net]} {
-          dict set nets [$net getName] $net
-        }
+        dict set nets [$net getName] $net
         break
       }
     }

@@ -229,9 +229,10 @@ rounds (`make eco`), the last three of the final kind. Each round reads the rout
 their own, over placement estimates, repairs slew, capacitance and hold,
 places antenna diodes and routes only the nets that it changed; a net whose
 only change is a new diode keeps its wire. A round whose
-route ends with markers takes the wires off the nets that the markers name
-and the nets of every cell within 5 um of them and routes those again, in
-up to two passes, and hands on its input if markers remain. A final round
+route ends with markers takes the wires off the nets that the markers name,
+the nets of every cell within 5 um of them and every net, clock nets too,
+whose guides pass within 5 um, and routes those again, in up to two passes,
+and hands on its input if markers remain. A final round
 after one that kept its input hands that input on without running, since it
 would repeat the same work. The first round also pads the core_clk tree again on the
 extracted parasitics; padding goes beside the driver on branches of 200 um
