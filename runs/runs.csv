@@ -155,3 +155,4 @@ T47,T43's final routes,"one more final round with clkbuf_8 padding inputs on clo
 T48,T46's first-round products,"7c77a69's first final round: 2 padding buffers to clkbuf_16 and clock_antenna_0 at gate_copy223/CLK, 0 clock-net pins left without; 65 cells on 109 nets; route ended its 20 iterations at 5 markers (2,142 s), all at the tracking macro's south-west corner inside its halo, where no cell stands; stopped in marker pass 1 (6 nets freed)",,,,,,5 (stopped),,2026-12-25-clock-pin-antennas.rst
 T49,T46's first-round products,"f617ebd's first final round (T48's round with the guide-based marker pass): the same 5 markers after 20 iterations (2,106 s); marker pass 1 freed 92 nets (6 named, 86 with guides within 5 um) and routed them to the same 5 markers, same nets and places (2,290 s); stopped in pass 2",,,,,,5 (stopped),,2026-12-25-clock-pin-antennas.rst
 T50,T46's first-round products,"T48's round again to the end of its first route (nice 19), routed database written with its 5 markers for reading: two nets laid on one met1 track at the mouth of the channel west of the tracking macro, where met4 and met2 tracks carry long vertical nets",,,,,,5,,2026-12-25-clock-pin-antennas.rst
+T51,T50's routed database with its 5 markers,"a marker pass in a session of its own over the 93 nets whose guides pass within 5 um of a marker, the clock nets clock_leaf_559_net and clock_pad_307_net among them: 1,932 markers after iteration 0, none after iteration 14 (1,492 s)",,,,,,0,,2026-12-25-clock-pin-antennas.rst
