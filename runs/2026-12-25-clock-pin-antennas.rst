@@ -135,8 +135,19 @@ macro's west edge, and the horizontal nets turn through the last 7 um
 beside the macro with wrong-way jogs on met1. Each marker is two met1 or
 met2 segments laid on one track: ``net29518`` and ``net39439`` share the
 met1 track at y 635.97 um between x 398.13 and 398.59 um, the first turning
-down to it and the second turning up from it. The cause of the router's
-repeating the same overlap after the nets were freed was not found.
+down to it and the second turning up from it. Two clock nets also pass the
+corner, ``clock_leaf_559_net`` on met3 and ``clock_pad_307_net`` on met1 and
+met2, and the final round holds their wires fixed.
+
+**T51.** A marker pass on T50's routed database, in a session of its own,
+that took the wires off the 93 nets whose guides pass within 5 um of a
+marker, the two clock nets among them. It routed them to no marker in
+1,492 s (1,932 markers after the first iteration, none after the
+fifteenth). T49's pass over the same nets without the two clock nets had
+left the same 5 markers, so the fixed clock wires at the corner are what
+the data nets could not get past. Commit af16a2f frees the clock nets in
+the marker passes as well. It came after R18 had started, so R18 runs
+without it.
 
 A round that keeps its input hands the next round the same database and
 extraction, and at a fixed thread count the next round repeats it exactly.
