@@ -153,3 +153,81 @@ A round that keeps its input hands the next round the same database and
 extraction, and at a fixed thread count the next round repeats it exactly.
 Commit 9385fa0 lets a final round after one that kept its input hand that
 input on without running.
+
+R18
+---
+
+R18 is ``make signoff`` on a clean clone of f617ebd, started at 10:51 with
+an empty build folder. R16 (0f736a5) and three starts of R17 (e8db869,
+7c77a69 and 9385fa0) before it were each stopped before routing when a
+trial changed the ECO, so that the clean run would carry the change.
+R18's stages up to the detailed route repeat R15's: its ``5_route.odb``
+has R15's size to the byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - Changes
+     - Route
+     - Result
+   * - 5_eco1, first
+     - 431 cells on 648 nets (162 diodes, 2 padding buffers to
+       ``clkbuf_16``, 4 slew splits, 8 trunk pairs, the tree padded again)
+     - two tries (a ``RESET_B`` pin without access point), 802 s, no marker
+     - kept, 24 antenna nets after it
+   * - 5_eco2, final
+     - 63 cells on 95 nets (32 diodes, 1 slew split), no clock pin left
+       without a fix
+     - 34 markers after 20 iterations (2,272 s), 30 of them at the tracking
+       macro's south-west corner and 4 near (530, 570) um; marker pass 1
+       freed 202 nets and left 40 (2,746 s)
+     - input kept
+   * - 5_eco3 and 5_eco, final
+     - none
+     - skipped, as 5_eco2 had kept its input
+     - input handed on
+
+R18's final database is therefore its first round's.
+
+R18's sign-off and own checks:
+
+.. code-block:: text
+
+   SIGNOFF FAIL acr_bank (not signed off): 26 passed; failed: antenna, electrical
+   fail slew/func/ss_100C_1v60: 32 pins over; worst _70386_/A 0.9952 ns (at most 0.75)
+   fail nets: 24 nets break an antenna rule: _24512_ on met2 at _73394_/B1 (ratio 496.43, at most 400.00), ...
+   clock: insertion delay 3.107 ns (limit 3.5), skew 0.444 ns (limit 0.6)
+   FAIL margins: place: 2 of 100 endpoints more than 0.2 ns above extracted slack after the 0.90 ns margin, worst 0.342 ns; cts: 1 of 100 endpoints more than 0.2 ns above extracted slack after the 0.55 ns margin, worst 0.254 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R15 (0d01d21)
+     - R18 (f617ebd)
+   * - Setup at ss, hold at ff (ns)
+     - +0.637, +0.006
+     - +0.634, +0.001
+   * - Slew pins at ss
+     - 64
+     - 32
+   * - Antenna nets
+     - 19
+     - 24, no clock net
+   * - check_clock insertion, skew (ns)
+     - 3.116, 0.453
+     - 3.107, 0.444
+   * - IR drop, VPWR and VGND
+     - 0.33%, not read
+     - 0.33%, 0.13%
+   * - check_margins, placement and tree
+     - 2 (0.409 ns), 2 (0.280 ns)
+     - 2 (0.342 ns), 1 (0.254 ns)
+
+xcheck, scan_test (8 chains), check_cells, check_rc (slow C +2.7, +3.8,
++1.9 and -1.1%, fast within 2.8%, R within 2.7%) and the mutant proof
+pass. R18 took 238 minutes from an empty build folder, its stalled final
+round 84 of them. With af16a2f its final rounds would free the two clock
+nets at the corner as T51 did. CI18, ``.ci/run`` on a clean clone of
+834202f with an empty HOME, passed in 1,253 s.

@@ -9,89 +9,72 @@ clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 
 ![Routed layout of run R8: SRAMs in pink, the logic hub at the south-west with the bridge's core half in it, met5 straps over all](runs/routed-R8.png)
 
-The block is **not signed off**. The latest run, R11, `make signoff` on a
-clean clone of commit 19a348e (runs/2026-12-24-clock-trunk.rst), gives
-`SIGNOFF FAIL`: 26 checks pass, among them setup (+1.029 ns at ss,
-extracted, worst over every path type) and hold (+0.033 ns at ff) in both
-modes, routing with no marker, drc, lvs, parasitics, the grid, IR drop,
-clocks, equivalence, crossings, gate-level simulation and mutants. Both of
-R11's ECO rounds ended their route with markers in one crowded spot and
-kept their inputs, so R11's final database is its detailed route: the ECO's
-slew repair, diodes and balance of the clock tree on extracted parasitics
-never reached it. Electrical therefore fails on 222 data pins over the slew
-limit at ss and 40 at tt, and antenna on 121 nets (10 clock nets), where
-R8 (commit 2e12469, whose rounds routed clean) left 9 slew pins and 34
-clock-net antennas. The clock-trunk changes of R11 took every clock pin off
-the slew list and brought the insertion delay to 3.142 ns (R8 3.519 ns). Of
-the own scripts, xcheck, scan_test, check_cells, check_rc (both corners)
-and the mutant proof pass; check_clock misses the skew by 4 ps (0.604 ns)
-and check_margins fails on 2 endpoints at placement and 1 at the tree. R11 is
-still the latest run to reach sign-off. Runs R12 to R15 after it
-(runs/2026-12-24-marker-pass.rst, runs/2026-12-25-eco-hotspot.rst) were
-stopped before sign-off. Trials T27 to T43 on R13's products found why the
-ECO rounds kept their markers: taking the wires off every diode's net
-rerouted long nets through the hub band south of the tracking macro and
-set off a cascade there. With those nets keeping their wires (commit
-0d01d21) R13's first round routed clean in 530 s (T37; 20,745 markers after
-its first iteration before, 8,007 after), and on trial products the final
-round did too (T38). `signoff run --only timing,electrical,antenna,routing,clocks,parasitics`
-on T38's final database (T39, not a full sign-off) passed setup
-(+0.645 ns), hold (+0.060 ns), routing and clocks, and read 32 slew pins at
-ss on two nets and 2 clock-net antennas; a second final round (T42) took
-the slew pins to 8. R15, `make signoff` on a clean clone of 0d01d21,
-routed its first ECO round clean (672 s, 19 antenna nets after it), but
-its final round's route ended its 20 iterations at 11 markers at the
-tracking macro's south-west corner, both marker passes left the same 11,
-and the round kept its input. R15's sign-off: `SIGNOFF FAIL`, 26 checks
-pass (setup +0.637 ns, hold +0.006 ns, routing, drc, lvs, clocks, IR drop);
-electrical fails on 64 slew pins at ss (worst 1.226 ns) and on R11's two tt
-rows, under which nothing failed; antenna is open on 19 nets; check_clock
-passes at 3.116 ns insertion and 0.453 ns skew (R11: 0.604 ns, a miss);
-check_rc, check_margins and the mutant proof had not ended at hand-in. The
-targets table below stays R11's. No
-release is declared: release 1.0 waits for a clean-checkout `make signoff`
-of the closing commit that passes, or whose remaining misses have each had
-three attempts. The RTL is frozen from commit c50efa0, with the changes
-listed in the specification's floorplan section; the outline is 3264.62 x
-2184.16 um (die, 7.130 mm2), the specification's die-area goal. The
-hand-off views of R8 (`make views RUN_NAME=R8` on R8's final database) are
-described in `doc/integration.rst`; no views were written from R11.
+The block is **not signed off**, and no release is declared. The latest
+sign-off of a clean checkout is R18, `make signoff` of commit f617ebd
+(runs/2026-12-25-clock-pin-antennas.rst): `SIGNOFF FAIL` with 26 checks
+passing, among them setup (+0.634 ns at ss, extracted, worst over every
+path type) and hold (+0.001 ns at ff) in both modes, routing, drc, lvs,
+clocks and IR drop. Its first final ECO round stalled and kept its input,
+and the two after it were skipped, so its final database is its first
+round's: electrical fails on 32 slew pins at ss and antenna on 24 data
+nets, which the final rounds' splits and diodes repair. Of its own
+scripts, xcheck, scan_test, check_cells, check_clock (3.107 ns insertion,
+0.444 ns skew), check_rc and the mutant proof pass; check_margins fails.
+
+The stalls have a cause now. The final rounds of R15 and of trials T48
+and T49 ended their routes with markers in the tracking macro's halo at
+its south-west corner, as did R18's with 30 of its 34, where two clock
+wires that the final round holds fixed leave the data nets no way past.
+Freeing those clock nets with the data nets cleared T48's markers (T51),
+and commit af16a2f, which came after R18 had started, does so in every
+marker pass. The two clock-net antennas at padding buffer inputs and the
+last slew pin of the trial products went with a larger padding gate and a
+third final round (T47: every electrical, antenna, routing, timing and
+clocks item passed on trial products; commits e8db869 and 7c77a69).
+T52_STATUS
+
+The RTL is frozen from commit
+c50efa0, with the changes listed in the specification's floorplan section;
+the outline is 3264.62 x 2184.16 um (die, 7.130 mm2), the specification's
+die-area goal. The hand-off views of R8 (`make views RUN_NAME=R8` on R8's
+final database) are described in `doc/integration.rst`.
 
 ## Targets
 
 Figures at ss 1.60 V 100 C with 5% OCV and 0.40 ns setup uncertainty unless
 stated. Placement and clock-tree figures rest on the flow's wire estimate,
-not on extraction. The figures are R11's, with R8's, the last run whose ECO
-rounds routed clean, beside them where they differ.
+not on extraction. The figures are R18's, `make signoff` on a clean clone
+of f617ebd (runs/2026-12-25-clock-pin-antennas.rst), whose final ECO
+rounds were lost, so its final database is its first ECO round's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, core_clk and hclk, extracted | no violation | passes in both modes at every corner; worst +1.029 ns (R8 +0.781 ns) | R11 (sign-off) |
-| Setup at placement | | core_clk +1.425 ns, hclk +6.153 ns | R11 |
-| Hold at ss and ff | no violation | passes; worst +0.033 ns at ff (R8 +0.047 ns) | R11 (sign-off) |
-| Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc, constrained and clocks checks pass; port skew 0.135 ns at ss | R11 (sign-off) |
-| core_clk insertion delay | at most 3.5 ns | 3.142 ns at `u_state0.dout_q[17]` (R8 3.519 ns, a miss) | R11 (`make check_clock`, sign-off's ss parasitics) |
-| core_clk skew | at most 0.6 ns | 0.604 ns (miss by 4 ps; R8 0.503 ns after the ECO's balance, which R11 lost) | R11 |
-| Clock-pin slew at tt | 150 ps | 112 ps, the clocks check passes | R11 (sign-off) |
-| Slew and capacitance | 0.75 ns, Liberty limits | 222 pins over 0.75 ns at ss and 40 at tt, all data pins, worst 1.519 ns at `place38110/A`; no clock pin; no capacitance pin (miss; R8 9 pins at ss, 7 of them clock inputs) | R11 (sign-off) |
-| Static IR drop | 3% of 1.8 V | 0.34% (6.2 mV), the worse rail | R11 (sign-off) |
-| Routing, DRC, LVS | no marker, clean | no router marker, drc and lvs clean, every net with parasitics | R11 (sign-off) |
-| Antenna | no violation | 121 nets, 111 data nets without the ECO's diodes and 10 clock nets (miss; R8 34 clock nets) | R11 (sign-off) |
-| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes | R11 |
-| Layer RC against extraction | 5% C, 10% R | passes at both corners on R11's routes: slow C within 2.6%, R within 2.7%, vias within 0.1% | R11 (`make check_rc`) |
-| Stage margins | within 0.2 ns of sign-off | fail: at placement 2 of 100 endpoints over, worst 0.437 ns; at the tree 1, 0.269 ns; global route passes (R8: 10 and 7 with the earlier margins) | R11 |
-| Scan | 8 chains, core_clk chains within 5% | `make scan_test` shifts all 8 chains of the final netlist | R11 |
-| No unknown control output after reset | four-state simulation | `make xcheck` passes | R11 |
-| Size | the specification's Size section | 57,046 cells synthesized, 54,997 cells at sign-off (buffers and ties aside), `MULTIPLIERS = 1` | R11 (sign-off) |
-| Utilisation | 45% at floorplan | 49.9% of the core in cells and macros (sign-off cell area 706,543 um2 and 2.75 mm2 of macros over 7.016 mm2) | R11 (sign-off) |
-| Die area | at most 7,130,453 um2 | 7,130,452 um2 | R11 (sign-off) |
-| Sustained record rate | 4 cycles a record | 4 | R11, bench `workload` |
-| 256 updates of a sweep | 15,552 cycles (200 us) | 12,326 | R11, bench `workload` |
-| Workload power | | 163.1 mW at tt (an estimate, the SRAMs from their typical-only Liberty) | R11 (sign-off) |
-| Bench, gate-level simulation | all pass | pass | R11 (sign-off) |
-| Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R11 (sign-off) |
-| Coverage | 90% lines and branches | pass | R11 (sign-off) |
-| CI time | about 20 minutes | 18 min 15 s on a clean clone of dfc58a0 on an idle machine (CI11); 22 to 25 min beside full runs (CI13 on aa11378, CI14 on daddbe5) | CI11, CI13, CI14 |
+| Setup, core_clk and hclk, extracted | no violation | passes in both modes at every corner; worst +0.634 ns | R18 (sign-off) |
+| Setup at placement | | core_clk +1.425 ns, hclk +6.153 ns | R18 |
+| Hold at ss and ff | no violation | passes; worst +0.001 ns at ff (the final rounds' hold repair was lost; R15 +0.006 ns) | R18 (sign-off) |
+| Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc, constrained and clocks checks pass; port skew 0.160 ns at ss | R18 (sign-off) |
+| core_clk insertion delay | at most 3.5 ns | 3.107 ns at `u_window.length_last[22]` | R18 (`make check_clock`, sign-off's ss parasitics) |
+| core_clk skew | at most 0.6 ns | 0.444 ns | R18 (`make check_clock`) |
+| Clock-pin slew at tt | 150 ps | 116 ps, the clocks check passes | R18 (sign-off) |
+| Slew and capacitance | 0.75 ns, Liberty limits | 32 data pins over 0.75 ns at ss, worst 0.995 ns at `_70386_/A`; none at tt or ff; no capacitance pin (miss; none on T47's trial products) | R18 (sign-off) |
+| Static IR drop | 3% of 1.8 V | VPWR 0.33% (5.92 mV), VGND 0.13% (2.30 mV) | R18 (sign-off) |
+| Routing, DRC, LVS | no marker, clean | no router marker, drc and lvs clean, every net with parasitics | R18 (sign-off) |
+| Antenna | no violation | 24 data nets, no clock net (miss; none on T47's trial products) | R18 (sign-off) |
+| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes | R18 |
+| Layer RC against extraction | 5% C, 10% R | passes at both corners: slow C +2.7, +3.8, +1.9 and -1.1% on met1 to met4, fast C within 2.8%, R within 2.7%, vias within 0.1% | R18 (`make check_rc`) |
+| Stage margins | within 0.2 ns of sign-off | fail: at placement 2 of 100 endpoints over, worst 0.342 ns at `u_intake.media_sequence[21]`; at the tree 1, 0.254 ns at `u_regs.ind_rdata[20]`; global route passes | R18 (`make check_margins`) |
+| Scan | 8 chains, core_clk chains within 5% | `make scan_test` shifts all 8 chains of the final netlist | R18 |
+| No unknown control output after reset | four-state simulation | `make xcheck` passes | R18 |
+| Size | the specification's Size section | 57,046 cells synthesized, 54,997 cells at sign-off (buffers and ties aside), `MULTIPLIERS = 1` | R18 (sign-off) |
+| Utilisation | 45% at floorplan | 49.9% of the core in cells and macros (cell area 707,469 um2 and 2.75 mm2 of macros over 7.016 mm2) | R18 (sign-off) |
+| Die area | at most 7,130,453 um2 | 7,130,452 um2 | R18 (sign-off) |
+| Sustained record rate | 4 cycles a record | 4 | R18, bench `workload` |
+| 256 updates of a sweep | 15,552 cycles (200 us) | 12,326 | R18, bench `workload` |
+| Workload power | | 163.1 mW at tt (an estimate, the SRAMs from their typical-only Liberty) | R18 (sign-off) |
+| Bench, gate-level simulation | all pass | pass | R18 (sign-off) |
+| Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R18 (sign-off) |
+| Coverage | 90% lines and branches | pass (99.9% lines, 99.2% branches) | R18 (sign-off) |
+| CI time | about 20 minutes | 20 min 53 s on a clean clone of 834202f beside R18 and trials (CI18); 18 min 15 s on an idle machine (CI11) | CI18, CI11 |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
@@ -100,65 +83,55 @@ needed.
 
 ### Open
 
-Each miss below stands in `signoff/pending`, with the figure of the trial products of the current flow where no clean run of it exists, and R11's beside it.
+Each miss below gives the latest clean run's figure and that of the trial products of the current flow.
 
-- ECO rounds that do not route clean. Both of R11's rounds ended their 20
-  router iterations with markers in the hub band south of the tracking
-  macro and kept their inputs, so none of their repairs reached the final
-  database: the cause of R11's slew and antenna figures and of its clock
-  skew. Cause (runs/2026-12-25-eco-hotspot.rst): every round took the wires
-  off each new diode's net, and those long nets, laid again through the
-  band (met3 at 71% of its tracks there against 33 to 36% elsewhere in the
-  hub, on R13's routes), ripped up the routes of unchanged nets; two thirds
-  of the markers named only unchanged nets (T31). Since commit 0d01d21 a
-  net whose only change is a new diode keeps its wire, and the router wires
-  the diode onto it (T36): R13's first round then routed clean in 530 s
-  (T37) and R15's in 672 s. Still open: R15's final round ended at 11 markers
-  at the tracking macro's south-west corner and kept its input (marker
-  passes on the 15 nets there left the same 11), where the same round on
-  T37's products routed clean in 291 s (T38), so
-  a round's route can still stall, and a stalled route costs up to 20
-  iterations of several minutes before the marker passes start. Tried and
-  dropped: neighbours free to move in the round's legalization (T33, more
-  markers), a met3 adjustment of 0.20 at global route (T34, no change in
-  the round), repeaters every 300 um before routing (T35, setup -0.137 ns at
-  placement against +1.425 ns).
-- Antennas: 121 nets on R11 (111 data nets that the ECO's diodes mend and
-  10 clock nets). On trial products with the ECO's repairs carried through
-  (T39, T42, T43) 2 nets remain, both clock nets at padding buffer inputs:
-  `clock_pad_266/A` (met3 ratio 426.8 against 400, 150.8 um from
-  `clock_region_49`) and `clock_pad_265/A` (494.2, 166.0 um from
-  `clock_region_50`). Clock nets take no diode by the cell lists. Attempts:
-  jumpers at global route (T4, repaired no clock net), inverter pairs after
-  the tree (T9: 68 to 24 nets on R4c's routes, but skew 0.775 ns), pairs in
-  the tree with the trunk guided on met3 and met4 (R11: 10 clock nets on the
-  detailed routes, R8 had 34 after its ECO), a second pair on each long wire
-  in the ECO (19a348e, which now reaches the final database), padding beside
-  the driver on branches of 200 um or more (3978800: two of R12's three
-  padding inputs off, `clock_pad_265` new), and the same from 120 um (trial
-  T40: both padding inputs pass, but `gate_copy223/CLK`, a clock gate
-  178 um from its region inverter and never padded, breaks the rule on that
-  run's routes). A clock gate's CLK pin has about a `clkbuf_8`'s gate
-  (0.4065 against 0.426 um2), so a long leaf wire on met3 breaks the rule
-  whatever sits at its end: the next attempt is a repeater or a met4 hop on
-  such wires.
-- Slew: 222 pins at ss and 40 at tt on R11, every one a data pin that the
-  lost ECO rounds repair. On trial products with the rounds carried through:
-  32 pins at ss on two nets after one final round (T39: diodes that the
-  final round's split had left on the slow half of `net39440`, and
-  `net28495`, which its route had laid again from 0.244 to 0.341 pF), none
-  at tt or ff; 8 after a second final round (T42); 1 with the split's
-  diodes moved with their loads (T43: `eco_split_4/A` 0.78 ns, the split
-  buffer's own input). Commit 295003e makes both the flow; no clean run of
-  it yet. An earlier split at 0.65 ns (T41) gave 47 pins: dropped.
-- Clock skew: 0.604 ns against 0.6 ns on R11 (insertion 3.142 ns passes),
-  with the tree balanced only on placement estimates, since the ECO's
-  balance on extracted parasitics was lost. R8, with that balance, read
-  0.503 ns and an insertion delay of 3.519 ns.
-- Stage margins: with the margins refitted to R8 (0.90 and 0.55 ns), at
-  placement 2 of 100 endpoints exceed the 0.2 ns window (worst 0.437 ns at
-  `u_regs.ind_rdata[21]`) and at the tree 1 (0.269 ns at
-  `u_regs.ind_rdata[25]`); R8 had 10 and 7 with the earlier margins.
+- ECO final rounds that stall. The final rounds of R15, of trials T48
+  and T49 (on the products of R16's flow) and of R18 ended their 20 router iterations
+  with markers at the mouth of the channel west of the tracking macro
+  (about x 398 to 405, y 635 to 639 um, inside the macro's halo) and kept
+  their inputs, so their slew repairs and diodes never reached the final
+  database. Every met4 track and most met2 tracks there carry long vertical
+  nets along the macro's west edge, and each marker is two nets laid on one
+  met1 or met2 track (T50). Passes that freed the nets the markers name
+  (R15: 15 nets, T48: 6) and, since f617ebd, every data net whose guides
+  pass within 5 um (T49: 92 nets) left the same markers on the same nets.
+  With the two clock nets that pass the corner freed as well, the markers
+  routed away (T51), and commit af16a2f does so; no clean run has used it
+  yet. Since 9385fa0 a final round after one that kept its input is
+  skipped, as it would repeat it exactly. Earlier causes, fixed: diodes'
+  nets rerouted through the hub band (0d01d21, runs/2026-12-25-eco-hotspot.rst)
+  and nets that kept their wire across a marker (2c7ecc0).
+- Antennas: 24 nets on R18, all data nets that its lost final rounds
+  would have given diodes (R15: 19). On trial products with the rounds carried through, two
+  clock nets remained at padding buffer inputs (`clock_pad_266/A`, met3
+  ratio 426.8 against 400, and `clock_pad_265/A`, 494.2), and on T46's a
+  clock gate's CLK pin (`gate_copy223/CLK`, 508.8). Clock nets take no
+  diode by the cell lists, so a `clkbuf_8` padding buffer whose input breaks
+  the rule becomes a `clkbuf_16` with twice the gate area (e8db869; T47: no
+  antenna net left), and a clock gate's CLK pin gets a `clkbuf_16` beside it
+  (7c77a69; T48 placed one). Earlier attempts: jumpers at global route (T4),
+  inverter pairs after the tree (T9), pairs in the tree with met3 and met4
+  trunk guides (R11), a second pair on long trunk wires (19a348e), padding
+  beside the driver (3978800, T40).
+- Slew: 32 pins at ss on R18, with its final rounds lost (R15: 64). On
+  trial products:
+  32 pins after one final round (T39), 8 after two (T42), 1 with the
+  split's diodes moved with their loads (T43, 295003e) and none after a
+  third final round (T47, e8db869).
+- Stage margins (`make check_margins`): on R18 2 of 100 endpoints exceed
+  the 0.2 ns window at placement (worst 0.342 ns at
+  `u_intake.media_sequence[21]`) and 1 at the tree (0.254 ns at
+  `u_regs.ind_rdata[20]`), on R15's products 2 and 2 (T45); global route
+  passes. R15's worst path runs through
+  21 cells in the hub and takes 9.16 ns at the tree stage against 10.15 ns
+  extracted, with both clock arrivals within 0.06 ns: the early estimates
+  miss the detours of the hub's long logic paths. Attempts: the margins of
+  R1 (0.45 and 0.25 ns), refitted to R8 (0.90 and 0.55 ns, af6c6d5), and a
+  layer RC table recalibrated on the routes (88f547f); a margin large
+  enough for these endpoints would make every placement repair harder.
+- Hold at ff is +0.001 ns on R18 (+0.006 ns on R15): the final rounds,
+  which repair hold on their own extraction, were lost in both. T47's trial
+  products read +0.059 ns.
 - The flow's own timing of the routes reads core_clk setup -1.2 to -1.4 ns
   (the ECO's log lines), while sign-off reads +0.781 ns on the same
   database. Trial T19 (runs/2026-12-24-clock-trunk.rst) traced the
