@@ -7,7 +7,7 @@ window close and sends one frequency and phase update per channel to the clock
 synthesizer's NCO bank. It is one flat sky130hd block with ten SRAM macros,
 clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 
-![Routed layout of run R8: SRAMs in pink, the logic hub at the south-west with the bridge's core half in it, met5 straps over all](runs/routed-R8.png)
+![Routed layout of run R18 (make route_picture): SRAMs in pink, the logic hub at the south-west with the bridge's core half in it, met5 straps over all](runs/routed-R18.png)
 
 The block is **not signed off**, and no release is declared. The latest
 sign-off of a clean checkout is R18, `make signoff` of commit f617ebd
@@ -31,7 +31,8 @@ marker pass. The two clock-net antennas at padding buffer inputs and the
 last slew pin of the trial products went with a larger padding gate and a
 third final round (T47: every electrical, antenna, routing, timing and
 clocks item passed on trial products; commits e8db869 and 7c77a69).
-T52_STATUS
+Trial T52 runs af16a2f's final rounds on R18's first-round products; no
+clean run of af16a2f has been made yet.
 
 The RTL is frozen from commit
 c50efa0, with the changes listed in the specification's floorplan section;
