@@ -7,7 +7,7 @@ window close and sends one frequency and phase update per channel to the clock
 synthesizer's NCO bank. It is one flat sky130hd block with ten SRAM macros,
 clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 
-![Routed layout of run R18 (make route_picture): SRAMs in pink, the logic hub at the south-west with the bridge's core half in it, met5 straps over all](runs/routed-R18.png)
+![Routed layout of run R18, drawn by flow/acr_bank/route_picture.py: SRAMs in pink, the logic hub at the south-west with the bridge's core half in it, met5 straps over all](runs/routed-R18.png)
 
 The block is **not signed off**, and no release is declared. The latest
 sign-off of a clean checkout is R18, `make signoff` of commit f617ebd
