@@ -87,8 +87,9 @@ needed.
 Each miss below gives the latest clean run's figure and that of the trial products of the current flow.
 
 - ECO final rounds that stall. The final rounds of R15, of trials T48
-  and T49 (on the products of R16's flow) and of R18 ended their 20 router iterations
-  with markers at the mouth of the channel west of the tracking macro
+  and T49 (on the products of R16's flow) and of R18 (30 of its 34
+  markers) ended their 20 router iterations with markers at the mouth of
+  the channel west of the tracking macro
   (about x 398 to 405, y 635 to 639 um, inside the macro's halo) and kept
   their inputs, so their slew repairs and diodes never reached the final
   database. Every met4 track and most met2 tracks there carry long vertical
@@ -197,7 +198,7 @@ models).
 
 `make signoff` rebuilds everything to the GDS, runs the whole
 `signoff run signoff/acr_bank.toml`, then the project's own scripts, and
-fails if either failed. It took 157 minutes on R1 and 200 minutes on R8. The route stages are
+fails if either failed. It took 157 minutes on R1, 200 minutes on R8 and 238 minutes on R18. The route stages are
 global route with repairs and repair_antennas, detailed route, then four ECO
 rounds (`make eco`), the last three of the final kind. Each round reads the routes, extracted in a session of
 their own, over placement estimates, repairs slew, capacitance and hold,
