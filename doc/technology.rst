@@ -239,11 +239,11 @@ share of the pitch, no diagonal coupling) and for the current one:
 The specification's limits are 5% for capacitance and 10% for resistance on
 every layer, so the current table passes at both corners. Those shares were
 measured on the same database that the check extracts. The table also passes
-on another routing, R8's final database (``make signoff`` of commit 2e12469,
-69,920 routed signal nets, 2,380 clock nets left out), which the release
-flow built with it from a clean checkout:
+on another routing, R18's final database (``make signoff`` of commit f617ebd
+from a clean checkout, 69,942 routed signal nets, 2,633 clock nets left
+out), which the flow built with it:
 
-.. list-table:: Layer RC table against extraction on the final database of R8
+.. list-table:: Layer RC table against extraction on the final database of R18
    :header-rows: 1
 
    * - Layer
@@ -255,23 +255,23 @@ flow built with it from a clean checkout:
      - -0.2%
      - -2.7%
    * - met2
-     - +4.0%
-     - +0.6%
+     - +3.8%
+     - +0.4%
      - -1.8%
    * - met3
-     - +2.5%
-     - +2.1%
-     - -1.0%
+     - +1.9%
+     - +1.6%
+     - -1.1%
    * - met4
-     - -0.2%
-     - -2.5%
+     - -1.1%
+     - -2.8%
      - -0.5%
    * - mcon, via, via2, via3
      -
      -
      - within 0.1%
 
-met2 at the slow corner, +4.0%, is the row nearest the limit. Note also that
+met2 at the slow corner, +3.8%, is the row nearest the limit (+4.0% on R8). Note also that
 the via rows agree because the table and the extraction take the same
 resistance per cut. They show that the values are carried through, and they do
 not check the values themselves.
@@ -331,39 +331,48 @@ sign-off, the margin check with sign-off's slow parasitics.
    * - ``make check_cells`` (``scripts/check_cells.tcl``)
      - no dont-use cell in the routed netlist, only clock-list cells on the
        clock networks, only hold-list cells among the hold buffers
-     - pass in R1 and R8
+     - pass in R1, R8 and R18
    * - ``make check_rc`` (``scripts/check_rc.tcl``)
      - each layer's table value within 5% of extracted capacitance and 10% of
        extracted resistance over the routed signal nets, at both corners
      - fail in R1 and in rc-81ae84d with earlier tables; with the current one
-       pass on R3's routed database and on R8's final database, as given above
+       pass on R3's routed database and on the final databases of R8 and
+       R18, as given above
    * - ``make check_margins`` (``scripts/check_margins.tcl``)
      - at each stage the 100 worst endpoints' slack after its margin at most
        0.2 ns above their extracted sign-off slack, in either mode
-     - fail in R8: at placement 10 of 100 endpoints over, worst excess
-       0.591 ns; at the tree 7, worst 0.429 ns; global route passes, -0.137 ns.
-       R1, with the earlier table and tree, passed
+     - fail in R18 with the released margins: at placement 2 of 100
+       endpoints over, worst excess 0.342 ns; at the tree 1, 0.254 ns; global
+       route passes, -0.131 ns. R8, with the earlier margins, failed with 10
+       and 7. R1, with the earlier table and tree, passed
 
-In R8 the cell-list check read 187 cell types in the routed netlist. The
-``core_clk`` network holds 1246 ``clkbuf_16``, 625 ``clkbuf_8`` and 498
-``sdlclkp_4`` cells for 8102 sinks, the ``hclk`` network 9 ``clkbuf_16`` for
-101 sinks, and hold repair inserted 72 ``dlygate4sd3_1``. The margin check
-lines of R8 read as follows.
+In R18 the cell-list check read 188 cell types in the routed netlist. The
+``core_clk`` network holds 1005 ``clkbuf_16``, 617 ``clkbuf_8``, 502
+``clkinv_16`` and 498 ``sdlclkp_4`` cells for 8102 sinks, the ``hclk``
+network 9 ``clkbuf_16`` for 101 sinks, and hold repair inserted 53
+``dlygate4sd3_1``. The margin check lines of R18 read as follows.
 
 .. code-block:: text
 
-   margins: place  largest excess 0.591 ns (limit 0.2) at u_estimator.lanes[0].lane_multiplier.product[46]$_DFF_P_/D: 2.881 ns at the stage, 1.840 ns extracted
-   margins: cts    largest excess 0.429 ns (limit 0.2) at scan_out[6]: 1.452 ns at the stage, 0.773 ns extracted
-   margins: grt    largest excess -0.137 ns (limit 0.2) at scan_out[4]: 1.527 ns at the stage, 1.563 ns extracted
+   margins: place  largest excess 0.342 ns (limit 0.2) at u_intake.media_sequence[21]$_DFFE_PP_/D: 2.832 ns at the stage, 1.590 ns extracted
+   margins: cts    largest excess 0.254 ns (limit 0.2) at u_regs.ind_rdata[20]$_DFFE_PN0P_/D: 2.511 ns at the stage, 1.707 ns extracted
+   margins: grt    largest excess -0.131 ns (limit 0.2) at u_intake.media_sequence[21]$_DFFE_PP_/D: 1.559 ns at the stage, 1.590 ns extracted
 
-R8 is the first run whose early stages used the current table. It ran with
-the earlier margins (0.45 and 0.25 ns), which were too small for some
-endpoints: there the early stages are more optimistic than the margins
-allowed for. The causes were not analysed endpoint by endpoint. The margins
-were refitted to R8 afterwards (commit af6c6d5), so the check on R8 does not
-judge the released values; the release run does. In R1, with the earlier
-table and tree, the check passed (worst excess 0.052 ns at placement,
-0.064 ns at the tree).
+R18 is the first clean run with the released margins (0.90 and 0.55 ns,
+refitted to R8 in commit af6c6d5). Its placement and tree stages still read
+a few endpoints too optimistically. On R15's products, whose stages up to
+the detailed route R18 repeats, the worst of them (a path of 21 cells in
+the hub, ``u_intake.record_sequence[2]`` to ``u_intake.media_sequence[17]``)
+takes 9.16 ns at the tree stage and 10.15 ns extracted, with the clock
+arrivals of both ends within 0.06 ns. Nearly every cell is slower extracted
+because the long nets' loads are larger extracted (``place26887`` drives
+0.12 pF at the tree stage and 0.16 pF extracted), so the estimates miss the
+detours that the hub's routes take. A margin large enough for those endpoints would make every placement
+repair harder, and the margins were not refitted again. R8 ran with the
+earlier margins (0.45 and 0.25 ns) and failed at placement with 10
+endpoints (worst 0.591 ns) and at the tree with 7 (0.429 ns). In R1, with
+the earlier table and tree, the check passed (worst excess 0.052 ns at
+placement, 0.064 ns at the tree).
 
 On F5, with the same margins, the margin check failed at placement (17 of the
 100 endpoints, worst 0.823 ns) and at the tree (2 of 100, worst 0.484 ns). Its
