@@ -231,3 +231,37 @@ pass. R18 took 238 minutes from an empty build folder, its stalled final
 round 84 of them. With af16a2f its final rounds would free the two clock
 nets at the corner as T51 did. CI18, ``.ci/run`` on a clean clone of
 834202f with an empty HOME, passed in 1,253 s.
+
+After R18
+---------
+
+**T52.** af16a2f's final round on R18's first-round products, outside
+``make``. Its first route repeated R18's exactly (34 markers after 20
+iterations, 2,238 s). Marker pass 1 took the wires off 205 nets, three
+clock nets among them, and left 39 markers (2,530 s), so the round kept its
+input as R18's had.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Markers
+     - at x 380 to 412, y 615 to 645 um
+     - at (520, 570) um
+     - total
+   * - R18, first route
+     - 30
+     - 4
+     - 34
+   * - R18, pass 1 (202 nets, no clock net)
+     - 36
+     - 4
+     - 40
+   * - T52, pass 1 (205 nets, clock nets too)
+     - 35
+     - 4
+     - 39
+
+Freeing the clock nets cleared T48's five markers (T51) but not R18's
+thirty, so the fixed clock wires are not the whole cause at this corner.
+The trial was stopped after the pass. The corner remains the open item of
+the ECO stage, with the four markers at (520, 570) um beside it.

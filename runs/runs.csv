@@ -158,3 +158,4 @@ T50,T46's first-round products,"T48's round again to the end of its first route 
 T51,T50's routed database with its 5 markers,"a marker pass in a session of its own over the 93 nets whose guides pass within 5 um of a marker, the clock nets clock_leaf_559_net and clock_pad_307_net among them: 1,932 markers after iteration 0, none after iteration 14 (1,492 s)",,,,,,0,,2026-12-25-clock-pin-antennas.rst
 R18,f617ebd,"make signoff on a clean clone, 10:51 to 14:49 (238 min): SIGNOFF FAIL, 26 pass; first ECO round clean (802 s, 24 antenna nets after it); first final round 34 markers (30 at the tracking macro's south-west corner), marker pass 1 on 202 nets left 40, input kept, the two final rounds after it skipped; electrical 32 slew pins at ss (worst _70386_/A 0.995 ns), none at tt or ff; antenna 24 data nets; IR VPWR 0.33% / VGND 0.13%; xcheck, scan_test, check_cells, check_clock (3.107 ns / 0.444 ns), check_rc, mutant proof pass; check_margins fails (placement 2, 0.342 ns; tree 1, 0.254 ns)","57,046 synthesized, 54,997 at sign-off",+0.634,,+0.001,,0,49.9,2026-12-25-clock-pin-antennas.rst
 CI18,834202f,".ci/run on a clean clone with an empty HOME, at nice 10 beside R18 and trials: passed in 1,253 s",,,,,,,,2026-12-25-clock-pin-antennas.rst
+T52,R18's first-round products,"af16a2f's first final round: first route as R18's (34 markers after 20 iterations, 2,238 s); marker pass 1 freed 205 nets (3 clock nets) and left 39 markers (2,530 s), 35 at the tracking macro's south-west corner and 4 at (520, 570) um; input kept; stopped",,,,,,39,,2026-12-25-clock-pin-antennas.rst

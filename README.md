@@ -21,18 +21,17 @@ nets, which the final rounds' splits and diodes repair. Of its own
 scripts, xcheck, scan_test, check_cells, check_clock (3.107 ns insertion,
 0.444 ns skew), check_rc and the mutant proof pass; check_margins fails.
 
-The stalls have a cause now. The final rounds of R15 and of trials T48
-and T49 ended their routes with markers in the tracking macro's halo at
-its south-west corner, as did R18's with 30 of its 34, where two clock
-wires that the final round holds fixed leave the data nets no way past.
-Freeing those clock nets with the data nets cleared T48's markers (T51),
-and commit af16a2f, which came after R18 had started, does so in every
-marker pass. The two clock-net antennas at padding buffer inputs and the
-last slew pin of the trial products went with a larger padding gate and a
-third final round (T47: every electrical, antenna, routing, timing and
-clocks item passed on trial products; commits e8db869 and 7c77a69).
-Trial T52 runs af16a2f's final rounds on R18's first-round products; no
-clean run of af16a2f has been made yet.
+The final rounds of R15 and of trials T48 and T49 ended their routes with
+markers in the tracking macro's halo at its south-west corner, as did R18's
+with 30 of its 34, and kept their inputs. Two clock wires that the final
+round holds fixed pass that corner. Freeing them with the data nets there
+cleared T48's markers (T51), and commit af16a2f, which came after R18 had
+started, does so in every marker pass, but on R18's own products the same
+pass left 39 markers for 34 (T52), so the corner is still open. The two
+clock-net antennas at padding buffer inputs and the last slew pin of the
+trial products went with a larger padding gate and a third final round
+(T47: every electrical, antenna, routing, timing and clocks item passed on
+trial products; commits e8db869 and 7c77a69).
 
 The RTL is frozen from commit
 c50efa0, with the changes listed in the specification's floorplan section;
@@ -97,9 +96,10 @@ Each miss below gives the latest clean run's figure and that of the trial produc
   met1 or met2 track (T50). Passes that freed the nets the markers name
   (R15: 15 nets, T48: 6) and, since f617ebd, every data net whose guides
   pass within 5 um (T49: 92 nets) left the same markers on the same nets.
-  With the two clock nets that pass the corner freed as well, the markers
-  routed away (T51), and commit af16a2f does so; no clean run has used it
-  yet. Since 9385fa0 a final round after one that kept its input is
+  With the two clock nets that pass the corner freed as well, T48's
+  markers routed away (T51), and commit af16a2f does so. On R18's
+  first-round products the same pass, over 205 nets, left 39 markers for
+  34, all but 4 at the corner (T52). Since 9385fa0 a final round after one that kept its input is
   skipped, as it would repeat it exactly. Earlier causes, fixed: diodes'
   nets rerouted through the hub band (0d01d21, runs/2026-12-25-eco-hotspot.rst)
   and nets that kept their wire across a marker (2c7ecc0).
