@@ -265,3 +265,18 @@ Freeing the clock nets cleared T48's five markers (T51) but not R18's
 thirty, so the fixed clock wires are not the whole cause at this corner.
 The trial was stopped after the pass. The corner remains the open item of
 the ECO stage, with the four markers at (520, 570) um beside it.
+
+**T53.** R18's first final round with the global router's capacity cut by
+90% on met1 to met4 over x 380 to 415, y 615 to 645 um, to keep the new
+guides out of the corner. The incremental global route stopped with
+GRT-0116 (congestion), since the fixed wires of unchanged nets already
+fill the corner beyond the reduced capacity, and the round ended before
+its detailed route. Not adopted.
+
+CI19, ``.ci/run`` on a clean clone of 42d583c with an empty HOME, passed in
+1,160 s beside T53.
+
+For the next run the corner needs a fix that the trials above have not
+found: the final round's changes route through it after the first round's
+routes have filled it, and neither freeing the wires there (T49, T52) nor
+closing it to new guides (T53) has cleared it on R18's products.

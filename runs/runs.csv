@@ -159,3 +159,5 @@ T51,T50's routed database with its 5 markers,"a marker pass in a session of its 
 R18,f617ebd,"make signoff on a clean clone, 10:51 to 14:49 (238 min): SIGNOFF FAIL, 26 pass; first ECO round clean (802 s, 24 antenna nets after it); first final round 34 markers (30 at the tracking macro's south-west corner), marker pass 1 on 202 nets left 40, input kept, the two final rounds after it skipped; electrical 32 slew pins at ss (worst _70386_/A 0.995 ns), none at tt or ff; antenna 24 data nets; IR VPWR 0.33% / VGND 0.13%; xcheck, scan_test, check_cells, check_clock (3.107 ns / 0.444 ns), check_rc, mutant proof pass; check_margins fails (placement 2, 0.342 ns; tree 1, 0.254 ns)","57,046 synthesized, 54,997 at sign-off",+0.634,,+0.001,,0,49.9,2026-12-25-clock-pin-antennas.rst
 CI18,834202f,".ci/run on a clean clone with an empty HOME, at nice 10 beside R18 and trials: passed in 1,253 s",,,,,,,,2026-12-25-clock-pin-antennas.rst
 T52,R18's first-round products,"af16a2f's first final round: first route as R18's (34 markers after 20 iterations, 2,238 s); marker pass 1 freed 205 nets (3 clock nets) and left 39 markers (2,530 s), 35 at the tracking macro's south-west corner and 4 at (520, 570) um; input kept; stopped",,,,,,39,,2026-12-25-clock-pin-antennas.rst
+T53,R18's first-round products,"R18's first final round with the global route's capacity cut by 90% on met1 to met4 over x 380 to 415, y 615 to 645 um: the incremental global route stopped with GRT-0116 (congestion) before the detailed route; not adopted",,,,,,,,2026-12-25-clock-pin-antennas.rst
+CI19,42d583c,".ci/run on a clean clone with an empty HOME, at nice 10 beside T53: passed in 1,160 s",,,,,,,,2026-12-25-clock-pin-antennas.rst

@@ -74,7 +74,7 @@ rounds were lost, so its final database is its first ECO round's.
 | Bench, gate-level simulation | all pass | pass | R18 (sign-off) |
 | Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R18 (sign-off) |
 | Coverage | 90% lines and branches | pass (99.9% lines, 99.2% branches) | R18 (sign-off) |
-| CI time | about 20 minutes | 20 min 53 s on a clean clone of 834202f beside R18 and trials (CI18); 18 min 15 s on an idle machine (CI11) | CI18, CI11 |
+| CI time | about 20 minutes | 19 min 20 s on a clean clone of 42d583c beside a trial (CI19); 20 min 53 s on 834202f beside R18 (CI18) | CI19, CI18 |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
@@ -99,7 +99,8 @@ Each miss below gives the latest clean run's figure and that of the trial produc
   With the two clock nets that pass the corner freed as well, T48's
   markers routed away (T51), and commit af16a2f does so. On R18's
   first-round products the same pass, over 205 nets, left 39 markers for
-  34, all but 4 at the corner (T52). Since 9385fa0 a final round after one that kept its input is
+  34, all but 4 at the corner (T52), and a global route closed to new
+  guides there stopped on congestion (T53). Since 9385fa0 a final round after one that kept its input is
   skipped, as it would repeat it exactly. Earlier causes, fixed: diodes'
   nets rerouted through the hub band (0d01d21, runs/2026-12-25-eco-hotspot.rst)
   and nets that kept their wire across a marker (2c7ecc0).
