@@ -5,8 +5,8 @@ After R15 three kinds of miss were left on trial products of the current
 flow: two clock-net antennas at padding buffer inputs, one slew pin at a
 slew split's own input, and final ECO rounds whose route stalls at the
 tracking macro's south-west corner. This record gives the trials that
-judged the changes of commits e8db869, 7c77a69, 9385fa0 and f617ebd, and the
-clean run R18 of f617ebd. All trials ran outside ``make``, in clones of main
+judged the changes of commits e8db869, 7c77a69, 9385fa0, f617ebd and
+af16a2f, the clean run R18 of f617ebd, and the trials on R18's products. All trials ran outside ``make``, in clones of main
 whose ``build`` folder links the products they start from. Their figures
 come from the flow's own tools, or from ``signoff run --only`` on their GDS,
 and are not a sign-off.
