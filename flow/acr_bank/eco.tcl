@@ -378,10 +378,29 @@ proc diode_only {net} {
   }
   return 1
 }
+# In a final round, the nets of resized cells keep their wires too, and only the nets on a
+# new cell other than a diode are routed again
+# The final round's resizes fall on long buffered nets across the hub: on R18's first-round
+# products 20 resized cells put 54 more nets into the route, some over 500 um across and 14
+# with guides past the tracking macro's south-west corner. With their wires taken off the
+# round read 4,183 markers after iteration 0 and ended with 34 at that corner (R18). With
+# those wires kept, 22 nets were routed again and the same round routed clean in 914 s
+# (trial T55); the router joins a resized cell's new pins to the kept wire as it does a
+# diode's, also where legalization has moved the wider cell (by up to 47.6 um there). The
+# first round, which moves the tree's padding buffers, keeps only the diode-only nets' wires.
+proc new_cell_net {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $::masters [$inst getName]] && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+      return 1
+    }
+  }
+  return 0
+}
 proc rerouted_nets {nets} {
   set rerouted [dict create]
   dict for {name net} $nets {
-    if {![diode_only $net]} {
+    if {$::final ? [new_cell_net $net] : ![diode_only $net]} {
       dict set rerouted $name $net
     }
   }
@@ -396,8 +415,8 @@ dict for {name net} $clock_nets {
     dict set nets $name $net
   }
 }
-puts "eco: [llength $changed] new or resized cells on $all_nets nets, $kept of them changed by\
-  diodes alone and keeping their wires; [dict size $nets] nets to route again"
+puts "eco: [llength $changed] new or resized cells on $all_nets nets, $kept of them keeping their\
+  wires (diodes[expr {$final ? " and resizes" : ""}] alone); [dict size $nets] nets to route again"
 
 # Legalize the new and resized cells alone, each a site clear of its neighbours
 # Placed abutting, R2's diodes and padding buffers took the pin access of the cells beside
