@@ -757,7 +757,32 @@ write_db $::block_dir/$output.odb
 # 598 antenna nets to 112, 58 data-net pins among them, most with a diode beside the pin.
 # Each pass routes only its diodes' nets, which keep their wires, and a pass that does not
 # route clean is dropped.
+# A data net that breaks the rule again after its diode was routed also has its wires taken
+# off, so that the router lays it again with the diodes in place. The router wires a
+# diode onto the nearest part of the kept wire, which may be on another layer than the
+# piece that breaks the rule: on trial T55's routes a diode beside place34892 left that
+# pin's met1 at a ratio of 480 through every later pass, and net38550 read 5,253 on met3
+# with more diodes each pass, since each diode's own wire added to the area.
+proc antenna_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: antenna report $report names net $name, which the database lacks"
+      }
+      if {![is_clock_net $net]} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $channel
+  return $nets
+}
 if {$final} {
+  set previous [antenna_nets $antenna_report]
   for {set pass 1} {$pass <= 2} {incr pass} {
     set report $::block_dir/${output}_antenna_pass$pass.rpt
     puts "eco: antenna pass $pass: [check_antennas -report_file $report] nets"
@@ -767,7 +792,19 @@ if {$final} {
       global_route -end_incremental
       break
     }
+    set again [dict create]
+    dict for {name net} [antenna_nets $report] {
+      if {[dict exists $previous $name]} {
+        dict set again $name $net
+      }
+    }
+    set previous [antenna_nets $report]
     legalize $diodes
+    if {[dict size $again]} {
+      puts "eco: antenna pass $pass: wires taken off [dict size $again] nets that break the rule\
+        again: [join [dict keys $again] {, }]"
+      destroy_wires $again
+    }
     global_route -end_incremental
     lassign [route_changed $diodes $::block_dir/${output}_drc_pass$pass.rpt] failed result
     if {$failed || $result > 0} {
