@@ -161,3 +161,9 @@ CI18,834202f,".ci/run on a clean clone with an empty HOME, at nice 10 beside R18
 T52,R18's first-round products,"af16a2f's first final round: first route as R18's (34 markers after 20 iterations, 2,238 s); marker pass 1 freed 205 nets (3 clock nets) and left 39 markers (2,530 s), 35 at the tracking macro's south-west corner and 4 at (520, 570) um; input kept; stopped",,,,,,39,,2026-12-25-clock-pin-antennas.rst
 T53,R18's first-round products,"R18's first final round with the global route's capacity cut by 90% on met1 to met4 over x 380 to 415, y 615 to 645 um: the incremental global route stopped with GRT-0116 (congestion) before the detailed route; not adopted",,,,,,,,2026-12-25-clock-pin-antennas.rst
 CI19,42d583c,".ci/run on a clean clone with an empty HOME, at nice 10 beside T53: passed in 1,160 s",,,,,,,,2026-12-25-clock-pin-antennas.rst
+T54,R18's first-round products,"af16a2f's first final round up to the end of its incremental global route: 76 nets to route, 54 of them on 20 resized cells (14 with guides past the tracking macro's south-west corner), 22 on 11 new buffers; legalization moved resized cells by up to 47.6 um",,,,,,,,2026-12-25-final-round-wires.rst
+T55,R18's first-round products,"9eef558's three final rounds (resized cells' nets keep their wires): first 22 nets routed, 2,524 markers after iteration 0, none at the end (914 s), antenna 11/4/3; second and third clean, 2 antenna nets left; signoff --only: antenna fails (2 nets), electrical, slack, routing, clocks, lvs pass; check_clock 3.084 ns / 0.421 ns",,+0.632,,+0.061,,0,,2026-12-25-final-round-wires.rst
+T55L,T55's first final round,"filler, GDS and signoff --only routing,lvs on T55's 5_eco2: both pass",,,,,,0,,2026-12-25-final-round-wires.rst
+T56,T55's final database,"one more final round of c6ef8b4: route 162 s clean, 1 antenna net; pass 1 took the wires off net38550, clean in 189 s, no antenna net; signoff --only antenna,routing pass",,,,,,0,,2026-12-25-final-round-wires.rst
+R19,9eef558,"make signoff on a clean clone, stopped in the tree stage after 24 min once T56 had shown the antenna fix; no figures",,,,,,,,2026-12-25-final-round-wires.rst
+CI20,9eef558,".ci/run on a clean clone with an empty HOME, beside R19 and trials: passed in 1,233 s",,,,,,,,2026-12-25-final-round-wires.rst
