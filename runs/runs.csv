@@ -87,10 +87,10 @@ C1,working tree on 3ab57c8 with the recalibrated layer table,"make ci_flow on a 
 R4,6754bbe brought forward to 0c53009 before its ECO stage,"make signoff on a clean clone; the first ECO round stopped on GRT-0232 and make went on with 0c53009's ECO: placement +0.925 ns, tree 3.264/0.300 ns, detailed route 19 markers, ECO rounds full reroutes with no marker; SIGNOFF FAIL, 23 pass: routing, lvs, parasitics (36 padding nets without a guide left open), electrical (91 slew pins at ss); antenna 105 nets; setup +0.155, hold +0.057; check_clock 3.384/0.374 ns pass; check_rc, check_margins fail",,+0.155 (sign-off),,+0.057,0,0,,2026-12-23-hub-placement.rst
 R4c,R4's products through the first ECO round; second round and after with 91dec8b's eco.tcl on 0c53009,"second ECO round from a full global route, no marker, 596 antenna nets; SIGNOFF FAIL, 26 pass: electrical (183 slew pins at ss, 10 cap pins); antenna open (596); setup +0.089, hold +0.023; IR VPWR 0.27%, VGND 0.11%; power 156.2 mW; own: xcheck, scan_test, check_cells, mutant proof pass; check_clock 3.494/0.615 ns, check_rc (slow met2 +7.0%, fast met4 -7.3%), check_margins fail",,+0.089 (sign-off),,+0.023,0,0,49.0,2026-12-23-hub-placement.rst
 T6,d2d6c3b's eco.tcl (final round) on R4c's second-round database,"final round: 617 diodes, 720 new or resized cells on 779 nets, routed incrementally in 434 s with no marker; antenna nets 598 to 112",,,,,,0,,2026-12-24-final-eco.rst
-T7,d29a9d6's eco.tcl (final round with two diode passes) on R4c's second-round database,"as T6 (393 s), then passes of 58 and 21 diodes (202 s, 194 s), no marker; antenna nets 112, 77, 71 (59 on clock nets); slew pins over 0.75 ns at ss 160 before, 220 after (worst 5.93 ns behind buf_1 wire buffer wire40718), capacitance pins 10 and 13",,,,+0.042 (flow, fast),,0,,2026-12-24-final-eco.rst
-T8,4f554c6's eco.tcl (placement estimates under the SPEF) on R4c's second-round database,"final round 389 s, passes 299 s and 211 s, no marker; antenna nets 125, 78, 68 (55 clock-net pins); slew pins 190, worst 1.55 ns, no capacitance pin; make check_clock 3.497/0.617 ns",,,,+0.042 (flow, fast),,0,,2026-12-24-final-eco.rst
+T7,d29a9d6's eco.tcl (final round with two diode passes) on R4c's second-round database,"as T6 (393 s), then passes of 58 and 21 diodes (202 s, 194 s), no marker; antenna nets 112, 77, 71 (59 on clock nets); slew pins over 0.75 ns at ss 160 before, 220 after (worst 5.93 ns behind buf_1 wire buffer wire40718), capacitance pins 10 and 13",,,,"+0.042 (flow, fast)",,0,,2026-12-24-final-eco.rst
+T8,4f554c6's eco.tcl (placement estimates under the SPEF) on R4c's second-round database,"final round 389 s, passes 299 s and 211 s, no marker; antenna nets 125, 78, 68 (55 clock-net pins); slew pins 190, worst 1.55 ns, no capacitance pin; make check_clock 3.497/0.617 ns",,,,"+0.042 (flow, fast)",,0,,2026-12-24-final-eco.rst
 T9,trial script on T8's database,"48 clock buffers turned into clkinv_16 pairs, routed in 206 s with no marker; antenna nets 68 to 24; make check_clock 3.504/0.775 ns (T8 3.497/0.617); not adopted",,,,,,0,,2026-12-24-final-eco.rst
-T10,4f554c6's eco.tcl (final round) on T8's extracted routes,"second final round: 74 cells on 132 nets, 263 s, passes of 16 and 9 diodes, no marker; antenna nets 68, 62, 60; slew pins 190 to 106, worst 1.23 ns",,,,+0.050 (flow, fast),,0,,2026-12-24-final-eco.rst
+T10,4f554c6's eco.tcl (final round) on T8's extracted routes,"second final round: 74 cells on 132 nets, 263 s, passes of 16 and 9 diodes, no marker; antenna nets 68, 62, 60; slew pins 190 to 106, worst 1.23 ns",,,,"+0.050 (flow, fast)",,0,,2026-12-24-final-eco.rst
 CI8,4f554c6,".ci/run on a clean clone with an empty HOME, at lower priority beside run R7: passed in 1,561 s",,,,,,,,2026-12-24-final-eco.rst
 R7,4f554c6,"make signoff on a clean clone: placement core_clk +1.425 ns, hclk +6.153 ns; tree 3.593/0.306 ns on estimates; global route 1,306 antenna nets, 1 after repair, 41 after clock diodes came off; detailed route 2,686 s, no marker, 153 antenna nets; first ECO round stopped in repair_design (EST-0104)",,+1.425,0.000,-0.067 (extracted route),0,0,,2026-12-24-final-eco.rst
 T11,064e852's eco.tcl on R7's routed database,"first ECO round past the rebalance (593 padding buffers removed, 69 added) and the repairs (315 cells on 723 nets, 136 diodes), no unguided net; stopped during its detailed route",,,,,,,,2026-12-24-final-eco.rst
