@@ -115,6 +115,84 @@ Runs
 
 R19, ``make signoff`` on a clean clone of 9eef558, was stopped in its tree
 stage at 17:33 once T55's sign-off items had shown the two antenna nets and
-T56 their fix, and R20 started from a clean clone of c6ef8b4. CI20,
-``.ci/run`` on a clean clone of 9eef558 with an empty HOME, passed in
-1,233 s beside R19 and the trials.
+T56 their fix. CI20, ``.ci/run`` on a clean clone of 9eef558 with an empty
+HOME, passed in 1,233 s beside R19 and the trials; CI21, the same on
+c6ef8b4 beside R20, passed in 1,072 s.
+
+R20: ``make signoff SIGNOFF_ARGS="--record -j 8"`` on a clean clone of
+c6ef8b4 with an empty build folder, 17:33 to 20:03 (150 minutes). Its
+detailed route (``5_route.odb``) equals R18's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - Changes
+     - Route
+     - Antenna nets after the route and each diode pass
+   * - 5_eco1, first
+     - 431 cells on 648 nets (as R18)
+     - two tries (a ``RESET_B`` pin without access point), no marker
+     - 24 (as R18)
+   * - 5_eco2, final
+     - as T55's first final round: 73 nets keep their wires, 22 routed
+       again
+     - no marker (744 s); pass 1 took the wires off the 11 nets that broke
+       the rule again and routed clean (325 s); pass 2 clean (153 s)
+     - 11, 1, 1
+   * - 5_eco3, final
+     - 5 cells on 13 nets; 2 routed again
+     - no marker (194 s)
+     - 0
+   * - 5_eco, final
+     - none
+     - no marker (116 s)
+     - 0
+
+.. code-block:: text
+
+   SIGNOFF PASS acr_bank: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS xcheck
+   PASS scan: all 8 chains shift
+   PASS cells
+   clock: insertion delay 3.084 ns (limit 3.5), skew 0.421 ns (limit 0.6)
+   PASS clock
+   PASS rc_slow
+   PASS rc_fast
+   FAIL margins: place: 2 of 100 endpoints more than 0.2 ns above extracted slack after the 0.90 ns margin, worst 0.356 ns; cts: 1 of 100 endpoints more than 0.2 ns above extracted slack after the 0.55 ns margin, worst 0.258 ns
+   PASS equiv: seed_y_pair_ready
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R18 (f617ebd)
+     - R20 (c6ef8b4)
+   * - Verdict
+     - SIGNOFF FAIL, 26 pass
+     - SIGNOFF PASS, 28 pass
+   * - Setup at ss, hold at ff (ns)
+     - +0.634, +0.001
+     - +0.632, +0.062
+   * - Slew pins at ss
+     - 32
+     - none (worst ``ANTENNA_2354/DIODE`` 0.730 ns)
+   * - Antenna nets
+     - 24
+     - none
+   * - check_clock insertion, skew (ns)
+     - 3.107, 0.444
+     - 3.084, 0.421
+   * - IR drop, VPWR and VGND
+     - 0.33%, 0.13%
+     - 0.33% (5.87 mV), 0.13% (2.30 mV)
+   * - check_margins, placement and tree
+     - 2 (0.342 ns), 1 (0.254 ns)
+     - 2 (0.356 ns), 1 (0.258 ns)
+
+R20 is the first clean run of the block that sign-off passes. Its final
+database carries all three final rounds. The one own check that fails is
+the stage margin check, whose cause and three attempts stand in
+``signoff/pending`` and the README; its figures moved by at most 0.014 ns
+from R18's, since the stages it compares are R18's and only the final
+rounds' repairs changed the extracted slacks.

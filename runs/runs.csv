@@ -167,3 +167,5 @@ T55L,T55's first final round,"filler, GDS and signoff --only routing,lvs on T55'
 T56,T55's final database,"one more final round of c6ef8b4: route 162 s clean, 1 antenna net; pass 1 took the wires off net38550, clean in 189 s, no antenna net; signoff --only antenna,routing pass",,,,,,0,,2026-12-25-final-round-wires.rst
 R19,9eef558,"make signoff on a clean clone, stopped in the tree stage after 24 min once T56 had shown the antenna fix; no figures",,,,,,,,2026-12-25-final-round-wires.rst
 CI20,9eef558,".ci/run on a clean clone with an empty HOME, beside R19 and trials: passed in 1,233 s",,,,,,,,2026-12-25-final-round-wires.rst
+CI21,c6ef8b4,".ci/run on a clean clone with an empty HOME, at nice 10 beside R20: passed in 1,072 s",,,,,,,,2026-12-25-final-round-wires.rst
+R20,c6ef8b4,"make signoff on a clean clone, 17:33 to 20:03 (150 min): SIGNOFF PASS, 28 pass; detailed route equal to R18's; first ECO round as R18's; three final rounds routed clean (antenna 11, 1, 1 then 0 and 0); no slew pin at any corner; antenna none; port skew 0.159 ns; IR VPWR 0.33% / VGND 0.13%; power 163.0 mW; xcheck, scan_test, check_cells, check_clock (3.084 ns / 0.421 ns), check_rc, mutant proof pass; check_margins fails (placement 2, 0.356 ns; tree 1, 0.258 ns)","57,046 synthesized, 54,997 at sign-off",+0.632,,+0.062,,0,49.9,2026-12-25-final-round-wires.rst

@@ -1,16 +1,16 @@
 name,figure,value
 acr_bank,bench_cycles_per_record,4
 acr_bank,bench_sweep_cycles,12326
-acr_bank,cell_area_um2,707469
+acr_bank,cell_area_um2,707858
 acr_bank,core_area_um2,7.01565e+06
 acr_bank,die_area_um2,7.13045e+06
 acr_bank,excepted_endpoints,4378
 acr_bank,exceptions,16
-acr_bank,hold_slack_ns,0.001152
+acr_bank,hold_slack_ns,0.061659
 acr_bank,max_delays_ns,12.86
 acr_bank,period_ns,12.86
-acr_bank,power_mw,163.08
-acr_bank,setup_slack_ns,0.634087
+acr_bank,power_mw,163.037
+acr_bank,setup_slack_ns,0.632078
 acr_bank,synth_cells,57046
 acr_bank,timed_endpoints,48168
-acr_bank,wire_length_um,5.26094e+06
+acr_bank,wire_length_um,5.25034e+06
