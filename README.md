@@ -7,74 +7,63 @@ window close and sends one frequency and phase update per channel to the clock
 synthesizer's NCO bank. It is one flat sky130hd block with ten SRAM macros,
 clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 
-![Routed layout of run R18, drawn by flow/acr_bank/route_picture.py: SRAMs in pink, the logic hub at the south-west with the bridge's core half in it, met5 straps over all](runs/routed-R18.png)
+![Routed layout of run R20, drawn by flow/acr_bank/route_picture.py: SRAMs in pink, the logic hub at the south-west with the bridge's core half in it, met5 straps over all](runs/routed-R20.png)
 
-The block is **not signed off**, and no release is declared. The latest
-sign-off of a clean checkout is R18, `make signoff` of commit f617ebd
-(runs/2026-12-25-clock-pin-antennas.rst): `SIGNOFF FAIL` with 26 checks
-passing, among them setup (+0.634 ns at ss, extracted, worst over every
-path type) and hold (+0.001 ns at ff) in both modes, routing, drc, lvs,
-clocks and IR drop. Its first final ECO round stalled and kept its input,
-and the two after it were skipped, so its final database is its first
-round's: electrical fails on 32 slew pins at ss and antenna on 24 data
-nets, which the final rounds' splits and diodes repair. Of its own
-scripts, xcheck, scan_test, check_cells, check_clock (3.107 ns insertion,
-0.444 ns skew), check_rc and the mutant proof pass; check_margins fails.
-
-The final rounds of R15 and of trials T48 and T49 ended their routes with
-markers in the tracking macro's halo at its south-west corner, as did R18's
-with 30 of its 34, and kept their inputs. Two clock wires that the final
-round holds fixed pass that corner. Freeing them with the data nets there
-cleared T48's markers (T51), and commit af16a2f, which came after R18 had
-started, does so in every marker pass, but on R18's own products the same
-pass left 39 markers for 34 (T52), so the corner is still open. The two
-clock-net antennas at padding buffer inputs and the last slew pin of the
-trial products went with a larger padding gate and a third final round
-(T47: every electrical, antenna, routing, timing and clocks item passed on
-trial products; commits e8db869 and 7c77a69).
+**Release 1.0** is tag `v1.0`. Its design and flow files are those of
+commit c6ef8b4, and run R20, `make signoff` of c6ef8b4 on a clean clone
+with an empty build folder (runs/2026-12-25-final-round-wires.rst), gives
+`SIGNOFF PASS` with all 28 checks passing: setup +0.632 ns at ss and hold
++0.062 ns at ff (extracted, both modes, every corner), no slew, capacitance
+or fanout pin over its limit at any corner, no antenna net, no router
+marker, drc and lvs clean, clocks, IR drop and power within their limits.
+The commits after c6ef8b4 change records and documents only. Of the
+project's own scripts, xcheck, scan_test, check_cells, check_clock (3.084 ns
+insertion, 0.421 ns skew), check_rc and the mutant proof pass; the stage
+margin check fails at placement and at the tree by 0.156 and 0.058 ns over
+its 0.2 ns window, and stands below under Open with its cause and three
+attempts.
 
 The RTL is frozen from commit
 c50efa0, with the changes listed in the specification's floorplan section;
 the outline is 3264.62 x 2184.16 um (die, 7.130 mm2), the specification's
-die-area goal. The hand-off views of R8 (`make views RUN_NAME=R8` on R8's
+die-area goal. The hand-off views of R20 (`make views RUN_NAME=R20` on R20's
 final database) are described in `doc/integration.rst`.
 
 ## Targets
 
 Figures at ss 1.60 V 100 C with 5% OCV and 0.40 ns setup uncertainty unless
 stated. Placement and clock-tree figures rest on the flow's wire estimate,
-not on extraction. The figures are R18's, `make signoff` on a clean clone
-of f617ebd (runs/2026-12-25-clock-pin-antennas.rst), whose final ECO
-rounds were lost, so its final database is its first ECO round's.
+not on extraction. The figures are R20's, `make signoff` on a clean clone
+of c6ef8b4 (runs/2026-12-25-final-round-wires.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, core_clk and hclk, extracted | no violation | passes in both modes at every corner; worst +0.634 ns | R18 (sign-off) |
-| Setup at placement | | core_clk +1.425 ns, hclk +6.153 ns | R18 |
-| Hold at ss and ff | no violation | passes; worst +0.001 ns at ff (the final rounds' hold repair was lost; R15 +0.006 ns) | R18 (sign-off) |
-| Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc, constrained and clocks checks pass; port skew 0.160 ns at ss | R18 (sign-off) |
-| core_clk insertion delay | at most 3.5 ns | 3.107 ns at `u_window.length_last[22]` | R18 (`make check_clock`, sign-off's ss parasitics) |
-| core_clk skew | at most 0.6 ns | 0.444 ns | R18 (`make check_clock`) |
-| Clock-pin slew at tt | 150 ps | 116 ps, the clocks check passes | R18 (sign-off) |
-| Slew and capacitance | 0.75 ns, Liberty limits | 32 data pins over 0.75 ns at ss, worst 0.995 ns at `_70386_/A`; none at tt or ff; no capacitance pin (miss; none on T47's trial products) | R18 (sign-off) |
-| Static IR drop | 3% of 1.8 V | VPWR 0.33% (5.92 mV), VGND 0.13% (2.30 mV) | R18 (sign-off) |
-| Routing, DRC, LVS | no marker, clean | no router marker, drc and lvs clean, every net with parasitics | R18 (sign-off) |
-| Antenna | no violation | 24 data nets, no clock net (miss; none on T47's trial products) | R18 (sign-off) |
-| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes | R18 |
-| Layer RC against extraction | 5% C, 10% R | passes at both corners: slow C +2.7, +3.8, +1.9 and -1.1% on met1 to met4, fast C within 2.8%, R within 2.7%, vias within 0.1% | R18 (`make check_rc`) |
-| Stage margins | within 0.2 ns of sign-off | fail: at placement 2 of 100 endpoints over, worst 0.342 ns at `u_intake.media_sequence[21]`; at the tree 1, 0.254 ns at `u_regs.ind_rdata[20]`; global route passes | R18 (`make check_margins`) |
-| Scan | 8 chains, core_clk chains within 5% | `make scan_test` shifts all 8 chains of the final netlist | R18 |
-| No unknown control output after reset | four-state simulation | `make xcheck` passes | R18 |
-| Size | the specification's Size section | 57,046 cells synthesized, 54,997 cells at sign-off (buffers and ties aside), `MULTIPLIERS = 1` | R18 (sign-off) |
-| Utilisation | 45% at floorplan | 49.9% of the core in cells and macros (cell area 707,469 um2 and 2.75 mm2 of macros over 7.016 mm2) | R18 (sign-off) |
-| Die area | at most 7,130,453 um2 | 7,130,452 um2 | R18 (sign-off) |
-| Sustained record rate | 4 cycles a record | 4 | R18, bench `workload` |
-| 256 updates of a sweep | 15,552 cycles (200 us) | 12,326 | R18, bench `workload` |
-| Workload power | | 163.1 mW at tt (an estimate, the SRAMs from their typical-only Liberty) | R18 (sign-off) |
-| Bench, gate-level simulation | all pass | pass | R18 (sign-off) |
-| Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R18 (sign-off) |
-| Coverage | 90% lines and branches | pass (99.9% lines, 99.2% branches) | R18 (sign-off) |
-| CI time | about 20 minutes | 19 min 20 s on a clean clone of 42d583c beside a trial (CI19); 20 min 53 s on 834202f beside R18 (CI18) | CI19, CI18 |
+| Setup, core_clk and hclk, extracted | no violation | passes in both modes at every corner; worst +0.632 ns | R20 (sign-off) |
+| Setup at placement | | core_clk +1.425 ns, hclk +6.153 ns | R20 |
+| Hold at ss and ff | no violation | passes; worst +0.062 ns at ff | R20 (sign-off) |
+| Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc, constrained and clocks checks pass; port skew 0.159 ns at ss | R20 (sign-off) |
+| core_clk insertion delay | at most 3.5 ns | 3.084 ns at `u_window.overrun_event` | R20 (`make check_clock`, sign-off's ss parasitics) |
+| core_clk skew | at most 0.6 ns | 0.421 ns | R20 (`make check_clock`) |
+| Clock-pin slew at tt | 150 ps | 116 ps, the clocks check passes | R20 (sign-off) |
+| Slew and capacitance | 0.75 ns, Liberty limits | no pin over at any corner; worst slew 0.730 ns at ss (`ANTENNA_2354/DIODE`), worst load 23.2 fF against 27.6 fF (`u_tracking.macro/dout0[5]`) | R20 (sign-off) |
+| Static IR drop | 3% of 1.8 V | VPWR 0.33% (5.87 mV), VGND 0.13% (2.30 mV) | R20 (sign-off) |
+| Routing, DRC, LVS | no marker, clean | no router marker, no open of 72,936 signal nets, drc and lvs clean | R20 (sign-off) |
+| Antenna | no violation | no net | R20 (sign-off) |
+| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes | R20 |
+| Layer RC against extraction | 5% C, 10% R | passes at both corners: slow C +2.6, +3.7, +1.9 and -1.1% on met1 to met4, fast C within 2.9%, R within 2.7%, vias within 0.1% | R20 (`make check_rc`) |
+| Stage margins | within 0.2 ns of sign-off | fail: at placement 2 of 100 endpoints over, worst 0.356 ns at `u_intake.media_sequence[17]`; at the tree 1, 0.258 ns at `u_regs.ind_rdata[20]`; global route passes | R20 (`make check_margins`) |
+| Scan | 8 chains, core_clk chains within 5% | `make scan_test` shifts all 8 chains of the final netlist; core_clk chains of 1,156 flip-flops each | R20 |
+| No unknown control output after reset | four-state simulation | `make xcheck` passes | R20 |
+| Size | the specification's Size section | 57,046 cells synthesized, 54,997 cells at sign-off (buffers and ties aside), `MULTIPLIERS = 1` | R20 (sign-off) |
+| Utilisation | 45% at floorplan | 49.9% of the core in cells and macros (cell area 707,858 um2 and 2.75 mm2 of macros over 7.016 mm2) | R20 (sign-off) |
+| Die area | at most 7,130,453 um2 | 7,130,452 um2 | R20 (sign-off) |
+| Sustained record rate | 4 cycles a record | 4 | R20, bench `workload` |
+| 256 updates of a sweep | 15,552 cycles (200 us) | 12,326 | R20, bench `workload` |
+| Workload power | | 163.0 mW at tt (an estimate, the SRAMs from their typical-only Liberty) | R20 (sign-off) |
+| Bench, gate-level simulation | all pass | pass | R20 (sign-off) |
+| Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R20 (sign-off) |
+| Coverage | 90% lines and branches | pass (99.9% lines, 99.2% branches) | R20 (sign-off) |
+| CI time | about 20 minutes | 17 min 52 s on a clean clone of c6ef8b4 beside R20 (CI21) | CI21 |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
@@ -83,58 +72,29 @@ needed.
 
 ### Open
 
-Each miss below gives the latest clean run's figure and that of the trial products of the current flow.
-
-- ECO final rounds that stall. The final rounds of R15, of trials T48
-  and T49 (on the products of R16's flow) and of R18 (30 of its 34
-  markers) ended their 20 router iterations with markers at the mouth of
-  the channel west of the tracking macro
-  (about x 398 to 405, y 635 to 639 um, inside the macro's halo) and kept
-  their inputs, so their slew repairs and diodes never reached the final
-  database. Every met4 track and most met2 tracks there carry long vertical
-  nets along the macro's west edge, and each marker is two nets laid on one
-  met1 or met2 track (T50). Passes that freed the nets the markers name
-  (R15: 15 nets, T48: 6) and, since f617ebd, every data net whose guides
-  pass within 5 um (T49: 92 nets) left the same markers on the same nets.
-  With the two clock nets that pass the corner freed as well, T48's
-  markers routed away (T51), and commit af16a2f does so. On R18's
-  first-round products the same pass, over 205 nets, left 39 markers for
-  34, all but 4 at the corner (T52), and a global route closed to new
-  guides there stopped on congestion (T53). Since 9385fa0 a final round after one that kept its input is
-  skipped, as it would repeat it exactly. Earlier causes, fixed: diodes'
-  nets rerouted through the hub band (0d01d21, runs/2026-12-25-eco-hotspot.rst)
-  and nets that kept their wire across a marker (2c7ecc0).
-- Antennas: 24 nets on R18, all data nets that its lost final rounds
-  would have given diodes (R15: 19). On trial products with the rounds carried through, two
-  clock nets remained at padding buffer inputs (`clock_pad_266/A`, met3
-  ratio 426.8 against 400, and `clock_pad_265/A`, 494.2), and on T46's a
-  clock gate's CLK pin (`gate_copy223/CLK`, 508.8). Clock nets take no
-  diode by the cell lists, so a `clkbuf_8` padding buffer whose input breaks
-  the rule becomes a `clkbuf_16` with twice the gate area (e8db869; T47: no
-  antenna net left), and a clock gate's CLK pin gets a `clkbuf_16` beside it
-  (7c77a69; T48 placed one). Earlier attempts: jumpers at global route (T4),
-  inverter pairs after the tree (T9), pairs in the tree with met3 and met4
-  trunk guides (R11), a second pair on long trunk wires (19a348e), padding
-  beside the driver (3978800, T40).
-- Slew: 32 pins at ss on R18, with its final rounds lost (R15: 64). On
-  trial products:
-  32 pins after one final round (T39), 8 after two (T42), 1 with the
-  split's diodes moved with their loads (T43, 295003e) and none after a
-  third final round (T47, e8db869).
-- Stage margins (`make check_margins`): on R18 2 of 100 endpoints exceed
-  the 0.2 ns window at placement (worst 0.342 ns at
-  `u_intake.media_sequence[21]`) and 1 at the tree (0.254 ns at
-  `u_regs.ind_rdata[20]`), on R15's products 2 and 2 (T45); global route
-  passes. R15's worst path runs through
-  21 cells in the hub and takes 9.16 ns at the tree stage against 10.15 ns
-  extracted, with both clock arrivals within 0.06 ns: the early estimates
-  miss the detours of the hub's long logic paths. Attempts: the margins of
-  R1 (0.45 and 0.25 ns), refitted to R8 (0.90 and 0.55 ns, af6c6d5), and a
-  layer RC table recalibrated on the routes (88f547f); a margin large
-  enough for these endpoints would make every placement repair harder.
-- Hold at ff is +0.001 ns on R18 (+0.006 ns on R15): the final rounds,
-  which repair hold on their own extraction, were lost in both. T47's trial
-  products read +0.059 ns.
+- Stage margins (`make check_margins`), the one miss of release 1.0: on R20
+  2 of 100 endpoints exceed the 0.2 ns window at placement (worst 0.356 ns
+  at `u_intake.media_sequence[17]`) and 1 at the tree (0.258 ns at
+  `u_regs.ind_rdata[20]`); global route passes. R15's worst path runs
+  through 21 cells in the hub and takes 9.16 ns at the tree stage against
+  10.15 ns extracted, with both clock arrivals within 0.06 ns: the early
+  estimates miss the detours of the hub's long logic paths. Attempts: the
+  margins of R1 (0.45 and 0.25 ns), refitted to R8 (0.90 and 0.55 ns,
+  af6c6d5), and a layer RC table recalibrated on the routes (88f547f); a
+  margin large enough for these endpoints would make every placement
+  repair harder. The miss stands in `signoff/pending`, a row of the
+  project's own.
+- The ECO's final rounds keep the wires of resized cells' nets, and the
+  router joins the new pins to them (commit 9eef558). With those nets
+  taken off, R15's and R18's first final rounds laid the hub's long
+  buffered nets again through the channel west of the tracking macro,
+  where met2 and met4 tracks were full, and stalled with markers there
+  (R18: 34), so their repairs were lost (runs/2026-12-25-clock-pin-antennas.rst,
+  runs/2026-12-25-final-round-wires.rst). A weakness found by reasoning and
+  not measured: where legalization moves a resized cell (by up to 47.6 um
+  in trial T55), the kept wire may still reach the cell's old place as a
+  stub of its net. Sign-off's routing, lvs and antenna checks pass on R20,
+  and sign-off's extraction counts any such stub.
 - The flow's own timing of the routes reads core_clk setup -1.2 to -1.4 ns
   (the ECO's log lines), while sign-off reads +0.781 ns on the same
   database. Trial T19 (runs/2026-12-24-clock-trunk.rst) traced the
@@ -153,7 +113,7 @@ Each miss below gives the latest clean run's figure and that of the trial produc
   checked against the frozen floorplan's corners.
 - Mutants. Sign-off's draw on the current RTL leaves three survivors (29 of
   30 caught over all modules, 18 of 20 in control logic, runs mut-b9abea9,
-  mut-f3e1e3e, R4, R8 and R11). `seed_y_pair_ready` never reset is proved to change
+  mut-f3e1e3e, R4, R8, R11 and R20). `seed_y_pair_ready` never reset is proved to change
   no estimator output from a core reset on, by SymbiYosys and yices in
   `tests/equiv` (`make mutant_proofs`, 2 min 23 s; the proof fails on
   `written_low` stuck at 0 and without its invariants). `written_low` stuck
@@ -199,12 +159,14 @@ models).
 
 `make signoff` rebuilds everything to the GDS, runs the whole
 `signoff run signoff/acr_bank.toml`, then the project's own scripts, and
-fails if either failed. It took 157 minutes on R1, 200 minutes on R8 and 238 minutes on R18. The route stages are
+fails if either failed. It took 157 minutes on R1, 200 minutes on R8, 238 minutes on R18 and 150
+minutes on R20. The route stages are
 global route with repairs and repair_antennas, detailed route, then four ECO
 rounds (`make eco`), the last three of the final kind. Each round reads the routes, extracted in a session of
 their own, over placement estimates, repairs slew, capacitance and hold,
 places antenna diodes and routes only the nets that it changed; a net whose
-only change is a new diode keeps its wire. A round whose
+only change is a new diode keeps its wire, and in the final rounds so does a
+net whose only changes are resized cells and diodes. A round whose
 route ends with markers takes the wires off the nets that the markers name,
 the nets of every cell within 5 um of them and every net, clock nets too,
 whose guides pass within 5 um, and routes those again, in up to two passes,
@@ -213,7 +175,9 @@ after one that kept its input hands that input on without running, since it
 would repeat the same work. The first round also pads the core_clk tree again on the
 extracted parasitics; padding goes beside the driver on branches of 200 um
 or more, in the tree stage as well. The final round keeps the
-tree and then mends the antennas of its own routes in two passes of diodes.
+tree and then mends the antennas of its own routes in two passes of diodes;
+a data net that breaks the rule again after its diode was routed is laid
+again with its diodes in place.
 A clock net takes no diode, so a `clkbuf_8` padding buffer whose input breaks
 an antenna rule becomes a `clkbuf_16`, with twice the gate area.
 When the router stops on a pin without access point, the round ends and make
