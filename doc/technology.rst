@@ -10,7 +10,11 @@ DRC, LVS and extraction apply to the kit unchanged. ``acr_bank`` is the first
 block built with this set-up, and the next block reuses it as released here.
 
 You keep four tables and two scripts in the repository and rebuild everything
-else from them.
+else from them. Release 1.0 of the block (tag ``v1.0``) was built with these
+files as they stand at commit c6ef8b4: run R20, ``make signoff`` on a clean
+checkout with an empty build folder, wrote ``build/kit/`` from them, built
+the block to its final database and passed sign-off, and the correlation
+figures below are R20's.
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +243,11 @@ share of the pitch, no diagonal coupling) and for the current one:
 The specification's limits are 5% for capacitance and 10% for resistance on
 every layer, so the current table passes at both corners. Those shares were
 measured on the same database that the check extracts. The table also passes
-on another routing, R18's final database (``make signoff`` of commit f617ebd
-from a clean checkout, 69,942 routed signal nets, 2,633 clock nets left
-out), which the flow built with it:
+on another routing, R20's final database (``make signoff`` of commit c6ef8b4
+from a clean checkout, the release run, 69,954 routed signal nets, 2,633
+clock nets left out), which the flow built with it:
 
-.. list-table:: Layer RC table against extraction on the final database of R18
+.. list-table:: Layer RC table against extraction on the final database of R20
    :header-rows: 1
 
    * - Layer
@@ -251,11 +255,11 @@ out), which the flow built with it:
      - Fast C
      - R, both corners
    * - met1
-     - +2.7%
-     - -0.2%
+     - +2.6%
+     - -0.3%
      - -2.7%
    * - met2
-     - +3.8%
+     - +3.7%
      - +0.4%
      - -1.8%
    * - met3
@@ -264,14 +268,14 @@ out), which the flow built with it:
      - -1.1%
    * - met4
      - -1.1%
-     - -2.8%
+     - -2.9%
      - -0.5%
    * - mcon, via, via2, via3
      -
      -
      - within 0.1%
 
-met2 at the slow corner, +3.8%, is the row nearest the limit (+4.0% on R8). Note also that
+met2 at the slow corner, +3.7%, is the row nearest the limit (+3.8% on R18, +4.0% on R8). Note also that
 the via rows agree because the table and the extraction take the same
 resistance per cut. They show that the values are carried through, and they do
 not check the values themselves.
@@ -331,37 +335,40 @@ sign-off, the margin check with sign-off's slow parasitics.
    * - ``make check_cells`` (``scripts/check_cells.tcl``)
      - no dont-use cell in the routed netlist, only clock-list cells on the
        clock networks, only hold-list cells among the hold buffers
-     - pass in R1, R8 and R18
+     - pass in R1, R8, R18 and R20
    * - ``make check_rc`` (``scripts/check_rc.tcl``)
      - each layer's table value within 5% of extracted capacitance and 10% of
        extracted resistance over the routed signal nets, at both corners
      - fail in R1 and in rc-81ae84d with earlier tables; with the current one
-       pass on R3's routed database and on the final databases of R8 and
-       R18, as given above
+       pass on R3's routed database and on the final databases of R8, R18
+       and R20, as given above
    * - ``make check_margins`` (``scripts/check_margins.tcl``)
      - at each stage the 100 worst endpoints' slack after its margin at most
        0.2 ns above their extracted sign-off slack, in either mode
-     - fail in R18 with the released margins: at placement 2 of 100
-       endpoints over, worst excess 0.342 ns; at the tree 1, 0.254 ns; global
-       route passes, -0.131 ns. R8, with the earlier margins, failed with 10
-       and 7. R1, with the earlier table and tree, passed
+     - fail in R20 with the released margins: at placement 2 of 100
+       endpoints over, worst excess 0.356 ns; at the tree 1, 0.258 ns; global
+       route passes, -0.163 ns (R18: 0.342, 0.254 and -0.131 ns). R8, with
+       the earlier margins, failed with 10 and 7. R1, with the earlier table
+       and tree, passed
 
-In R18 the cell-list check read 188 cell types in the routed netlist. The
+In R20 the cell-list check read 188 cell types in the routed netlist. The
 ``core_clk`` network holds 1005 ``clkbuf_16``, 617 ``clkbuf_8``, 502
 ``clkinv_16`` and 498 ``sdlclkp_4`` cells for 8102 sinks, the ``hclk``
-network 9 ``clkbuf_16`` for 101 sinks, and hold repair inserted 53
-``dlygate4sd3_1``. The margin check lines of R18 read as follows.
+network 9 ``clkbuf_16`` for 101 sinks, and hold repair inserted 60
+``dlygate4sd3_1`` (53 in R18, whose final ECO rounds were lost). The margin
+check lines of R20 read as follows.
 
 .. code-block:: text
 
-   margins: place  largest excess 0.342 ns (limit 0.2) at u_intake.media_sequence[21]$_DFFE_PP_/D: 2.832 ns at the stage, 1.590 ns extracted
-   margins: cts    largest excess 0.254 ns (limit 0.2) at u_regs.ind_rdata[20]$_DFFE_PN0P_/D: 2.511 ns at the stage, 1.707 ns extracted
-   margins: grt    largest excess -0.131 ns (limit 0.2) at u_intake.media_sequence[21]$_DFFE_PP_/D: 1.559 ns at the stage, 1.590 ns extracted
+   margins: place  largest excess 0.356 ns (limit 0.2) at u_intake.media_sequence[17]$_DFFE_PP_/D: 2.839 ns at the stage, 1.584 ns extracted
+   margins: cts    largest excess 0.258 ns (limit 0.2) at u_regs.ind_rdata[20]$_DFFE_PN0P_/D: 2.511 ns at the stage, 1.704 ns extracted
+   margins: grt    largest excess -0.163 ns (limit 0.2) at u_intake.media_sequence[21]$_DFFE_PP_/D: 1.559 ns at the stage, 1.622 ns extracted
 
-R18 is the first clean run with the released margins (0.90 and 0.55 ns,
-refitted to R8 in commit af6c6d5). Its placement and tree stages still read
+R18 was the first clean run with the released margins (0.90 and 0.55 ns,
+refitted to R8 in commit af6c6d5), and R20, the release run, repeats its
+stages up to the detailed route. Their placement and tree stages still read
 a few endpoints too optimistically. On R15's products, whose stages up to
-the detailed route R18 repeats, the worst of them (a path of 21 cells in
+the detailed route R18 and R20 repeat, the worst of them (a path of 21 cells in
 the hub, ``u_intake.record_sequence[2]`` to ``u_intake.media_sequence[17]``)
 takes 9.16 ns at the tree stage and 10.15 ns extracted, with the clock
 arrivals of both ends within 0.06 ns. Nearly every cell is slower extracted
