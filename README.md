@@ -12,11 +12,15 @@ clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 **Release 1.0** is tag `v1.0`. Its design and flow files are those of
 commit c6ef8b4, and run R20, `make signoff` of c6ef8b4 on a clean clone
 with an empty build folder (runs/2026-12-25-final-round-wires.rst), gives
-`SIGNOFF PASS` with all 28 checks passing: setup +0.632 ns at ss and hold
-+0.062 ns at ff (extracted, both modes, every corner), no slew, capacitance
-or fanout pin over its limit at any corner, no antenna net, no router
-marker, drc and lvs clean, clocks, IR drop and power within their limits.
-The commits after c6ef8b4 change records and documents only. Of the
+`SIGNOFF PASS`: 28 checks pass and six have nothing to judge there (lock,
+which finds no lock folder beside a clone outside the project, frozen,
+rebuilt, levels, faults and record; `signoff lock` passes in the
+project's checkout of the release).
+Setup is +0.632 ns at ss and hold +0.062 ns at ff (extracted, both
+modes, every corner); no slew, capacitance or fanout pin is over its limit
+at any corner, no net breaks an antenna rule, the router leaves no marker,
+drc and lvs are clean, and clocks, IR drop and power are within their
+limits. The commits after c6ef8b4 change records and documents only. Of the
 project's own scripts, xcheck, scan_test, check_cells, check_clock (3.084 ns
 insertion, 0.421 ns skew), check_rc and the mutant proof pass; the stage
 margin check fails at placement and at the tree by 0.156 and 0.058 ns over
