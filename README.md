@@ -13,9 +13,8 @@ clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 commit c6ef8b4, and run R20, `make signoff` of c6ef8b4 on a clean clone
 with an empty build folder (runs/2026-12-25-final-round-wires.rst), gives
 `SIGNOFF PASS`: 28 checks pass and six have nothing to judge there (lock,
-which finds no lock folder beside a clone outside the project, frozen,
-rebuilt, levels, faults and record; `signoff lock` passes in the
-project's checkout of the release).
+not compared in that clone, frozen, rebuilt, levels, faults and record;
+`signoff lock` passes in the project's checkout of the release).
 Setup is +0.632 ns at ss and hold +0.062 ns at ff (extracted, both
 modes, every corner); no slew, capacitance or fanout pin is over its limit
 at any corner, no net breaks an antenna rule, the router leaves no marker,
