@@ -196,3 +196,17 @@ the stage margin check, whose cause and three attempts stand in
 ``signoff/pending`` and the README; its figures moved by at most 0.014 ns
 from R18's, since the stages it compares are R18's and only the final
 rounds' repairs changed the extracted slacks.
+
+Views of R20
+------------
+
+After R20's ``make signoff`` had ended, ``make views RUN_NAME=R20``, ``make
+port_timing`` and ``make integration_tables RUN_NAME=R20`` ran in R20's
+checkout on its final database, with ``runs/signoff.csv`` (which
+``--record`` rewrites) checked out again first, so that the views name
+commit c6ef8b4 without a change. Each view names run R20 and commit
+c6ef8b4. The port timing passes at all three corners, 460 figures each
+within 0.010 ns at ss, 0.005 ns at tt and 0.006 ns at ff of the block's own
+timing on sign-off's parasitics. The three SPEF views equal sign-off's
+parasitics from their name maps on (``cmp``). The integration notes' tables
+are R20's.
