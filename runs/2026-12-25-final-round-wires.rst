@@ -210,3 +210,18 @@ within 0.010 ns at ss, 0.005 ns at tt and 0.006 ns at ff of the block's own
 timing on sign-off's parasitics. The three SPEF views equal sign-off's
 parasitics from their name maps on (``cmp``). The integration notes' tables
 are R20's.
+
+Release bars on R20
+-------------------
+
+``signoff run signoff/acr_bank.toml --release -j 8`` in R20's checkout, on
+R20's products (its own output folder, 20:18 to 20:46):
+
+.. code-block:: text
+
+   SIGNOFF PASS acr_bank: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures equal R20's sign-off. Its ``record`` item read the checkout's
+``runs/signoff.csv`` as committed at c6ef8b4, R18's record, since R20's own
+record was committed after. ``lock`` had nothing to compare with in that
+clone; ``signoff lock`` in the project's checkout passes.
