@@ -225,3 +225,6 @@ Its figures equal R20's sign-off. Its ``record`` item read the checkout's
 ``runs/signoff.csv`` as committed at c6ef8b4, R18's record, since R20's own
 record was committed after. ``lock`` had nothing to compare with in that
 clone; ``signoff lock`` in the project's checkout passes.
+
+CI22, ``.ci/run`` on a clean clone of cba4c81 (R20's records and documents
+in place) with an empty HOME, passed in 1,219 s beside R20r.

@@ -170,3 +170,4 @@ CI20,9eef558,".ci/run on a clean clone with an empty HOME, beside R19 and trials
 CI21,c6ef8b4,".ci/run on a clean clone with an empty HOME, at nice 10 beside R20: passed in 1,072 s",,,,,,,,2026-12-25-final-round-wires.rst
 R20,c6ef8b4,"make signoff on a clean clone, 17:33 to 20:03 (150 min): SIGNOFF PASS, 28 pass; detailed route equal to R18's; first ECO round as R18's; three final rounds routed clean (antenna 11, 1, 1 then 0 and 0); no slew pin at any corner; antenna none; port skew 0.159 ns; IR VPWR 0.33% / VGND 0.13%; power 163.0 mW; xcheck, scan_test, check_cells, check_clock (3.084 ns / 0.421 ns), check_rc, mutant proof pass; check_margins fails (placement 2, 0.356 ns; tree 1, 0.258 ns)","57,046 synthesized, 54,997 at sign-off",+0.632,,+0.062,,0,49.9,2026-12-25-final-round-wires.rst
 R20r,c6ef8b4,"signoff run --release -j 8 on R20's products in R20's clone, 20:18 to 20:46: SIGNOFF PASS, 29 pass; not applicable: lock, frozen, rebuilt, levels, faults",,+0.632,,+0.062,,0,49.9,2026-12-25-final-round-wires.rst
+CI22,cba4c81,".ci/run on a clean clone with an empty HOME, at nice 10 beside R20r: passed in 1,219 s",,,,,,,,2026-12-25-final-round-wires.rst

@@ -66,7 +66,7 @@ of c6ef8b4 (runs/2026-12-25-final-round-wires.rst).
 | Bench, gate-level simulation | all pass | pass | R20 (sign-off) |
 | Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R20 (sign-off) |
 | Coverage | 90% lines and branches | pass (99.9% lines, 99.2% branches) | R20 (sign-off) |
-| CI time | about 20 minutes | 17 min 52 s on a clean clone of c6ef8b4 beside R20 (CI21) | CI21 |
+| CI time | about 20 minutes | 17 min 52 s on a clean clone of c6ef8b4 beside R20 (CI21); 20 min 19 s on cba4c81 beside the release bars run (CI22) | CI21, CI22 |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
