@@ -171,3 +171,7 @@ CI21,c6ef8b4,".ci/run on a clean clone with an empty HOME, at nice 10 beside R20
 R20,c6ef8b4,"make signoff on a clean clone, 17:33 to 20:03 (150 min): SIGNOFF PASS, 28 pass; detailed route equal to R18's; first ECO round as R18's; three final rounds routed clean (antenna 11, 1, 1 then 0 and 0); no slew pin at any corner; antenna none; port skew 0.159 ns; IR VPWR 0.33% / VGND 0.13%; power 163.0 mW; xcheck, scan_test, check_cells, check_clock (3.084 ns / 0.421 ns), check_rc, mutant proof pass; check_margins fails (placement 2, 0.356 ns; tree 1, 0.258 ns)","57,046 synthesized, 54,997 at sign-off",+0.632,,+0.062,,0,49.9,2026-12-25-final-round-wires.rst
 R20r,c6ef8b4,"signoff run --release -j 8 on R20's products in R20's clone, 20:18 to 20:46: SIGNOFF PASS, 29 pass; not applicable: lock, frozen, rebuilt, levels, faults",,+0.632,,+0.062,,0,49.9,2026-12-25-final-round-wires.rst
 CI22,cba4c81,".ci/run on a clean clone with an empty HOME, at nice 10 beside R20r: passed in 1,219 s",,,,,,,,2026-12-25-final-round-wires.rst
+T57,R20's databases,"trace of the margin check's three worst endpoints at placement, tree, global route and extraction (data path 8.995/9.154/10.267/10.091 ns for u_intake.media_sequence[17]); per-net wire capacitance, placement estimate against sign-off's slow SPEF on the final database: 1.014 over 69,954 signal nets, 1.106 for nets of 20 fF or more in the hub, 0.984 elsewhere, 0.58 to 1.16 by 400 x 300 um tile",,,,,,,,2026-12-25-stage-margins.rst
+R21,85a2f13,"make signoff on a clean clone, 21:31 to 00:18 (167 min): SIGNOFF PASS, 28 pass; every database from synthesis to the final one equal to R20's (SHA-1); xcheck, scan_test, check_cells, check_clock (3.084 ns / 0.421 ns), check_rc, check_margins (0.106 / 0.108 / -0.163 ns excess) and mutant proof pass","57,046 synthesized, 54,997 at sign-off",+0.632,,+0.062,,0,49.9,2026-12-25-stage-margins.rst
+CI23,85a2f13,".ci/run on a clean clone with an empty HOME, at nice 10 beside R21: passed in 1,314 s",,,,,,,,2026-12-25-stage-margins.rst
+R21r,85a2f13,"signoff run --release -j 8 on R21's products in R21's clone, 00:23 to 00:50: SIGNOFF PASS, 29 pass; not applicable: lock, frozen, rebuilt, levels, faults; figures equal R20r's",,+0.632,,+0.062,,0,49.9,2026-12-25-stage-margins.rst
