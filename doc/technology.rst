@@ -10,11 +10,15 @@ DRC, LVS and extraction apply to the kit unchanged. ``acr_bank`` is the first
 block built with this set-up, and the next block reuses it as released here.
 
 You keep four tables and two scripts in the repository and rebuild everything
-else from them. Release 1.0 of the block (tag ``v1.0``) was built with these
-files as they stand at commit c6ef8b4: run R20, ``make signoff`` on a clean
+else from them. Release 1.1 of the block (tag ``v1.1``) was built with these
+files as they stand at commit 85a2f13: run R21, ``make signoff`` on a clean
 checkout with an empty build folder, wrote ``build/kit/`` from them, built
-the block to its final database and passed sign-off, and the correlation
-figures below are R20's.
+the block to its final database, passed sign-off and passed every check
+below. Release 1.0 (tag ``v1.0``, commit c6ef8b4, run R20) differs only in
+the stage margins (0.90 and 0.55 ns, under which the margin check failed).
+R21's databases from placement to the final one are the same byte for byte
+as R20's, so the correlation figures below, measured on R20, are R21's
+too; R21's check lines equal R20's except the margin check's.
 
 .. list-table::
    :header-rows: 1
@@ -244,10 +248,12 @@ The specification's limits are 5% for capacitance and 10% for resistance on
 every layer, so the current table passes at both corners. Those shares were
 measured on the same database that the check extracts. The table also passes
 on another routing, R20's final database (``make signoff`` of commit c6ef8b4
-from a clean checkout, the release run, 69,954 routed signal nets, 2,633
-clock nets left out), which the flow built with it:
+from a clean checkout, the run of release 1.0, 69,954 routed signal nets, 2,633
+clock nets left out), which the flow built with it. R21's final database,
+of release 1.1, is the same, and its ``make check_rc`` printed the same
+lines:
 
-.. list-table:: Layer RC table against extraction on the final database of R20
+.. list-table:: Layer RC table against extraction on the final database of R20 (and R21)
    :header-rows: 1
 
    * - Layer
@@ -294,26 +300,35 @@ the extracted timing of the routed block.
      - Margin (ns)
      - Reason
    * - placement
-     - 0.90
+     - 1.15
      - ideal clocks hide skew and clock variation on the 1 to 3 mm trunk, and
-       Steiner wires miss the detours around ten macros; on R8 the stage read
-       up to 1.041 ns above extracted slack (a multiplier product register)
+       the placement estimate misses the coupling and detours of the hub's
+       wires; on R15, R18 and R20 the stage read up to 1.309 ns above
+       extracted slack (``u_intake.media_sequence[17]``, a path of 21 cells
+       in the hub)
    * - clock tree
-     - 0.55
-     - clocks are propagated, but wires are still estimates and hold repair has
-       yet to load the setup paths; on R8 the stage read up to 0.679 ns above
-       extracted slack (``scan_out[6]``, a clock-to-output path)
+     - 0.70
+     - clocks are propagated, but wires are still placement estimates, read
+       low in the hub as at placement; on R15, R18 and R20 the stage read up
+       to 0.830 ns above extracted slack (``u_regs.ind_rdata[20]``)
    * - global route
      - 0.10
      - the routed topology is known, and only the layer RC against extraction
        and the detailed detours remain; on R8 the stage's own slack, before
        the margin, was at least 0.037 ns below extracted slack at each of the
-       100 endpoints
+       100 endpoints, and on R20 at least 0.062 ns
 
-The placement and tree margins were refitted in commit af6c6d5 to R8's margin
-check: each is the largest excess that R8's stage showed over extracted slack,
-less the check's 0.2 ns window, with about 0.06 ns to spare (0.45 and 0.25 ns before). A larger
-margin makes the stage repair harder; it does not move the check's window.
+The placement and tree margins were set in commit 85a2f13 from the margin
+check's data of R15, R18 and R20, whose stages up to the detailed route are
+the same: each is the largest excess that those stages showed over
+extracted slack, less the check's 0.2 ns window, with 0.04 and 0.07 ns to
+spare. Before, they were 0.90 and 0.55 ns (refitted to R8 in commit
+af6c6d5) and 0.45 and 0.25 ns. A larger margin makes its stage's
+repair harder (the tree's and the global route's; placement only reports); it does not move the check's window. On this
+block the larger tree margin changed nothing: R21's tree stage is the same
+as R20's byte for byte, and in both the worst endpoint after the repair,
+leaving out the scan-enable pins (timed from a free ``scan_en`` in the
+flow, held constant by sign-off), is at +1.075 ns.
 
 The placement stage reports its worst slack after the margin. The tree and
 global-route stages repair setup to it. Each of the three stages keeps its
@@ -335,47 +350,55 @@ sign-off, the margin check with sign-off's slow parasitics.
    * - ``make check_cells`` (``scripts/check_cells.tcl``)
      - no dont-use cell in the routed netlist, only clock-list cells on the
        clock networks, only hold-list cells among the hold buffers
-     - pass in R1, R8, R18 and R20
+     - pass in R1, R8, R18, R20 and R21
    * - ``make check_rc`` (``scripts/check_rc.tcl``)
      - each layer's table value within 5% of extracted capacitance and 10% of
        extracted resistance over the routed signal nets, at both corners
      - fail in R1 and in rc-81ae84d with earlier tables; with the current one
-       pass on R3's routed database and on the final databases of R8, R18
-       and R20, as given above
+       pass on R3's routed database and on the final databases of R8, R18,
+       R20 and R21, as given above
    * - ``make check_margins`` (``scripts/check_margins.tcl``)
      - at each stage the 100 worst endpoints' slack after its margin at most
        0.2 ns above their extracted sign-off slack, in either mode
-     - fail in R20 with the released margins: at placement 2 of 100
-       endpoints over, worst excess 0.356 ns; at the tree 1, 0.258 ns; global
-       route passes, -0.163 ns (R18: 0.342, 0.254 and -0.131 ns). R8, with
-       the earlier margins, failed with 10 and 7. R1, with the earlier table
-       and tree, passed
+     - pass in R21 with the released margins: worst excess 0.106 ns at
+       placement, 0.108 ns at the tree and -0.163 ns at global route. R20
+       and R18, with 0.90 and 0.55 ns, failed at placement with 2 of 100
+       endpoints over (worst 0.356 and 0.342 ns) and at the tree with 1
+       (0.258 and 0.254 ns). R8, with 0.45 and 0.25 ns, failed with 10 and
+       7. R1, with the earlier table and tree, passed
 
-In R20 the cell-list check read 188 cell types in the routed netlist. The
+In R20 and R21 the cell-list check read 188 cell types in the routed netlist. The
 ``core_clk`` network holds 1005 ``clkbuf_16``, 617 ``clkbuf_8``, 502
 ``clkinv_16`` and 498 ``sdlclkp_4`` cells for 8102 sinks, the ``hclk``
 network 9 ``clkbuf_16`` for 101 sinks, and hold repair inserted 60
 ``dlygate4sd3_1`` (53 in R18, whose final ECO rounds were lost). The margin
-check lines of R20 read as follows.
+check lines of R21 read as follows.
 
 .. code-block:: text
 
-   margins: place  largest excess 0.356 ns (limit 0.2) at u_intake.media_sequence[17]$_DFFE_PP_/D: 2.839 ns at the stage, 1.584 ns extracted
-   margins: cts    largest excess 0.258 ns (limit 0.2) at u_regs.ind_rdata[20]$_DFFE_PN0P_/D: 2.511 ns at the stage, 1.704 ns extracted
+   margins: place  largest excess 0.106 ns (limit 0.2) at u_intake.media_sequence[17]$_DFFE_PP_/D: 2.839 ns at the stage, 1.584 ns extracted
+   margins: cts    largest excess 0.108 ns (limit 0.2) at u_regs.ind_rdata[20]$_DFFE_PN0P_/D: 2.511 ns at the stage, 1.704 ns extracted
    margins: grt    largest excess -0.163 ns (limit 0.2) at u_intake.media_sequence[21]$_DFFE_PP_/D: 1.559 ns at the stage, 1.622 ns extracted
 
-R18 was the first clean run with the released margins (0.90 and 0.55 ns,
-refitted to R8 in commit af6c6d5), and R20, the release run, repeats its
-stages up to the detailed route. Their placement and tree stages still read
-a few endpoints too optimistically. On R15's products, whose stages up to
-the detailed route R18 and R20 repeat, the worst of them (a path of 21 cells in
-the hub, ``u_intake.record_sequence[2]`` to ``u_intake.media_sequence[17]``)
-takes 9.16 ns at the tree stage and 10.15 ns extracted, with the clock
-arrivals of both ends within 0.06 ns. Nearly every cell is slower extracted
-because the long nets' loads are larger extracted (``place26887`` drives
-0.12 pF at the tree stage and 0.16 pF extracted), so the estimates miss the
-detours that the hub's routes take. A margin large enough for those endpoints would make every placement
-repair harder, and the margins were not refitted again. R8 ran with the
+Why the early stages need so much margin was measured in trial T57 on R20's
+databases (runs/2026-12-25-stage-margins.rst). On the worst paths the data
+path grows by about 1 ns from the tree stage's placement estimate to the
+global route's estimate, which reads within 0.3 ns of extraction. Over all
+69,954 signal nets of the final database, extracted wire capacitance is
+1.014 times the placement estimate, and within 0.94 to 1.06 times in every
+band of net size, so the table is right on average. By place it is not: nets
+of 20 fF or more whose south-west pin lies in the hub (x under 1,200 um, y
+300 to 900 um) extract 1.106 times their estimate, and those elsewhere
+0.984 times, with tiles of 400 x 300 um from 0.58 to 1.16. The nets of the
+worst path extract 1.09 to 1.68 times their estimate. The placement estimate
+has one value per direction for the whole block, so a factor large enough
+for the hub would make the nets at the edges 20 to 70% pessimistic and drive
+the repairs of the whole block by the hub's error; the margins carry it
+instead.
+
+The margins were set from the stage data of R15, R18 and R20, and R21
+repeats those stages, so R21's pass confirms the fit on this block and is
+not a prediction made before the run. R8 ran with the
 earlier margins (0.45 and 0.25 ns) and failed at placement with 10
 endpoints (worst 0.591 ns) and at the tree with 7 (0.429 ns). In R1, with
 the earlier table and tree, the check passed (worst excess 0.052 ns at
@@ -395,4 +418,5 @@ normally stays as it is. ``layer_rc.tsv`` keeps its method, and the shares are
 measured again with ``scripts/rc_context.py`` on the new block's first routed
 database. ``margins.tsv`` starts
 from these values and is correlated with the margin check on the first run that
-reaches sign-off. Every change to a table names the run its figures come from.
+reaches sign-off; that run is the margins' first test on a layout they were
+not set from. A block without a hub as dense as this one's may need less. Every change to a table names the run its figures come from.
