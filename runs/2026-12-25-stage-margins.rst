@@ -154,7 +154,9 @@ mutant proof, and check_margins:
 ``runs/signoff.csv``, as R21's ``--record`` wrote it, is the same as R20's.
 
 CI23, ``.ci/run`` on a clean clone of 85a2f13 with an empty HOME, at nice
-10 beside R21, passed in 1,314 s.
+10 beside R21, passed in 1,314 s. CI24, the same on a clean clone of
+2c5b820 (R21's records and documents in place, ``signoff/pending`` empty)
+on an idle machine, passed in 1,259 s.
 
 Views, port timing and tables of R21
 ------------------------------------

@@ -175,3 +175,4 @@ T57,R20's databases,"trace of the margin check's three worst endpoints at placem
 R21,85a2f13,"make signoff on a clean clone, 21:31 to 00:18 (167 min): SIGNOFF PASS, 28 pass; every database from synthesis to the final one equal to R20's (SHA-1); xcheck, scan_test, check_cells, check_clock (3.084 ns / 0.421 ns), check_rc, check_margins (0.106 / 0.108 / -0.163 ns excess) and mutant proof pass","57,046 synthesized, 54,997 at sign-off",+0.632,,+0.062,,0,49.9,2026-12-25-stage-margins.rst
 CI23,85a2f13,".ci/run on a clean clone with an empty HOME, at nice 10 beside R21: passed in 1,314 s",,,,,,,,2026-12-25-stage-margins.rst
 R21r,85a2f13,"signoff run --release -j 8 on R21's products in R21's clone, 00:23 to 00:50: SIGNOFF PASS, 29 pass; not applicable: lock, frozen, rebuilt, levels, faults; figures equal R20r's",,+0.632,,+0.062,,0,49.9,2026-12-25-stage-margins.rst
+CI24,2c5b820,".ci/run on a clean clone with an empty HOME, on an idle machine: passed in 1,259 s",,,,,,,,2026-12-25-stage-margins.rst

@@ -73,7 +73,7 @@ same except the stage margins.
 | Bench, gate-level simulation | all pass | pass | R21 (sign-off) |
 | Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R21 (sign-off) |
 | Coverage | 90% lines and branches | pass (99.9% lines, 99.2% branches) | R21 (sign-off) |
-| CI time | about 20 minutes | 17 min 52 s on a clean clone of c6ef8b4 beside R20 (CI21); 21 min 54 s on a clean clone of 85a2f13 beside R21 (CI23) | CI21, CI23 |
+| CI time | about 20 minutes | 17 min 52 s on a clean clone of c6ef8b4 beside R20 (CI21); 21 min 54 s on a clean clone of 85a2f13 beside R21 (CI23); 20 min 59 s on 2c5b820 (CI24) | CI21, CI23, CI24 |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
