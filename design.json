@@ -64,7 +64,8 @@
       "+test=ahb_reset",
       "+test=indirect",
       "+test=errors",
-      "+test=bridge_reset"
+      "+test=bridge_reset",
+      "+test=forget"
     ]
   },
   "spec": "doc/specification.rst",

@@ -356,8 +356,10 @@ register after the macro's own read register. The state words enter it
 unchanged. The sums words are decayed (``S - asr(S, k)``) on their way into
 it, because the wire from it to the job takes most of a cycle. Each sums word
 has its own copy of the forget shift, and its second register stands beside
-its macro, so that the decay is done there. The candidate macros in ring 1
-take no second register.
+its macro, so that the decay is done there. The copies take ``FORGET`` in the
+phase-3 cycle that starts the channel and hold it until the second half is
+decayed, so all five sums of a channel use one ``k``. The candidate macros in
+ring 1 take no second register.
 
 .. list-table::
    :header-rows: 1

@@ -1283,9 +1283,66 @@ def channel_table_forwards(case):
     # check that no window was held, which would have moved every later flip
     case.ar(OVERRUNS)
 
+
+# forget
+def gen_forget(root):
+    case = Case("forget")
+    rng = random.Random(1111)
+    length = case.length
+    classes = [4100, 3900, 4300, 3700, 0, 0, 0, 0]
+    channels = {}
+    sources = []
+    for channel in range(0, 256, 2):
+        klass = (channel >> 1) % 4
+        channels[channel] = 1 | (klass << 1)
+        source = Source(rng, channel, classes[klass], rng.getrandbits(32), rng.getrandbits(16),
+                        ppm=rng.uniform(-40, 40), pdv=8)
+        source.next_time = rng.uniform(0, source.ticks)
+        sources.append(source)
+    case.comment("even channels seed on window 1 and are accepted on windows 2 and 3 with FORGET = 3;")
+    case.comment("FORGET is written 1 and 3 in turn, back to back, through the sweep of window 3, so that")
+    case.comment("writes land at every cycle of some channel's sweep read; each update must match the model")
+    case.comment("with k = 3 or with k = 1 for all five sums")
+    case.setup(classes, channels, forget=3)
+    case.run()
+
+    windows = 3
+    for window in stream_windows(case, sources, 1, windows):
+        if window < windows:
+            case.flip()
+            continue
+        alternative = copy.deepcopy(case.bank)
+        alternative.forget = 1
+        first = case.bank.flip(length)
+        second = alternative.flip(length)
+        assert len(first) == len(second) == len(sources)
+        differ = 0
+        for one, other in zip(first, second):
+            if one != other:
+                case.event("UPDX", "%018x" % one, "%018x" % other)
+                differ += 1
+            else:
+                case.lines.append("UPD %018x" % one)
+        case.updates += len(first)
+        assert differ > len(sources) // 2, differ
+        outcomes = set(case.bank.outcomes[s.channel] for s in sources)
+        assert outcomes == {"ACCEPTED"}, outcomes
+        print("gen_cases: forget: %d of %d updates differ between k = 3 and k = 1" % (differ, len(first)))
+
+    # write FORGET from just after the flip to near the end of the sweep (a write takes 16 to 17 cycles),
+    # then stop the timer before window 4 closes, since the channels' states now depend on the k each took
+    case.wait(windows * length + 8)
+    for write in range(700):
+        case.aw(FORGET, 1 if write % 2 == 0 else 3, apply=False)
+    case.stop(windows * length + 13000)
+    case.wait(windows * length + 15000)
+    case.ar(STATUS, 0x4)
+    case.lines.append("END")
+    case.write(root)
+
 if __name__ == "__main__":
     root = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
         os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     for generate in (gen_workload, gen_track, gen_outlier, gen_backpressure, gen_bypass, gen_core_reset,
-                     gen_ahb_reset, gen_indirect, gen_errors, gen_bridge_reset):
+                     gen_ahb_reset, gen_indirect, gen_errors, gen_bridge_reset, gen_forget):
         generate(root)

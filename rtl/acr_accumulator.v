@@ -142,6 +142,8 @@ module acr_accumulator (
   // Copy the forgetting shift beside each word's decay, one copy for each sums macro
   // The register bank sits across the hub, and one copy fanned out through 3.7 ns of buffers
   // to the decay muxes of all three words. The copies are kept apart in synthesis.
+  // A channel's two halves are decayed in successive cycles, so the copies hold from the
+  // start of its read to the decay of its second half: the channel takes one k whole.
   (* keep *) reg [1:0] forget_shift0;
   (* keep *) reg [1:0] forget_shift1;
   (* keep *) reg [1:0] forget_shift2;
@@ -164,7 +166,7 @@ module acr_accumulator (
       forget_shift0 <= 2'd2;
       forget_shift1 <= 2'd2;
       forget_shift2 <= 2'd2;
-    end else begin
+    end else if (!in_flight) begin
       forget_shift0 <= forget_k;
       forget_shift1 <= forget_k;
       forget_shift2 <= forget_k;
