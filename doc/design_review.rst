@@ -69,8 +69,8 @@ their ``+test`` plusarg.
    * - 8
      - An ``hresetn`` pulse paired an old acknowledge with the next request.
      - serious
-     - The core abandons an unacknowledged access when it sees the hclk domain
-       in reset, and the hclk side raises a request only while its
+     - Once the core has seen the link low it starts no access and raises no
+       acknowledge, and the hclk side raises a request only while its
        synchronised acknowledge is low.
      - ``ahb_reset``
    * - 9

@@ -75,7 +75,7 @@ boundary. All ports are driven by ``sky130_fd_sc_hd__buf_4`` and loaded with
      - 1
      -
      - north
-     - 50 MHz AHB clock
+     - AHB clock, up to 50 MHz; may stop while no transfer is in progress
    * - ``hresetn``
      - in
      - 1
@@ -127,7 +127,10 @@ Record interface
 A record is taken at a rising edge of ``core_clk`` where ``rec_valid`` and
 ``rec_ready`` are both high. ``rec_ready`` is high for one cycle in every four
 once initialisation has ended, and low during a core reset and the 512
-initialisation cycles after it. It does not depend on ``rec_valid``, and the
+initialisation cycles after it. It is first high in the cycle that begins 516
+``core_clk`` cycles after the first ``core_clk`` edge at which ``core_rst_n``
+is high (514 with ``test_mode`` high), or a cycle later when the reset
+synchroniser resolves late. It does not depend on ``rec_valid``, and the
 block never refuses or delays a record for any other reason, so the sustained
 rate is exactly one record every 4 cycles (19.44 M records/s). The source must
 hold ``rec_data`` while ``rec_valid`` is high and the record has not been taken.
@@ -199,10 +202,12 @@ zero-wait OKAY response.
 
 A legal transfer waits for the core through the bridge. Its wait states are
 bounded by the handshake alone and never by the sweep, the update port or an
-indirect access. The handshake takes about 4 ``hclk`` cycles (request register,
-acknowledge synchroniser and response) and 7 ``core_clk`` cycles (request
-synchroniser and the core's access, from its start to the acknowledge's rise in
-5 cycles). Reads and writes take the same time.
+indirect access. With H1 the first ``hclk`` edge after C7 (*Write timing*
+below), ``hreadyout`` is high from H3, and the data phase ends at H4, or an
+edge later when the synchroniser resolves late. The first transfer after
+``hresetn`` rises waits in addition until the link is up, at most 12 ``hclk``
+cycles after the first ``hclk`` edge at which ``hresetn`` is high. Reads and
+writes take the same time.
 
 These transfers end with the two-cycle ERROR response, and change nothing:
 
@@ -302,7 +307,8 @@ Registers
      - RO, W1C
      - 0
      - [0] ready (initialisation done), [1] overrun (sticky, write 1 to clear),
-       [2] sweep running, [3] current parity
+       [2] sweep running, from the flip to the end of its sweep, [3] current
+       parity
    * - 0x01C
      - ``OVERRUNS``
      - RO
@@ -327,7 +333,8 @@ Registers
      - ``SWEEP_CYCLES``
      - RO
      - 0
-     - [15:0] cycles from the last flip to the end of its sweep, saturating
+     - [15:0] cycles from a flip to the end of its sweep, for the last sweep
+       that ended, saturating
    * - 0x030
      - ``IND_CMD``
      - WO
@@ -369,9 +376,12 @@ set wins.
 Configuration registers are read by the units as they work. A change of
 ``THRESHOLD``, ``FORGET`` or ``REACQUIRE`` during a sweep applies from some
 channel of that sweep on, and the order against the sweep is free. A change of
-``WINDOW`` applies from the next flip. Because ``x`` is scaled by ``W``, change
-``WINDOW`` only while every channel is disabled. A write to ``CHANNEL[c]``
-applies to every record whose cycle 1 follows the write. A channel that is
+``WINDOW`` applies at once while ``CONTROL.run`` is clear, and otherwise from
+the next flip. Because ``x`` is scaled by ``W``, change ``WINDOW`` only while
+every channel is disabled. A write to ``CHANNEL[c]`` applies to every record
+whose cycle 1 follows the write. The order of a ``CHANNEL`` write against that
+channel's turn in a sweep is free; the turn takes the old or the new entry
+whole. A channel that is
 disabled at its turn in the sweep has its state and sums cleared, so it seeds
 again on its first window after it is enabled.
 
@@ -427,6 +437,9 @@ Where requests meet
      - The read may return the slot before or after a record's write that is
        in flight; the order is free. Candidate slots cannot be written
        indirectly.
+   * - indirect read and the sweep on a candidate slot
+     - The read returns the slot before or after the sweep empties it; the
+       order is free. An emptied slot reads 0.
    * - indirect access and the sweep on sums or state
      - The engine waits while the channel is held by the accumulator or the
        estimator, between their read and the write-back. Neither side's write
@@ -439,16 +452,18 @@ Where requests meet
        ``OVERRUNS`` counts once. The window is longer by the wait, and the
        estimator moves the sums by its actual length.
    * - full update FIFO
-     - The sweep waits before the push. Records, AHB transfers and indirect
-       accesses go on; an indirect access on a held channel waits with the
-       sweep.
+     - The sweep waits before the push. The channel whose update waits stays
+       held until its push. Records, AHB transfers and indirect accesses go on;
+       an indirect access on a held channel waits with the sweep.
    * - core reset in mid-transfer
      - Records and updates in flight are lost, and the update handshake drops.
        An AHB transfer waiting on the core ends with ERROR.
    * - ``hresetn`` in mid-transfer
-     - The transfer ends with the AHB reset. The core either performed the
-       access before it saw the reset, or abandons it; it never performs it
-       later or with changed address or data.
+     - The transfer ends with the AHB reset. The core performs every access
+       that it started (edge C2) before it saw the link low, and abandons one
+       that it had not started. Once it has seen the link low it starts no
+       access and raises no acknowledge, and it never changes an access's
+       address or data.
    * - access in the first cycle after a reset
      - After ``hresetn`` rises, a transfer in the first ``hclk`` cycle is taken.
        After ``core_rst_n`` rises, the first record is taken in the first

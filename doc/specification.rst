@@ -164,7 +164,8 @@ State words
        and ignored on read
    * - 2
      - 15:0
-     - phase fraction ``pf`` (16 fraction bits); bits 31:16 are zero
+     - phase fraction ``pf`` (16 fraction bits); bits 31:16 are written zero
+       and ignored on read
    * - 3
      - 31:16
      - last innovation ``e``, saturated to 16 bits
@@ -178,7 +179,7 @@ State words
      - 3:0
      - consecutive rejections ``rc``
 
-Other bits of word 3 are zero.
+Other bits of word 3 are written zero and ignored on read.
 
 Sums words
 ~~~~~~~~~~
@@ -324,9 +325,11 @@ Window close and sweep
 The window timer counts ``core_clk`` cycles while ``CONTROL.run`` is set. A
 window lasts ``L = 2^W`` cycles, with ``W`` from ``WINDOW`` (14 to 24). When the
 count reaches ``L-1`` the parity flips at the next edge, unless a sweep is still
-running. In that case the count holds at ``L-1`` until the sweep ends, the
-overrun bit is set and ``OVERRUNS`` counts once. The window unit also counts the
-actual length of each window, holds included.
+running. In that case the count holds at ``L-1`` until the sweep ends, and the
+overrun bit is set and ``OVERRUNS`` counts once, at the edge after the one at
+which the flip would have come; a clear during the rest of the hold leaves the
+bit clear. The window unit also counts the actual length of each window, holds
+included.
 
 The end of the window is registered in the cycle in which the count steps to
 ``L-1``. The flip enables registers across the whole core, so it is formed from
@@ -399,8 +402,9 @@ the window being closed) in x units, ``actual cycles >> (W-4)``, saturated at
 after a core reset. It moves the fitted line and the sums from the previous
 window's origin to the closing window's origin. ``W`` is taken at each flip, so
 ``x`` and ``dx`` use the ``W`` of the window being closed. Clearing
-``CONTROL.run`` stops the timer and restarts the window at count 0; a window
-cut short that way does not change ``dx``.
+``CONTROL.run`` stops the timer, and the window is at count 0 from the cycle
+after C5 of that write; a record taken in cycle C5 takes ``x`` from the count
+that the window had. A window cut short that way does not change ``dx``.
 
 Estimator
 ~~~~~~~~~
@@ -558,9 +562,11 @@ AHB reset
 ``hresetn`` resets the hclk domain directly, because AHB releases it in step
 with ``hclk``; its release is timed against ``hclk``. A transfer in the first
 cycle after ``hresetn`` rises is taken. Only the copy sent to the core passes
-a synchroniser. The core is not reset: records, sweeps and updates go on. An
-access that the core had not yet performed when it sees the hclk domain in
-reset is abandoned; one that it had performed stays performed.
+a synchroniser. The core is not reset: records, sweeps and updates go on. The
+core performs every access that it started (edge C2 in *Bosunchair-ACR
+interface*, section *Write timing*) before it saw the link low, and abandons
+one that it had not started. Once it has seen the link low it starts no access
+and raises no acknowledge, and it never changes an access's address or data.
 
 Bridge
 ~~~~~~
@@ -610,18 +616,20 @@ again only after the core has reported, through the opposite synchroniser, that
 it has seen the link low. A request is raised only while the link is up and has
 been seen up by the core. Without this, an ``hresetn`` pulse shorter than the
 synchroniser's latency could leave the acknowledge synchroniser reading low
-while the core still holds an old acknowledge. A dropped link makes the core
-abandon an access it has not acknowledged. Until the link is up, the AHB slave
-takes a transfer as if the core were ready, and the bridge answers ERROR once
-it sees the core down. The hclk side's address, write data
-and direction registers and the core's read data register have no reset and are
-loaded only in the cycle that raises the request or the acknowledge, so they
-are stable for as long as the other side may sample them, whatever reset
+while the core still holds an old acknowledge. The core performs every access
+that it started (edge C2) before it saw the link low, and abandons one that it
+had not started. Once it has seen the link low it starts no access and raises
+no acknowledge, and it never changes an access's address or data. Until the
+link is up, the AHB slave takes a transfer as if the core were ready, and the
+bridge answers ERROR once it sees the core down. The hclk side's address, write
+data and direction registers and the core's read data register have no reset
+and are loaded only in the cycle that raises the request or the acknowledge, so
+they are stable for as long as the other side may sample them, whatever reset
 arrives meanwhile. The core's copies have no reset either. They are loaded only
 in the cycle that starts an access, and the core starts no other access until
 it has seen the synchronised request low, so the copies stay stable until the
-access has been acknowledged or abandoned. A reset of either side therefore
-cannot repeat, invent, mispair or corrupt an access.
+access has been acknowledged or its acknowledge withheld. A reset of either
+side therefore cannot repeat, invent, mispair or corrupt an access.
 
 Each crossing path runs from a holding register straight into a register of the
 other clock, with nothing but that register's load enable between them, and is
@@ -905,8 +913,9 @@ power, which is stricter than the requirement's basis by the Liberty figure.
 Clock tree and budgets
 ----------------------
 
-The ``core_clk`` tree is a buffered trunk from the south-west pin, with double
-width and spacing on met3 and met4, built from ``clkbuf_8`` and ``clkbuf_16``.
+The ``core_clk`` tree is a buffered trunk from the south-west pin, routed on
+met3 and met4 at the default width and spacing, built from ``clkbuf_8`` and
+``clkbuf_16``.
 The SRAM ``clk0`` pins hang on the register tree. Insertion delay and skew are
 measured at the slow corner over every ``core_clk`` sink, SRAM clock pins
 included. The budget is 3.5 ns and 0.6 ns.
