@@ -50,6 +50,8 @@ foreach inst [$block getInsts] {
 }
 
 # The incremental global route starts before any change
+# Its ends allow congestion, as the route stage's do, so that overflow left from the first
+# global route cannot stop a round; the round's detailed route judges what is left.
 # Nets made before it starts count as unchanged and get no guide: R4's second round left
 # 36 of its new padding nets without a guide, and the detailed router left them open.
 global_route -start_incremental
@@ -536,7 +538,7 @@ if {[file exists $unroute_file]} {
   puts "eco: wires taken off [llength $named] nets that an earlier try named"
 }
 destroy_wires $nets
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 set unguided 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
@@ -730,7 +732,7 @@ proc clear_markers {changed drc_report pass markers} {
   puts "eco: marker pass $pass: wires taken off [dict size $nets] nets at and around $markers markers"
   global_route -start_incremental
   destroy_wires $nets
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   return [route_changed $changed $::block_dir/${::output}_drc_markers$pass.rpt]
 }
 set drc_report $::block_dir/${output}_drc.rpt
@@ -789,7 +791,7 @@ if {$final} {
     global_route -start_incremental
     set diodes [place_diodes $report]
     if {![llength $diodes]} {
-      global_route -end_incremental
+      global_route -end_incremental -allow_congestion
       break
     }
     set again [dict create]
@@ -805,7 +807,7 @@ if {$final} {
         again: [join [dict keys $again] {, }]"
       destroy_wires $again
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     lassign [route_changed $diodes $::block_dir/${output}_drc_pass$pass.rpt] failed result
     if {$failed || $result > 0} {
       puts "eco: warning: antenna pass $pass did not route clean ($result); the database before it is kept"

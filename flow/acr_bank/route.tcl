@@ -95,6 +95,13 @@ report_stage global
 report_checks -path_delay max -scenes slow -fields {slew cap input_pin fanout} -format full_clock_expanded
 report_wire_length -global_route -summary
 
+# The incremental ends below allow the congestion that the first route allowed
+# Without the flag, an incremental end that finds overflow reroutes the nets of the
+# congested gcells up to 30 times and then stops the run (GRT-0232): R22's first route left
+# 5 congested gcells, each one track over, at the north face of the tracking macro, and its
+# first incremental end stopped that way about an hour later. Where no overflow is left the
+# flag changes nothing, so routes that converged are routed as before.
+
 # Annotate the global-route parasitics and repair on them
 # With global-route parasitics as the source, the resizer reroutes globally after every
 # repaired net, which ran for over 20 minutes without a progress line. The routes' parasitics
@@ -123,7 +130,7 @@ repair_timing -setup -setup_margin $::stage_margin(grt) -skip_buffer_removal
 repair_hold $::hold_margin
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 puts [format "route: repair after global route took %d s" [expr {[clock seconds] - $start}]]
 estimate_parasitics -global_routing
 
@@ -138,7 +145,7 @@ global_route -start_incremental
 repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 puts [format "route: design-rule repair on the global routes took %d s" [expr {[clock seconds] - $start}]]
 estimate_parasitics -global_routing
 
