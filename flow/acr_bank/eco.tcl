@@ -18,7 +18,8 @@ apply_kit
 set block [ord::get_db_block]
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
   -clock [lindex $::clock_layers 0]-[lindex $::clock_layers end]
-foreach {layer adjustment} {met1 0.30 met2 0.25 met3 0.05 met4 0.05} {
+# The capacity kept free on each layer, as in route.tcl
+foreach {layer adjustment} {met1 0.20 met2 0.15 met3 0.05 met4 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::conb_padding -right $::conb_padding

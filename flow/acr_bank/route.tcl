@@ -44,9 +44,13 @@ proc report_stage {stage} {
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
   -clock [lindex $::clock_layers 0]-[lindex $::clock_layers end]
 # With 0.45, 0.35, 0.10 and 0.10 the first placement with honest wire loads still overflowed
-# after 33 extra iterations near the middle-row macros' pin faces; these settings cleared it
-# in 20 at 23% usage of met1 and met2.
-set layer_adjustment {met1 0.30 met2 0.25 met3 0.05 met4 0.05}
+# after 33 extra iterations near the middle-row macros' pin faces; 0.30, 0.25, 0.05 and 0.05
+# cleared it, until the placement of commit aed52b2 left 5 congested gcells in the channel
+# north of the tracking macro (R22), each one track over, and 28 after the repairs. On the
+# same tree database 0.20 and 0.15 on met1 and met2 converged in 45 s with none left, and
+# none after the repairs, at 24% of met1 and 25% of met2 used (trial T58; 0.25 and 0.20
+# left 1, then 2). eco.tcl keeps the same values.
+set layer_adjustment {met1 0.20 met2 0.15 met3 0.05 met4 0.05}
 dict for {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
