@@ -180,10 +180,21 @@ repair_hold $::hold_margin
 # 0.5 mm) and place38126/A at 0.767 ns, and sign-off read the same two pins. A buffer
 # halfway between the driver and those loads takes each half's RC delay to about a quarter.
 # Clock nets are left to the tree; input pins of diodes follow their net.
+# The pins are those over 93% of the constraints' limit: on the diode-laden nets that no
+# resize mends, sign-off's extraction reads the slew 5 to 7% above the round's own (R25:
+# ANTENNA_108/DIODE 0.802 against 0.859 ns, ANTENNA_3026/DIODE 0.714 against 0.752 ns).
 proc slew_violators {} {
+  set channel [open $::func_sdc r]
+  set found [regexp {set_max_transition\s+(\S+)\s+\[current_design\]} [read $channel] -> limit]
+  close $channel
+  if {!$found} {
+    error "eco: no design slew limit in $::func_sdc"
+  }
+  set_max_transition [expr {0.93 * $limit}] [current_design]
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set text [utl::teeStringEnd]
+  set_max_transition $limit [current_design]
   set pins {}
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
@@ -217,21 +228,72 @@ proc nearby_diodes {net loads reach} {
   }
   return $diodes
 }
+# The database names an instance with its brackets escaped, as the netlist writes them, and
+# the timing report without: R25's last round found u_estimator.outlier_limit[16]$_DFF_PN0_/D
+# and 24 diodes on its net at 0.80 ns yet split nothing, and sign-off read 0.859 ns there.
+proc report_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+  }
+  return $inst
+}
+# Nets whose only pins over the limit are diodes move the signal loads within 20 um of
+# those diodes, or every signal load where none is that near: on R25's products four diodes
+# of one net read 0.752 ns and its gates not.
 proc split_slow_nets {master} {
   set block [ord::get_db_block]
   set loads [dict create]
+  set diode_pins [dict create]
   foreach pin [slew_violators] {
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set inst [report_inst $block [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
+      puts "eco: warning: no instance for the slew violator $pin"
       continue
     }
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
-        [[$inst getMaster] getType] eq "CORE_ANTENNACELL" || [is_clock_net [$iterm getNet]]} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [is_clock_net [$iterm getNet]]} {
+      continue
+    }
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      dict lappend diode_pins [[$iterm getNet] getName] $iterm
+      continue
+    }
+    if {![$iterm isInputSignal]} {
       continue
     }
     dict lappend loads [[$iterm getNet] getName] $iterm
+  }
+  dict for {name diodes} $diode_pins {
+    if {[dict exists $loads $name]} {
+      continue
+    }
+    set gates {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" &&
+          [llength [nearby_diodes [$block findNet $name] [list $iterm] 20.0]] > 0} {
+        foreach diode [nearby_diodes [$block findNet $name] [list $iterm] 20.0] {
+          if {[lsearch -exact $diodes $diode] >= 0} {
+            lappend gates $iterm
+            break
+          }
+        }
+      }
+    }
+    if {![llength $gates]} {
+      # Diodes far from every gate end the driver's wire: all the gates move, so that the
+      # driver's half keeps only that wire
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+          lappend gates $iterm
+        }
+      }
+      puts "eco: [llength $diodes] diodes of $name over the slew limit have no gate within 20 um; its [llength $gates] gates move"
+    }
+    if {[llength $gates]} {
+      dict set loads $name $gates
+    }
   }
   set split 0
   dict for {name iterms} $loads {
@@ -344,6 +406,52 @@ set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+# Move apart the cells whose nitride poly cuts break the spacing rule when they abut
+# Sign-off's npc.2 rule (0.27 um) read one marker on R25's products, at the only place in the
+# block where a buf_1 abutted an and2_0 (place38962 and _93783_, at x 222.64 um); the 143
+# abutting buf_1 pairs there are clean. The right-hand cell of each listed pair joins the
+# changed cells, so that legalization puts it a site clear of its neighbours; its nets keep
+# their wires, as a resized cell's do.
+set ::npc_pairs {
+  {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__and2_0}
+  {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__buf_1}
+}
+proc npc_abutments {} {
+  set block [ord::get_db_block]
+  set listed [dict create]
+  foreach pair $::npc_pairs {
+    foreach master $pair {
+      dict set listed $master 1
+    }
+  }
+  set by_left [dict create]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $listed [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict set by_left "[$box yMin],[$box xMin]" $inst
+      lappend cells $inst
+    }
+  }
+  set moving {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set key "[$box yMin],[$box xMax]"
+    if {[dict exists $by_left $key]} {
+      set other [dict get $by_left $key]
+      if {[lsearch -exact $::npc_pairs [list [[$inst getMaster] getName] [[$other getMaster] getName]]] >= 0} {
+        puts "eco: [$other getName] moves off [$inst getName], whose nitride poly cut it abuts"
+        lappend moving $other
+      }
+    }
+  }
+  return $moving
+}
+foreach inst [npc_abutments] {
+  if {[lsearch -exact $changed $inst] < 0} {
     lappend changed $inst
   }
 }
