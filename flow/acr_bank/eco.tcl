@@ -180,9 +180,10 @@ repair_hold $::hold_margin
 # 0.5 mm) and place38126/A at 0.767 ns, and sign-off read the same two pins. A buffer
 # halfway between the driver and those loads takes each half's RC delay to about a quarter.
 # Clock nets are left to the tree; input pins of diodes follow their net.
-# The pins are those over 93% of the constraints' limit: on the diode-laden nets that no
+# The pins are those over 90% of the constraints' limit: on the diode-laden nets that no
 # resize mends, sign-off's extraction reads the slew 5 to 7% above the round's own (R25:
-# ANTENNA_108/DIODE 0.802 against 0.859 ns, ANTENNA_3026/DIODE 0.714 against 0.752 ns).
+# ANTENNA_108/DIODE 0.802 against 0.859 ns, ANTENNA_3026/DIODE 0.714 against 0.752 ns), and
+# at 93% six pins of another net still read 0.751 ns at sign-off (R26).
 proc slew_violators {} {
   set channel [open $::func_sdc r]
   set found [regexp {set_max_transition\s+(\S+)\s+\[current_design\]} [read $channel] -> limit]
@@ -190,7 +191,7 @@ proc slew_violators {} {
   if {!$found} {
     error "eco: no design slew limit in $::func_sdc"
   }
-  set_max_transition [expr {0.93 * $limit}] [current_design]
+  set_max_transition [expr {0.90 * $limit}] [current_design]
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set text [utl::teeStringEnd]
@@ -239,8 +240,8 @@ proc report_inst {block name} {
   return $inst
 }
 # Nets whose only pins over the limit are diodes move the signal loads within 20 um of
-# those diodes, or every signal load where none is that near: on R25's products four diodes
-# of one net read 0.752 ns and its gates not.
+# those diodes: on R25's products four diodes of one net read 0.752 ns and its gates not.
+set ::slow_diode_nets [dict create]
 proc split_slow_nets {master} {
   set block [ord::get_db_block]
   set loads [dict create]
@@ -281,19 +282,21 @@ proc split_slow_nets {master} {
         }
       }
     }
-    if {![llength $gates]} {
-      # Diodes far from every gate end the driver's wire: all the gates move, so that the
-      # driver's half keeps only that wire
-      foreach iterm [[$block findNet $name] getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-          lappend gates $iterm
-        }
-      }
-      puts "eco: [llength $diodes] diodes of $name over the slew limit have no gate within 20 um; its [llength $gates] gates move"
-    }
     if {[llength $gates]} {
       dict set loads $name $gates
+      continue
     }
+    # Diodes far from every gate protect none: they come off, the net is routed again, and
+    # the round's antenna passes put a diode wherever the rule then breaks. On R26 the four
+    # diodes of net38359 stayed on the driver's half when its gates moved behind a split in
+    # the first round, and sign-off read them at 0.927 ns after the last round had moved the
+    # one gate left, the split buffer, behind another.
+    foreach iterm $diodes {
+      set inst [$iterm getInst]
+      puts "eco: [$inst getName] on $name comes off: over the slew limit, no gate within 20 um"
+      odb::dbInst_destroy $inst
+    }
+    dict set ::slow_diode_nets $name [$block findNet $name]
   }
   set split 0
   dict for {name iterms} $loads {
@@ -525,6 +528,9 @@ dict for {name net} $clock_nets {
   if {[$block findNet $name] ne "NULL"} {
     dict set nets $name $net
   }
+}
+dict for {name net} $::slow_diode_nets {
+  dict set nets $name $net
 }
 puts "eco: [llength $changed] new or resized cells on $all_nets nets, $kept of them keeping their\
   wires (diodes[expr {$final ? " and resizes" : ""}] alone); [dict size $nets] nets to route again"

@@ -88,7 +88,9 @@ $(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/5_eco.odb flow/acr_bank/final.tcl $(SETUP
 $(BLOCK_DIR)/6_final.def: $(BLOCK_DIR)/6_final.odb
 
 # Stream the GDS from the final DEF
-$(BLOCK_DIR)/6_final.gds: $(BLOCK_DIR)/6_final.def flow/acr_bank/gds.py $(KIT_DIR)/kit.done
+# It names the final database too: the DEF's rule has no recipe of its own, so a GDS older
+# than a remade final database was kept (R26, in a build folder that held R25's products).
+$(BLOCK_DIR)/6_final.gds: $(BLOCK_DIR)/6_final.def $(BLOCK_DIR)/6_final.odb flow/acr_bank/gds.py $(KIT_DIR)/kit.done
 	GDS_DEF=$(BLOCK_DIR)/6_final.def GDS_OUT=$@ KIT_DIR=$(KIT_DIR) klayout -b -r flow/acr_bank/gds.py \
 	  > $(BLOCK_DIR)/6_final_gds.log 2>&1 || { tail -20 $(BLOCK_DIR)/6_final_gds.log; exit 1; }
 	tail -3 $(BLOCK_DIR)/6_final_gds.log
