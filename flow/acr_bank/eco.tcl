@@ -323,6 +323,25 @@ proc split_slow_nets {master} {
     $buffer setPlacementStatus PLACED
     puts "eco: [llength $iterms] loads of $name over the slew limit moved behind [$buffer getName]"
     incr split
+    # The diodes left on the driver's half with no gate within 20 um protect none there and
+    # only lengthen its wire: they come off, and the net is routed again. On R27 the four
+    # diodes of net38359 stayed 570 um from its driver when the last round moved its gate,
+    # and sign-off read them at 0.957 ns.
+    set gates {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend gates $iterm
+      }
+    }
+    set kept [nearby_diodes $net $gates 20.0]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [lsearch -exact $kept $iterm] < 0} {
+        puts "eco: [$inst getName] on $name comes off: no gate within 20 um after the split"
+        odb::dbInst_destroy $inst
+        dict set ::slow_diode_nets $name $net
+      }
+    }
   }
   puts "eco: $split nets halved for slew"
 }
