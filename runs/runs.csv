@@ -176,3 +176,15 @@ R21,85a2f13,"make signoff on a clean clone, 21:31 to 00:18 (167 min): SIGNOFF PA
 CI23,85a2f13,".ci/run on a clean clone with an empty HOME, at nice 10 beside R21: passed in 1,314 s",,,,,,,,2026-12-25-stage-margins.rst
 R21r,85a2f13,"signoff run --release -j 8 on R21's products in R21's clone, 00:23 to 00:50: SIGNOFF PASS, 29 pass; not applicable: lock, frozen, rebuilt, levels, faults; figures equal R20r's",,+0.632,,+0.062,,0,49.9,2026-12-25-stage-margins.rst
 CI24,2c5b820,".ci/run on a clean clone with an empty HOME, on an idle machine: passed in 1,259 s",,,,,,,,2026-12-25-stage-margins.rst
+CI25,aed52b2,".ci/run on a clean clone with an empty HOME, beside R22: passed in 838 s; mutation survivors unchanged",,,,,,,,2026-12-26-forget-shift.rst
+R22,aed52b2,"make signoff on a clean clone from 09:00: synthesis, placement (core_clk +1.331 ns), tree; first global route left 5 congested gcells north of the tracking macro; the first incremental end stopped the run with GRT-0232 at 10:22","57,011 in the flow's synthesis report",,,,5 congested gcells,not run,,2026-12-26-forget-shift.rst
+R23,4b5e6c4,"R22's clone, stages from the route on: first incremental end 124 s with 28 congested gcells; the second repair had not ended 27 minutes later; stopped at 11:00",,,,,28 congested gcells,not run,,2026-12-26-forget-shift.rst
+T58,R22's tree database,"route stage to the second repair with the capacity kept free changed: met1/met2 0.20/0.15 no congested gcell (45 s), none after the repairs; 0.25/0.20 1 then 2; 0.30/0.25 with 100 iterations 4 then 9",,,,,0 (0.20/0.15),not run,,2026-12-26-forget-shift.rst
+CI26,5339123,".ci/run on a clean clone with an empty HOME, at nice 10 beside R25: passed in 831 s",,,,,,,,2026-12-26-forget-shift.rst
+R25,5339123,"R22's clone, stages from the route on, 11:04 to 12:32: detailed route 29 markers, ECO rounds clean; SIGNOFF FAIL, 26 pass: electrical (29 slew pins at ss, worst ANTENNA_108/DIODE 0.859 ns) and drc (one npc.2 marker); every own script passes (check_clock 3.372/0.551 ns, check_margins -0.237/-0.126/-0.313 ns excess)","57,001 synthesized, 54,945 at sign-off",+0.860,,+0.041,0,0,50.0,2026-12-26-forget-shift.rst
+T59b,R25's third-round products,"final round of 7f33d9d: 5 nets split, net34391's 18 loads among them; _93783_ moved off place38962",,,,,,0,,2026-12-26-forget-shift.rst
+R26,7f33d9d,"R22's clone, ECO rounds on: SIGNOFF FAIL, 26 pass: electrical (11 slew pins, worst ANTENNA_3030/DIODE 0.927 ns); lvs and drc read R25's GDS, which make had kept (fixed in 65b7f1b)",,,,,,0,,2026-12-26-forget-shift.rst
+T60,R26's third-round products,"final round of 65b7f1b: 11 slow diodes far from every gate taken off (net38359, net34391), 5 nets split",,,,,,,,2026-12-26-forget-shift.rst
+R27,65b7f1b,"R22's clone, ECO rounds on, 13:25 to 14:21: SIGNOFF FAIL, 27 pass: electrical alone (10 slew pins at ss, worst ANTENNA_3030/DIODE 0.957 ns); drc and lvs clean; every own script passes (check_clock 3.371/0.558 ns, check_margins -0.242/-0.118/-0.305 ns excess)","57,001 synthesized, 54,945 at sign-off",+0.849,,+0.049,0,0,50.0,2026-12-26-forget-shift.rst
+CI27,65b7f1b,".ci/run on a clean clone with an empty HOME, at nice 10 beside R27: passed in 822 s",,,,,,,,2026-12-26-forget-shift.rst
+T61,R27's third-round products,"final round of dc529bb: the four diodes of net38359 and two of net39797 taken off after their splits, net34391's seven slow diodes taken off",,,,,,,,2026-12-26-forget-shift.rst
