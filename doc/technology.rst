@@ -18,7 +18,9 @@ below. Release 1.0 (tag ``v1.0``, commit c6ef8b4, run R20) differs only in
 the stage margins (0.90 and 0.55 ns, under which the margin check failed).
 R21's databases from placement to the final one are the same byte for byte
 as R20's, so the correlation figures below, measured on R20, are R21's
-too; R21's check lines equal R20's except the margin check's.
+too; R21's check lines equal R20's except the margin check's. Release 1.2
+(tag ``v1.2``, commit dc529bb, run R28) uses the same files unchanged on a
+new synthesis and layout; its check lines are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -350,18 +352,21 @@ sign-off, the margin check with sign-off's slow parasitics.
    * - ``make check_cells`` (``scripts/check_cells.tcl``)
      - no dont-use cell in the routed netlist, only clock-list cells on the
        clock networks, only hold-list cells among the hold buffers
-     - pass in R1, R8, R18, R20 and R21
+     - pass in R1, R8, R18, R20, R21 and R28
    * - ``make check_rc`` (``scripts/check_rc.tcl``)
      - each layer's table value within 5% of extracted capacitance and 10% of
        extracted resistance over the routed signal nets, at both corners
      - fail in R1 and in rc-81ae84d with earlier tables; with the current one
        pass on R3's routed database and on the final databases of R8, R18,
-       R20 and R21, as given above
+       R20 and R21, as given above, and of R28 (slow C +1.4, +2.8, +1.9 and
+       -0.7% on met1 to met4, fast C within 3.2%, R within 2.5%)
    * - ``make check_margins`` (``scripts/check_margins.tcl``)
      - at each stage the 100 worst endpoints' slack after its margin at most
        0.2 ns above their extracted sign-off slack, in either mode
      - pass in R21 with the released margins: worst excess 0.106 ns at
-       placement, 0.108 ns at the tree and -0.163 ns at global route. R20
+       placement, 0.108 ns at the tree and -0.163 ns at global route; in R28,
+       the first placement that the margins were not set from, -0.239,
+       -0.121 and -0.285 ns. R20
        and R18, with 0.90 and 0.55 ns, failed at placement with 2 of 100
        endpoints over (worst 0.356 and 0.342 ns) and at the tree with 1
        (0.258 and 0.254 ns). R8, with 0.45 and 0.25 ns, failed with 10 and

@@ -6,7 +6,7 @@ channel's sweep read decayed n, Sy and Sxy with one k and Sx and Sxx with
 the other, and the mixed sums stayed in the channel's state. This record
 gives the test and the mend of that fault, the runs of the changed RTL,
 the route stage's overflow that the new placement brought and its fix,
-and the clean sign-off of the result (release 1.2).
+and the sign-off of the result (release 1.2).
 
 The fault and its test
 ----------------------
@@ -202,14 +202,75 @@ Commit dc529bb takes off, after each split, the diodes left on the
 driver's half with no gate within 20 um, and routes that net again. Trial
 T61 (its final round on R27's third-round products): the four diodes of
 ``net38359`` and two of ``net39797`` come off, with ``net34391``'s seven
-slow diodes. Its run, R28, was started at 14:22 in R22's clone.
+slow diodes.
+
+R28: the run of dc529bb (release 1.2)
+-------------------------------------
+
+R22's clone after pulling dc529bb; ``make signoff`` redid the ECO rounds
+on, 14:22 to 15:12. The rounds split 12, 8, 3 and 0 nets, took off the diodes
+that splits left far from every gate, and the last round split none; its
+route was clean and left no antenna net.
+
+.. code-block:: text
+
+   SIGNOFF PASS acr_bank: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+- Setup +0.856 ns at ss, hold +0.041 ns at ff, both modes; no slew,
+  capacitance or fanout pin over at any corner (worst slew 0.696 ns at
+  ``eco_split_8/A``); no antenna net; no router marker, no open of 73,169
+  signal nets; drc and lvs clean; port skew 0.201 ns; clock-pin slew 115 ps
+  at tt; IR drop VPWR 0.36% (6.52 mV) and VGND 0.14% (2.51 mV); power
+  162.6 mW; utilisation 50.0%; 57,001 cells synthesized, 54,945 at
+  sign-off.
+- Own scripts, all pass: xcheck, scan_test (8 chains), check_cells,
+  check_clock (3.372 ns insertion, 0.557 ns skew), check_rc (slow C +1.4,
+  +2.8, +1.9, -0.7%; fast within 3.2%; R within 2.5%), check_margins
+  (excess -0.239, -0.121 and -0.285 ns) and the mutant proof.
+
+Its stages up to the detailed route are those that R22 (synthesis to tree)
+and R25 (global and detailed route) made in the same clone from inputs that
+dc529bb leaves unchanged; no clean-clone run of dc529bb itself was made.
+``runs/signoff.csv`` is R28's record (commit beee6af).
+
+Views, port timing and tables of R28
+------------------------------------
+
+In R28's checkout at beee6af (dc529bb with R28's record), after its
+sign-off: ``make route_picture``, ``make -j 4 views RUN_NAME=R28``, ``make
+port_timing RUN_NAME=R28`` and ``make integration_tables RUN_NAME=R28``,
+each with status 0. The views name commit ``beee6af``.
+
+- Port timing passes at all three corners, 460 figures each, within 0.006,
+  0.004 and 0.003 ns at ss, tt and ff.
+- The three SPEF views equal sign-off's parasitics from ``*NAME_MAP`` on
+  (SHA-1 of that text).
+- ``integration_tables`` wrote 9 tables; the 8 that the integration notes
+  hold replace R21's there, and the ninth lists the figures that their
+  text quotes, which the text now gives.
+- ``runs/routed-R28.png`` is R28's layout picture.
+
+Release bars (R28r)
+-------------------
+
+``signoff run signoff/acr_bank.toml --release -j 8`` in R28's checkout, on
+R28's products, in its own output folder, 15:12 to 15:26:
+
+.. code-block:: text
+
+   SIGNOFF PASS acr_bank: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its ``record`` item read ``runs/signoff.csv`` as committed at beee6af,
+R28's record. ``lock`` had nothing to compare with in that clone;
+``signoff lock`` in the project's checkout passes.
 
 CI
 --
 
 CI25 (aed52b2, beside R22) passed in 838 s, CI26 (5339123, at nice 10
-beside R25) in 831 s and CI27 (65b7f1b, at nice 10 beside R27) in 822 s,
-each ``.ci/run`` on a clean clone with an empty HOME.
+beside R25) in 831 s, CI27 (65b7f1b, at nice 10 beside R27) in 822 s and
+CI28 (df26f96, at nice 10 beside R28) in 781 s, each ``.ci/run`` on a
+clean clone with an empty HOME.
 
 The documents
 -------------

@@ -188,3 +188,6 @@ T60,R26's third-round products,"final round of 65b7f1b: 11 slow diodes far from 
 R27,65b7f1b,"R22's clone, ECO rounds on, 13:25 to 14:21: SIGNOFF FAIL, 27 pass: electrical alone (10 slew pins at ss, worst ANTENNA_3030/DIODE 0.957 ns); drc and lvs clean; every own script passes (check_clock 3.371/0.558 ns, check_margins -0.242/-0.118/-0.305 ns excess)","57,001 synthesized, 54,945 at sign-off",+0.849,,+0.049,0,0,50.0,2026-12-26-forget-shift.rst
 CI27,65b7f1b,".ci/run on a clean clone with an empty HOME, at nice 10 beside R27: passed in 822 s",,,,,,,,2026-12-26-forget-shift.rst
 T61,R27's third-round products,"final round of dc529bb: the four diodes of net38359 and two of net39797 taken off after their splits, net34391's seven slow diodes taken off",,,,,,,,2026-12-26-forget-shift.rst
+CI28,df26f96,".ci/run on a clean clone with an empty HOME, at nice 10 beside R28: passed in 781 s",,,,,,,,2026-12-26-forget-shift.rst
+R28,dc529bb,"R22's clone, ECO rounds on, 14:22 to 15:12 (stages to the tree from R22, routes from R25): SIGNOFF PASS, 28 pass; no slew pin at any corner (worst 0.696 ns); xcheck, scan_test, check_cells, check_clock (3.372 ns / 0.557 ns), check_rc, check_margins (-0.239 / -0.121 / -0.285 ns excess) and mutant proof pass","57,001 synthesized, 54,945 at sign-off",+0.856,,+0.041,0,0,50.0,2026-12-26-forget-shift.rst
+R28r,dc529bb,"signoff run --release -j 8 on R28's products in R28's clone at beee6af, 15:12 to 15:26: SIGNOFF PASS, 29 pass; not applicable: lock, frozen, rebuilt, levels, faults",,+0.856,,+0.041,,0,50.0,2026-12-26-forget-shift.rst

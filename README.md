@@ -7,79 +7,83 @@ window close and sends one frequency and phase update per channel to the clock
 synthesizer's NCO bank. It is one flat sky130hd block with ten SRAM macros,
 clocked at 77.76 MHz (12.86 ns) with an AHB-Lite slave on a 50 MHz clock.
 
-![Routed layout of run R21 (release 1.1), drawn by flow/acr_bank/route_picture.py: SRAMs in pink, the logic hub at the south-west with the bridge's core half in it, met5 straps over all](runs/routed-R21.png)
+![Routed layout of run R28 (release 1.2), drawn by flow/acr_bank/route_picture.py: SRAMs in pink, the logic hub at the south-west with the bridge's core half in it, met5 straps over all](runs/routed-R28.png)
 
-**Status.** Commit aed52b2 mends a fault of releases 1.0 and 1.1: a
-`FORGET` write performed at the edge between the two decay cycles of one
-channel's sweep read decayed that channel's n, Sy and Sxy with one k and
-Sx and Sxx with the other (bench case `forget`, which fails on the earlier
-RTL). Its layout is new, from a new synthesis, and is not yet signed off.
-The latest sign-off, run R27 (`make signoff` of commit 65b7f1b;
-runs/2026-12-26-forget-shift.rst), gives `SIGNOFF FAIL`: 27 checks pass,
-six have nothing to judge (lock, frozen, rebuilt, levels, faults, record),
-and electrical fails on 10 slew pins over 0.75 ns at ss (worst
-`ANTENNA_3030/DIODE` 0.957 ns), listed in `signoff/pending`. Every one of
-the project's own scripts passes on R27: xcheck, scan_test, check_cells,
-check_clock (3.371 ns insertion, 0.558 ns skew), check_rc, check_margins
-and the mutant proof. R27 ran in the clone of R22, the clean-clone run of
-aed52b2, after pulling 65b7f1b: `make` redid the stages from the route on,
-and synthesis, floorplan, placement, scan and tree are R22's, whose inputs
-65b7f1b leaves unchanged. Commit dc529bb answers R27's slew pins; its run
-has not ended. No ECO script or metal patch stands outside the flow: `make`
-rebuilds every product from the committed files.
+**Release 1.2** is tag `v1.2`. Its design and flow files are those of
+commit dc529bb, and run R28, `make signoff` of dc529bb
+(runs/2026-12-26-forget-shift.rst), gives `SIGNOFF PASS`: 28 checks pass
+and six have nothing to judge there (lock, not compared in that clone,
+frozen, rebuilt, levels, faults and record; `signoff lock` passes in the
+project's checkout), and every one of the project's own scripts passes:
+xcheck, scan_test, check_cells, check_clock (3.372 ns insertion, 0.557 ns
+skew), check_rc, check_margins and the mutant proof. Setup is +0.856 ns at
+ss and hold +0.041 ns at ff (extracted, both modes, every corner); no slew,
+capacitance or fanout pin is over its limit at any corner, no net breaks
+an antenna rule, the router leaves no marker, drc and lvs are clean, and
+clocks, IR drop and power are within their limits. `signoff run
+--release` on R28's products passes too (R28r, 29 pass).
 
-**Release 1.1** is tag `v1.1` (design and flow files of commit 85a2f13,
-run R21, runs/2026-12-25-stage-margins.rst): `SIGNOFF PASS`, 28 checks,
-every own script passing, and `signoff run --release` passing (R21r). It
-is the last signed-off layout, and it has the `FORGET` fault above.
-Release 1.0 (tag `v1.0`, commit c6ef8b4, run R20) is the same block with
-earlier stage margins. The hand-off views described in
-`doc/integration.rst` are R21's, release 1.1's; the current design has
-none yet.
+R28 ran in the clone of R22, the clean-clone run of the RTL change
+(aed52b2), after pulling dc529bb: `make` redid the ECO rounds and what
+follows them, and the earlier stages are those that the same clone's runs
+made from the same inputs (synthesis to tree by R22, global and detailed
+route by R25), since the commits after aed52b2 change none of their inputs.
+No ECO script or metal patch stands outside the flow: `make` rebuilds
+every product from the committed files. No clean-clone run of dc529bb
+itself was made.
+
+Release 1.2 mends a fault of releases 1.0 and 1.1: there a `FORGET` write
+performed at the edge between the two decay cycles of one channel's sweep
+read decayed that channel's n, Sy and Sxy with one k and Sx and Sxx with
+the other (bench case `forget`, which fails on the earlier RTL; commit
+aed52b2). Its layout is new, from a new synthesis, with the route stage's
+and ECO's changes of commits 4b5e6c4 to dc529bb. Release 1.1 (tag `v1.1`,
+commit 85a2f13, run R21) and release 1.0 (tag `v1.0`, commit c6ef8b4, run
+R20) are one earlier layout.
 
 The RTL is frozen from commit
 c50efa0, with the changes listed in the specification's floorplan section
 and the forget-shift hold of commit aed52b2;
 the outline is 3264.62 x 2184.16 um (die, 7.130 mm2), the specification's
-die-area goal.
+die-area goal. The hand-off views of R28 (`make views RUN_NAME=R28` on R28's
+final database) are described in `doc/integration.rst`.
 
 ## Targets
 
 Figures at ss 1.60 V 100 C with 5% OCV and 0.40 ns setup uncertainty unless
 stated. Placement and clock-tree figures rest on the flow's wire estimate,
-not on extraction. The figures are those of the current design: R27,
-`make signoff` of 65b7f1b in R22's clone, whose stages up to the tree are
-R22's, the clean-clone run of aed52b2 (runs/2026-12-26-forget-shift.rst).
-R21's figures, of release 1.1, are in runs/2026-12-25-stage-margins.rst.
+not on extraction. The figures are R28's, `make signoff` of dc529bb in R22's clone
+(runs/2026-12-26-forget-shift.rst). R21's figures, of release 1.1, are in
+runs/2026-12-25-stage-margins.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, core_clk and hclk, extracted | no violation | passes in both modes at every corner; worst +0.849 ns | R27 (sign-off) |
+| Setup, core_clk and hclk, extracted | no violation | passes in both modes at every corner; worst +0.856 ns | R28 (sign-off) |
 | Setup at placement | | core_clk +1.331 ns, hclk +6.277 ns | R22 |
-| Hold at ss and ff | no violation | passes; worst +0.049 ns at ff | R27 (sign-off) |
-| Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc, constrained and clocks checks pass; port skew 0.201 ns at ss | R27 (sign-off) |
-| core_clk insertion delay | at most 3.5 ns | 3.371 ns at `u_estimator.lanes[0].lane_multiplier.multiplier_bits[6]` | R27 (`make check_clock`, sign-off's ss parasitics) |
-| core_clk skew | at most 0.6 ns | 0.558 ns | R27 (`make check_clock`) |
-| Clock-pin slew at tt | 150 ps | 122 ps, the clocks check passes | R27 (sign-off) |
-| Slew and capacitance | 0.75 ns, Liberty limits | **fails**: 10 pins over the slew limit at ss, worst 0.957 ns (`ANTENNA_3030/DIODE`), in both modes; none at tt or ff; no pin over its capacitance limit, worst load 18.6 fF against 27.6 fF (`u_tracking.macro/dout0[18]`) | R27 (sign-off) |
-| Static IR drop | 3% of 1.8 V | VPWR 0.36% (6.50 mV), VGND 0.14% (2.51 mV) | R27 (sign-off) |
-| Routing, DRC, LVS | no marker, clean | no router marker, no open of 73,184 signal nets, drc and lvs clean | R27 (sign-off) |
-| Antenna | no violation | no net | R27 (sign-off) |
-| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes | R27 |
-| Layer RC against extraction | 5% C, 10% R | passes at both corners: slow C +1.3, +2.7, +1.8 and -0.7% on met1 to met4, fast C within 3.2%, R within 2.5%, vias within 0.1% | R27 (`make check_rc`) |
-| Stage margins | within 0.2 ns of sign-off | pass: worst excess -0.242 ns at placement, -0.118 ns at the tree, -0.305 ns at global route; the first placement that the margins were not set from (R25 read the same within 0.01 ns) | R27 (`make check_margins`) |
-| Scan | 8 chains, core_clk chains within 5% | `make scan_test` shifts all 8 chains of the final netlist; core_clk chains of 1,156 flip-flops each | R27 |
-| No unknown control output after reset | four-state simulation | `make xcheck` passes | R27 |
-| Size | the specification's Size section | 57,001 cells synthesized, 54,945 cells at sign-off (buffers and ties aside), `MULTIPLIERS = 1` | R27 (sign-off) |
-| Utilisation | 45% at floorplan | 50.0% of the core in cells and macros (cell area 709,666 um2 and 2.75 mm2 of macros over 7.016 mm2) | R27 (sign-off) |
-| Die area | at most 7,130,453 um2 | 7,130,452 um2 | R27 (sign-off) |
-| Sustained record rate | 4 cycles a record | 4 | R27, bench `workload` |
-| 256 updates of a sweep | 15,552 cycles (200 us) | 12,326 | R27, bench `workload` |
-| Workload power | | 162.6 mW at tt (an estimate, the SRAMs from their typical-only Liberty) | R27 (sign-off) |
-| Bench, gate-level simulation | all pass | pass, bench case `forget` included | R27 (sign-off) |
-| Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R27 (sign-off) |
-| Coverage | 90% lines and branches | pass (99.9% lines, 99.2% branches) | R27 (sign-off) |
-| CI time | about 20 minutes | 13 min 58 s on a clean clone of aed52b2 beside R22 (CI25); 13 min 51 s on 5339123 (CI26) and 13 min 42 s on 65b7f1b (CI27), each at nice 10 beside a layout run | CI25, CI26, CI27 |
+| Hold at ss and ff | no violation | passes; worst +0.041 ns at ff | R28 (sign-off) |
+| Port budgets | 4.5 ns, 5.1 ns, 10 ns outside | sdc, constrained and clocks checks pass; port skew 0.201 ns at ss | R28 (sign-off) |
+| core_clk insertion delay | at most 3.5 ns | 3.372 ns at `u_estimator.lanes[0].lane_multiplier.multiplier_bits[6]` | R28 (`make check_clock`, sign-off's ss parasitics) |
+| core_clk skew | at most 0.6 ns | 0.557 ns | R28 (`make check_clock`) |
+| Clock-pin slew at tt | 150 ps | 115 ps, the clocks check passes | R28 (sign-off) |
+| Slew and capacitance | 0.75 ns, Liberty limits | no pin over at any corner; worst slew 0.696 ns at ss (`eco_split_8/A`), worst load 18.3 fF against 27.6 fF (`u_tracking.macro/dout0[18]`); R27, before commit dc529bb, had 10 slew pins over at ss | R28 (sign-off) |
+| Static IR drop | 3% of 1.8 V | VPWR 0.36% (6.52 mV), VGND 0.14% (2.51 mV) | R28 (sign-off) |
+| Routing, DRC, LVS | no marker, clean | no router marker, no open of 73,169 signal nets, drc and lvs clean | R28 (sign-off) |
+| Antenna | no violation | no net | R28 (sign-off) |
+| Cell lists on the routed netlist | kit-derived lists | `make check_cells` passes | R28 |
+| Layer RC against extraction | 5% C, 10% R | passes at both corners: slow C +1.4, +2.8, +1.9 and -0.7% on met1 to met4, fast C within 3.2%, R within 2.5%, vias within 0.1% | R28 (`make check_rc`) |
+| Stage margins | within 0.2 ns of sign-off | pass: worst excess -0.239 ns at placement, -0.121 ns at the tree, -0.285 ns at global route; the first placement that the margins were not set from (R25 and R27 within 0.03 ns of these) | R28 (`make check_margins`) |
+| Scan | 8 chains, core_clk chains within 5% | `make scan_test` shifts all 8 chains of the final netlist; core_clk chains of 1,156 flip-flops each | R28 |
+| No unknown control output after reset | four-state simulation | `make xcheck` passes | R28 |
+| Size | the specification's Size section | 57,001 cells synthesized, 54,945 cells at sign-off (buffers and ties aside), `MULTIPLIERS = 1` | R28 (sign-off) |
+| Utilisation | 45% at floorplan | 50.0% of the core in cells and macros (cell area 709,275 um2 and 2.75 mm2 of macros over 7.016 mm2) | R28 (sign-off) |
+| Die area | at most 7,130,453 um2 | 7,130,452 um2 | R28 (sign-off) |
+| Sustained record rate | 4 cycles a record | 4 | R28, bench `workload` |
+| 256 updates of a sweep | 15,552 cycles (200 us) | 12,326 | R28, bench `workload` |
+| Workload power | | 162.6 mW at tt (an estimate, the SRAMs from their typical-only Liberty) | R28 (sign-off) |
+| Bench, gate-level simulation | all pass | pass, bench case `forget` included | R28 (sign-off) |
+| Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R28 (sign-off) |
+| Coverage | 90% lines and branches | pass (99.9% lines, 99.2% branches) | R28 (sign-off) |
+| CI time | about 20 minutes | 13 min 58 s on a clean clone of aed52b2 beside R22 (CI25); 13 min 51 s on 5339123 (CI26) and 13 min 42 s on 65b7f1b (CI27) and 13 min 1 s on df26f96 (CI28), each at nice 10 beside a layout run | CI25 to CI28 |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
@@ -88,12 +92,14 @@ needed.
 
 ### Open
 
-- Slew at ss on the current layout: R27 leaves 10 pins over 0.75 ns, the
-  diodes that the last ECO round's splits left on a driver's half far from
-  every gate (net38359 at 0.957 ns, net39797 at 0.79 ns). The last round's
-  own changes are judged by no later round, which is how R26 and R27 each
-  left a miss that the round before had not had. Commit dc529bb takes such
-  diodes off after every split (trial T61); its run is R28.
+- R28 is not a clean-clone run: it reused the stages that R22 and R25 made
+  in the same clone from inputs that the later commits leave unchanged.
+  A `make signoff` of dc529bb from an empty build folder was not run.
+- The last ECO round's own changes are judged by no later round: R26 and
+  R27 each left slew pins that their last round had made (diodes left far
+  from every gate after a split). Commit dc529bb takes such diodes off
+  after every split, and R28's last round split nothing; a later design
+  could still meet a last-round miss of another kind.
 - The split of slow nets starts at 90% of the slew limit, a figure set from
   two nets of R25 and R26 (sign-off read those diode-laden nets 5 to 7%
   above the round's own extraction), not from a wider measurement.
@@ -105,10 +111,10 @@ needed.
   5339123 (from 30% and 25%), which cleared the overflow north of the
   tracking macro (T58); the first detailed route then left 29 markers in
   the hub that the first ECO round cleared (R25), where R21's left none.
-- Stage margins: the margins of release 1.1 were set from the stage data of
-  R15, R18 and R20. R25 and R27, on aed52b2's new placement, are the first
-  runs on a placement that they were not set from, and the margin check
-  passes there (worst excess -0.242 ns). The cause of the large early
+- Stage margins: the margins were set from the stage data of R15, R18 and
+  R20. R25, R27 and R28, on aed52b2's new placement, are the first runs on
+  a placement that they were not set from, and the margin check passes
+  there (worst excess -0.239 ns on R28). The cause of the large early
   margins is measured (trial T57, runs/2026-12-25-stage-margins.rst): in
   the hub, nets of 20 fF or more extract 1.106 times their placement
   estimate, elsewhere 0.984 times, and the placement estimate has one value
@@ -123,7 +129,7 @@ needed.
   not measured: where legalization moves a resized cell (by up to 47.6 um
   in trial T55), the kept wire may still reach the cell's old place as a
   stub of its net. Sign-off's routing, lvs and antenna checks pass on R20,
-  R21 and R27, and sign-off's extraction counts any such stub. The cell
+  R21 and R28, and sign-off's extraction counts any such stub. The cell
   moved for the npc rule keeps its nets' wires the same way.
 - The flow's own timing of the routes reads core_clk setup -1.2 to -1.4 ns
   (the ECO's log lines), while sign-off reads +0.781 ns on the same
@@ -143,7 +149,7 @@ needed.
   checked against the frozen floorplan's corners.
 - Mutants. Sign-off's draw on the current RTL leaves three survivors (29 of
   30 caught over all modules, 18 of 20 in control logic, runs mut-b9abea9,
-  mut-f3e1e3e, R4, R8, R11, R20, R21 and R27). `seed_y_pair_ready` never reset is proved to change
+  mut-f3e1e3e, R4, R8, R11, R20, R21 and R28). `seed_y_pair_ready` never reset is proved to change
   no estimator output from a core reset on, by SymbiYosys and yices in
   `tests/equiv` (`make mutant_proofs`, 2 min 23 s; the proof fails on
   `written_low` stuck at 0 and without its invariants). `written_low` stuck
@@ -190,7 +196,8 @@ models).
 `make signoff` rebuilds everything to the GDS, runs the whole
 `signoff run signoff/acr_bank.toml`, then the project's own scripts, and
 fails if either failed. It took 157 minutes on R1, 200 minutes on R8, 238 minutes on R18, 150
-minutes on R20 and 167 minutes on R21; R25, from the route on, 88 minutes. The route stages are
+minutes on R20 and 167 minutes on R21; R25, from the route on, 88 minutes,
+and R28, from the ECO rounds on, 50 minutes. The route stages are
 global route with repairs and repair_antennas, detailed route, then four ECO
 rounds (`make eco`), the last three of the final kind. Each round reads the routes, extracted in a session of
 their own, over placement estimates, repairs slew, capacitance and hold,
