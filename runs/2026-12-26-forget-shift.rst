@@ -269,7 +269,8 @@ CI
 
 CI25 (aed52b2, beside R22) passed in 838 s, CI26 (5339123, at nice 10
 beside R25) in 831 s, CI27 (65b7f1b, at nice 10 beside R27) in 822 s and
-CI28 (df26f96, at nice 10 beside R28) in 781 s, each ``.ci/run`` on a
+CI28 (df26f96, at nice 10 beside R28) in 781 s and CI29 (58b37e6, the
+release 1.2 commit, alone on the machine) in 763 s, each ``.ci/run`` on a
 clean clone with an empty HOME.
 
 The documents

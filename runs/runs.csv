@@ -191,3 +191,4 @@ T61,R27's third-round products,"final round of dc529bb: the four diodes of net38
 CI28,df26f96,".ci/run on a clean clone with an empty HOME, at nice 10 beside R28: passed in 781 s",,,,,,,,2026-12-26-forget-shift.rst
 R28,dc529bb,"R22's clone, ECO rounds on, 14:22 to 15:12 (stages to the tree from R22, routes from R25): SIGNOFF PASS, 28 pass; no slew pin at any corner (worst 0.696 ns); xcheck, scan_test, check_cells, check_clock (3.372 ns / 0.557 ns), check_rc, check_margins (-0.239 / -0.121 / -0.285 ns excess) and mutant proof pass","57,001 synthesized, 54,945 at sign-off",+0.856,,+0.041,0,0,50.0,2026-12-26-forget-shift.rst
 R28r,dc529bb,"signoff run --release -j 8 on R28's products in R28's clone at beee6af, 15:12 to 15:26: SIGNOFF PASS, 29 pass; not applicable: lock, frozen, rebuilt, levels, faults",,+0.856,,+0.041,,0,50.0,2026-12-26-forget-shift.rst
+CI29,58b37e6,".ci/run on a clean clone with an empty HOME, on a machine with no other run: passed in 763 s",,,,,,,,2026-12-26-forget-shift.rst

@@ -83,7 +83,7 @@ runs/2026-12-25-stage-margins.rst.
 | Bench, gate-level simulation | all pass | pass, bench case `forget` included | R28 (sign-off) |
 | Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R28 (sign-off) |
 | Coverage | 90% lines and branches | pass (99.9% lines, 99.2% branches) | R28 (sign-off) |
-| CI time | about 20 minutes | 13 min 58 s on a clean clone of aed52b2 beside R22 (CI25); 13 min 51 s on 5339123 (CI26) and 13 min 42 s on 65b7f1b (CI27) and 13 min 1 s on df26f96 (CI28), each at nice 10 beside a layout run | CI25 to CI28 |
+| CI time | about 20 minutes | 13 min 58 s on a clean clone of aed52b2 beside R22 (CI25); 13 min 51 s on 5339123 (CI26) and 13 min 42 s on 65b7f1b (CI27) and 13 min 1 s on df26f96 (CI28), each at nice 10 beside a layout run; 12 min 43 s on 58b37e6 alone (CI29) | CI25 to CI29 |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
