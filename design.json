@@ -65,7 +65,8 @@
       "+test=indirect",
       "+test=errors",
       "+test=bridge_reset",
-      "+test=forget"
+      "+test=forget",
+      "+test=window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -401,7 +401,8 @@ the window being closed) in x units, ``actual cycles >> (W-4)``, saturated at
 255. It is 16 unless a hold lengthened that window, and 0 for the first sweep
 after a core reset. It moves the fitted line and the sums from the previous
 window's origin to the closing window's origin. ``W`` is taken at each flip, so
-``x`` and ``dx`` use the ``W`` of the window being closed. Clearing
+``x``, ``dx`` and the update's frequency word use the ``W`` of the window being
+closed. Clearing
 ``CONTROL.run`` stops the timer, and the window is at count 0 from the cycle
 after C5 of that write; a record taken in cycle C5 takes ``x`` from the count
 that the window had. A window cut short that way does not change ``dx``.

@@ -275,6 +275,7 @@ class Bank:
     def reset(self):
         self.run = 0
         self.window_exp = 20
+        self.exponent = 20
         self.forget = 2
         self.threshold = 8192
         self.reacquire = 4
@@ -303,8 +304,12 @@ class Bank:
         data &= MASK32
         if addr == CONTROL:
             self.run = data & 1
+            if not self.run:
+                self.exponent = self.window_exp
         elif addr == WINDOW:
             self.window_exp = min(24, max(14, data & 31))
+            if not self.run:
+                self.exponent = self.window_exp
         elif addr == FORGET:
             self.forget = (data & 3) or 1
         elif addr == THRESHOLD:
@@ -418,7 +423,10 @@ class Bank:
 
     def flip(self, length, held=False):
         """Close the current window after length cycles and sweep it; return the updates."""
-        dx = min(255, self.last_length >> (self.window_exp - 4))
+        # W is the closing window's, taken at its start; WINDOW applies from this flip on
+        closing = self.exponent
+        self.exponent = self.window_exp
+        dx = min(255, self.last_length >> (closing - 4))
         self.last_length = length
         if held:
             self.hold()
@@ -432,7 +440,7 @@ class Bank:
             self.cand[old][channel] = [0, 0, 0, 0]
             sums, state, update, outcome = estimate(
                 self.channels[channel] & 1, cands, self.sums[channel], self.state[channel], dx,
-                self.window_exp, self.forget, self.threshold, self.reacquire, channel)
+                closing, self.forget, self.threshold, self.reacquire, channel)
             self.sums[channel] = sums
             self.state[channel] = state
             self.outcomes.append(outcome)

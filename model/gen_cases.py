@@ -1340,9 +1340,68 @@ def gen_forget(root):
     case.lines.append("END")
     case.write(root)
 
+
+# window
+def gen_window(root):
+    case = Case("window")
+    rng = random.Random(3030)
+    length = case.length
+    classes = [4100, 3900, 4300, 3700, 0, 0, 0, 0]
+    channels = {}
+    sources = []
+    for channel in range(0, 256, 8):
+        klass = (channel >> 3) % 4
+        channels[channel] = 1 | (klass << 1)
+        source = Source(rng, channel, classes[klass], rng.getrandbits(32), rng.getrandbits(16),
+                        ppm=rng.uniform(-40, 40), pdv=8)
+        source.next_time = rng.uniform(0, source.ticks)
+        sources.append(source)
+    case.comment("channels 0, 8 ... 248 seed on window 1 and are accepted on windows 2 to 4 with WINDOW = 14;")
+    case.comment("late in window 4, after window 3's sweep has ended, with CONTROL.run set, the 32 entries are")
+    case.comment("written 0, WINDOW is written 15 and the entries are written 1 again; every update of window 4's")
+    case.comment("sweep must carry a frequency word scaled by W = 14, the closing window's; no packets arrive")
+    case.comment("in units 11 to 15 of any window, so no record meets a disabled channel")
+    case.setup(classes, channels)
+    case.run()
+
+    windows = 4
+    skipped = range(11, 16)
+    for window in stream_windows(case, sources, 1, windows, skip_units=skipped):
+        if window < windows:
+            case.flip()
+            continue
+        # window 3's sweep must be over before the writes; STATUS bit 2 is the sweep flag
+        case.wait((windows - 1) * length + skipped[0] * case.unit + 32)
+        case.poll(STATUS, 0, 0x4)
+        for source in sources:
+            case.aw(CHANNEL + 4 * source.channel, 0)
+        case.aw(WINDOW, 15)
+        for source in sources:
+            case.aw(CHANNEL + 4 * source.channel, channels[source.channel])
+        case.ar(WINDOW)
+        wrong = copy.deepcopy(case.bank)
+        wrong.exponent = 15
+        updates = case.flip()
+        assert len(updates) == len(sources), len(updates)
+        outcomes = set(case.bank.outcomes[s.channel] for s in sources)
+        assert outcomes == {"ACCEPTED"}, outcomes
+        differ = sum(1 for one, other in zip(updates, wrong.flip(length)) if one != other)
+        assert differ == len(updates), differ
+        print("gen_cases: window: %d of %d updates differ between W = 14 and W = 15" % (differ, len(updates)))
+
+    # stop the timer once window 4's sweep has ended, well before window 5 (2^15 cycles) closes
+    case.wait(windows * length + 14000)
+    case.poll(STATUS, 0, 0x4)
+    case.stop(windows * length + 15000)
+    case.ar(STATUS, 0x4)
+    case.ar(WINDOW)
+    case.lines.append("END")
+    case.write(root)
+
 if __name__ == "__main__":
     root = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
         os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     for generate in (gen_workload, gen_track, gen_outlier, gen_backpressure, gen_bypass, gen_core_reset,
-                     gen_ahb_reset, gen_indirect, gen_errors, gen_bridge_reset, gen_forget):
+                     gen_ahb_reset, gen_indirect, gen_errors, gen_bridge_reset, gen_forget,
+                     gen_window):
         generate(root)

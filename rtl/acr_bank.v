@@ -63,6 +63,7 @@ module acr_bank #(
   wire        sweep_start;
   wire        sweep_active;
   wire [7:0]  dx;
+  wire [4:0]  sweep_exp;
   wire        overrun_event;
   wire [15:0] sweep_cycles;
 
@@ -81,6 +82,7 @@ module acr_bank #(
     .sweep_start   (sweep_start),
     .sweep_active  (sweep_active),
     .dx            (dx),
+    .sweep_exp     (sweep_exp),
     .overrun_event (overrun_event),
     .sweep_cycles  (sweep_cycles)
   );
@@ -243,7 +245,7 @@ module acr_bank #(
     .slot         (slot),
     .sweep_active (sweep_active),
     .dx           (dx),
-    .window_exp   (window_exp),
+    .sweep_exp    (sweep_exp),
     .threshold    (threshold),
     .reacquire    (reacquire),
     .job_valid    (job_valid),

@@ -9,7 +9,7 @@ module acr_estimator #(
   input  wire [1:0]   slot,
   input  wire         sweep_active,
   input  wire [7:0]   dx,
-  input  wire [4:0]   window_exp,
+  input  wire [4:0]   sweep_exp,
   input  wire [18:0]  threshold,
   input  wire [3:0]   reacquire,
   input  wire         job_valid,
@@ -146,7 +146,9 @@ module acr_estimator #(
   endfunction
 
   // Copy the configuration beside the estimator
-  // A write lands a cycle later, which the bridge crossing already hides.
+  // A THRESHOLD or REACQUIRE write lands a cycle later, which the bridge crossing already hides.
+  // The exponent is the closing window's, taken at the flip; it stands through the whole sweep,
+  // which starts 12 cycles after the flip and ends only when its last update is pushed.
   reg  [4:0]  update_exp;
   reg  [18:0] outlier_limit;
   reg  [3:0]  reacquire_count;
@@ -157,7 +159,7 @@ module acr_estimator #(
       outlier_limit <= 19'd8192;
       reacquire_count <= 4'd4;
     end else begin
-      update_exp <= window_exp;
+      update_exp <= sweep_exp;
       outlier_limit <= threshold;
       reacquire_count <= reacquire;
     end

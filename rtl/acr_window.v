@@ -14,6 +14,7 @@ module acr_window (
   output reg         sweep_start,
   output reg         sweep_active,
   output reg  [7:0]  dx,
+  output reg  [4:0]  sweep_exp,
   output reg         overrun_event,
   output reg  [15:0] sweep_cycles
 );
@@ -111,6 +112,15 @@ module acr_window (
       length_last <= 29'd0;
     else if (flip)
       length_last <= length_next;
+
+  // Exponent of the window being closed, for the sweep's frequency words
+  // Taken at the flip from the closing window's own exponent, as dx is, so a WINDOW write made
+  // while run is set reaches no update before the sweep that follows the next flip.
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      sweep_exp <= 5'd20;
+    else if (flip)
+      sweep_exp <= exponent;
 
   // Sweep constant from the window before the closing one
   assign last_units = length_last >> unit_shift;
