@@ -50,6 +50,21 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Name a new cell or net with a name that no instance had at the round's start
+# A new cell is found by its name, which must then be new: in R29's third round a diode placed
+# for an antenna took the name of a diode that a slow-net split had just taken off
+# (eco_diode_24), so it counted as unchanged, stayed where it was put, over eco_split_15, and
+# the legalization check stopped the run (DPL-0033).
+proc round_name {prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[dict exists $::masters "${prefix}_$index"] || [$block findInst "${prefix}_$index"] ne "NULL" ||
+         [$block findNet "${prefix}_$index"] ne "NULL"} {
+    incr index
+  }
+  return "${prefix}_$index"
+}
+
 # The incremental global route starts before any change
 # Its ends allow congestion, as the route stage's do, so that overflow left from the first
 # global route cannot stop a round; the round's detailed route judges what is left.
@@ -107,7 +122,7 @@ proc split_antenna_trunk {report} {
     }
     lassign [free_location [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}] \
       [expr {round($::macro_halo * $dbu)}]] x y
-    set name [free_name clock_split]
+    set name [round_name clock_split]
     set first [odb::dbInst_create $block $inverter ${name}_in]
     set second [odb::dbInst_create $block $inverter $name]
     set middle [odb::dbNet_create $block ${name}_in_net]
@@ -311,7 +326,7 @@ proc split_slow_nets {master} {
     lassign [pin_centroid $iterms] x1 y1
     lassign [free_location [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}] \
       [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]] x y
-    set buffer [odb::dbInst_create $block $master [free_name eco_split]]
+    set buffer [odb::dbInst_create $block $master [round_name eco_split]]
     set output [odb::dbNet_create $block "[$buffer getName]_net"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
@@ -408,7 +423,7 @@ proc place_diodes {report} {
       incr skipped
       continue
     }
-    set diode [odb::dbInst_create $block $diode_master [free_name eco_diode]]
+    set diode [odb::dbInst_create $block $diode_master [round_name eco_diode]]
     [$diode findITerm DIODE] connect $net
     lassign [$inst getLocation] x y
     $diode setLocation $x $y
