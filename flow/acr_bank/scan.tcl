@@ -94,21 +94,41 @@ for {set i 0} {$i < $core_chains} {incr i} {
 lappend chains [snake [dict get $domains hclk] $band]
 
 # Keep a synchroniser's first stage off the end of a chain
-# Its output may be metastable when the chain is unloaded, so it swaps places with its predecessor.
+# Its output may be metastable when the chain is unloaded, so the last flip-flop of the chain
+# that is no first stage moves to the end. Several first stages may lie next to each other at
+# the end, as in R29's hclk chain (unlinked_sync, then ack_sync).
+# The database escapes the brackets of a name (meta\[0\]), so the names are matched with the
+# escapes taken off: matched as stored, R29's hclk chain ended on u_bridge.unlinked_sync.meta[0],
+# and sign-off's crossings check failed there.
 set first_stage {^(core_reset|u_bridge\.[a-z_]+_sync)\.meta(\[[0-9]+\])?\$}
+proc is_first_stage {inst} {
+  return [regexp $::first_stage [string map {\\ {}} [$inst getName]]]
+}
 set ordered {}
+set first_stages 0
 foreach chain $chains {
-  set end [expr {[llength $chain] - 1}]
-  while {$end > 0 && [regexp $first_stage [[lindex $chain $end] getName]]} {
-    set chain [lreplace $chain $end-1 $end [lindex $chain $end] [lindex $chain $end-1]]
-    incr end -1
+  foreach inst $chain {
+    incr first_stages [is_first_stage $inst]
   }
-  if {[regexp $first_stage [[lindex $chain end] getName]]} {
+  set last [expr {[llength $chain] - 1}]
+  while {$last >= 0 && [is_first_stage [lindex $chain $last]]} {
+    incr last -1
+  }
+  if {$last >= 0 && $last < [llength $chain] - 1} {
+    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+  }
+  if {[is_first_stage [lindex $chain end]]} {
     error "scan: chain ends on [[lindex $chain end] getName]"
   }
   lappend ordered $chain
 }
 set chains $ordered
+# The RTL has the core reset's synchroniser and five in the bridge: finding none means that
+# the names no longer match, and the guard above would pass every chain unseen.
+if {$first_stages == 0} {
+  error "scan: no synchroniser first stage found among the chains' flip-flops"
+}
+puts "scan: $first_stages synchroniser first stages kept off the chains' ends"
 
 # Drive every scan enable pin from scan_en through a tree of buffers
 set enables {}
