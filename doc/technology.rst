@@ -10,17 +10,11 @@ DRC, LVS and extraction apply to the kit unchanged. ``acr_bank`` is the first
 block built with this set-up, and the next block reuses it as released here.
 
 You keep four tables and two scripts in the repository and rebuild everything
-else from them. Release 1.1 of the block (tag ``v1.1``) was built with these
-files as they stand at commit 85a2f13: run R21, ``make signoff`` on a clean
+else from them. Release 1.3 of the block (tag ``v1.3``) was built with these
+files as they stand at commit 3527136: run R32, ``make signoff`` on a clean
 checkout with an empty build folder, wrote ``build/kit/`` from them, built
 the block to its final database, passed sign-off and passed every check
-below. Release 1.0 (tag ``v1.0``, commit c6ef8b4, run R20) differs only in
-the stage margins (0.90 and 0.55 ns, under which the margin check failed).
-R21's databases from placement to the final one are the same byte for byte
-as R20's, so the correlation figures below, measured on R20, are R21's
-too; R21's check lines equal R20's except the margin check's. Release 1.2
-(tag ``v1.2``, commit dc529bb, run R28) uses the same files unchanged on a
-new synthesis and layout; its check lines are given in the table below.
+below. The figures below are R32's unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -302,12 +296,13 @@ the extracted timing of the routed block.
      - Margin (ns)
      - Reason
    * - placement
-     - 1.15
+     - 1.25
      - ideal clocks hide skew and clock variation on the 1 to 3 mm trunk, and
        the placement estimate misses the coupling and detours of the hub's
-       wires; on R15, R18 and R20 the stage read up to 1.309 ns above
-       extracted slack (``u_intake.media_sequence[17]``, a path of 21 cells
-       in the hub)
+       wires; the stage read up to 1.309 ns above extracted slack on R15, R18
+       and R20 (``u_intake.media_sequence[17]``, a path of 21 cells in the
+       hub) and 1.409 ns on R31 (``u_regs.ind_rdata[29]``, the indirect read
+       data from the far SRAMs)
    * - clock tree
      - 0.70
      - clocks are propagated, but wires are still placement estimates, read
@@ -320,11 +315,14 @@ the extracted timing of the routed block.
        the margin, was at least 0.037 ns below extracted slack at each of the
        100 endpoints, and on R20 at least 0.062 ns
 
-The placement and tree margins were set in commit 85a2f13 from the margin
-check's data of R15, R18 and R20, whose stages up to the detailed route are
-the same: each is the largest excess that those stages showed over
-extracted slack, less the check's 0.2 ns window, with 0.04 and 0.07 ns to
-spare. Before, they were 0.90 and 0.55 ns (refitted to R8 in commit
+The tree margin was set in commit 85a2f13 from the margin check's data of
+R15, R18 and R20, as the largest excess that those stages showed over
+extracted slack, less the check's 0.2 ns window, with 0.07 ns to spare. The
+placement margin was set the same way, first to 1.15 ns, which passed on
+R25, R27 and R28 and left 1 of 100 endpoints 0.059 ns over the window on
+R31. Commit 3527136 raised it to 1.25 ns, 0.04 ns above R31's worst
+endpoint; R32 repeats R31's layout, so its pass at placement is in-sample.
+Before, the two margins were 0.90 and 0.55 ns (refitted to R8 in commit
 af6c6d5) and 0.45 and 0.25 ns. A larger margin makes its stage's
 repair harder (the tree's and the global route's; placement only reports); it does not move the check's window. On this
 block the larger tree margin changed nothing: R21's tree stage is the same
@@ -352,38 +350,37 @@ sign-off, the margin check with sign-off's slow parasitics.
    * - ``make check_cells`` (``scripts/check_cells.tcl``)
      - no dont-use cell in the routed netlist, only clock-list cells on the
        clock networks, only hold-list cells among the hold buffers
-     - pass in R1, R8, R18, R20, R21 and R28
+     - pass in R1, R8, R18, R20, R21, R28 and R32
    * - ``make check_rc`` (``scripts/check_rc.tcl``)
      - each layer's table value within 5% of extracted capacitance and 10% of
        extracted resistance over the routed signal nets, at both corners
      - fail in R1 and in rc-81ae84d with earlier tables; with the current one
        pass on R3's routed database and on the final databases of R8, R18,
-       R20 and R21, as given above, and of R28 (slow C +1.4, +2.8, +1.9 and
-       -0.7% on met1 to met4, fast C within 3.2%, R within 2.5%)
+       R20, R21 and R28, and of R32 (slow C +1.4, +3.1, +1.9 and -1.1% on
+       met1 to met4, fast C within 3.7%, R within 2.5%)
    * - ``make check_margins`` (``scripts/check_margins.tcl``)
      - at each stage the 100 worst endpoints' slack after its margin at most
        0.2 ns above their extracted sign-off slack, in either mode
-     - pass in R21 with the released margins: worst excess 0.106 ns at
-       placement, 0.108 ns at the tree and -0.163 ns at global route; in R28,
-       the first placement that the margins were not set from, -0.239,
-       -0.121 and -0.285 ns. R20
-       and R18, with 0.90 and 0.55 ns, failed at placement with 2 of 100
-       endpoints over (worst 0.356 and 0.342 ns) and at the tree with 1
-       (0.258 and 0.254 ns). R8, with 0.45 and 0.25 ns, failed with 10 and
-       7. R1, with the earlier table and tree, passed
+     - pass in R32 with the released margins: worst excess 0.159 ns at
+       placement, -0.087 ns at the tree and -0.007 ns at global route. R31,
+       with 1.15 ns at placement, failed there with 1 of 100 endpoints over
+       (0.259 ns); R21, R25, R27 and R28 passed with it. R20 and R18, with
+       0.90 and 0.55 ns, failed at placement with 2 of 100 endpoints over
+       (worst 0.356 and 0.342 ns) and at the tree with 1 (0.258 and
+       0.254 ns). R8, with 0.45 and 0.25 ns, failed with 10 and 7
 
 In R20 and R21 the cell-list check read 188 cell types in the routed netlist. The
 ``core_clk`` network holds 1005 ``clkbuf_16``, 617 ``clkbuf_8``, 502
 ``clkinv_16`` and 498 ``sdlclkp_4`` cells for 8102 sinks, the ``hclk``
 network 9 ``clkbuf_16`` for 101 sinks, and hold repair inserted 60
 ``dlygate4sd3_1`` (53 in R18, whose final ECO rounds were lost). The margin
-check lines of R21 read as follows.
+check lines of R32 read as follows.
 
 .. code-block:: text
 
-   margins: place  largest excess 0.106 ns (limit 0.2) at u_intake.media_sequence[17]$_DFFE_PP_/D: 2.839 ns at the stage, 1.584 ns extracted
-   margins: cts    largest excess 0.108 ns (limit 0.2) at u_regs.ind_rdata[20]$_DFFE_PN0P_/D: 2.511 ns at the stage, 1.704 ns extracted
-   margins: grt    largest excess -0.163 ns (limit 0.2) at u_intake.media_sequence[21]$_DFFE_PP_/D: 1.559 ns at the stage, 1.622 ns extracted
+   margins: place  largest excess 0.159 ns (limit 0.2) at u_regs.ind_rdata[29]$_DFFE_PN0P_/D: 2.498 ns at the stage, 1.089 ns extracted
+   margins: cts    largest excess -0.087 ns (limit 0.2) at u_estimator.lanes[0].lane_multiplier.product[45]$_DFF_P_/D: 0.820 ns at the stage, 0.206 ns extracted
+   margins: grt    largest excess -0.007 ns (limit 0.2) at u_regs.ind_rdata[29]$_DFFE_PN0P_/D: 1.182 ns at the stage, 1.089 ns extracted
 
 Why the early stages need so much margin was measured in trial T57 on R20's
 databases (runs/2026-12-25-stage-margins.rst). On the worst paths the data
@@ -401,13 +398,14 @@ for the hub would make the nets at the edges 20 to 70% pessimistic and drive
 the repairs of the whole block by the hub's error; the margins carry it
 instead.
 
-The margins were set from the stage data of R15, R18 and R20, and R21
-repeats those stages, so R21's pass confirms the fit on this block and is
-not a prediction made before the run. R8 ran with the
-earlier margins (0.45 and 0.25 ns) and failed at placement with 10
-endpoints (worst 0.591 ns) and at the tree with 7 (0.429 ns). In R1, with
-the earlier table and tree, the check passed (worst excess 0.052 ns at
-placement, 0.064 ns at the tree).
+The tree margin was set from the stage data of R15, R18 and R20, and R25,
+R27, R28, R31 and R32, on later placements, pass at the tree. The placement
+margin of 1.25 ns was set from R31, and R32 repeats R31's stages, so R32's
+pass at placement confirms the fit and is not a prediction made before the
+run. R8 ran with the earlier margins (0.45 and 0.25 ns) and failed at
+placement with 10 endpoints (worst 0.591 ns) and at the tree with 7
+(0.429 ns). In R1, with the earlier table and tree, the check passed (worst
+excess 0.052 ns at placement, 0.064 ns at the tree).
 
 On F5, with the same margins, the margin check failed at placement (17 of the
 100 endpoints, worst 0.823 ns) and at the tree (2 of 100, worst 0.484 ns). Its
