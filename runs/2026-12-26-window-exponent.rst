@@ -59,8 +59,9 @@ turn. ``THRESHOLD`` and ``REACQUIRE`` are used in the one cycle that
 registers the outcome, which the interface allows to fall anywhere in the
 sweep; ``FORGET`` is held through a channel's read since aed52b2; ``dx`` and
 the arrival position's exponent change only at the flip; a ``CHANNEL``
-entry's enable is taken once, as the estimator takes the job. None was
-changed.
+entry's enable is taken once by the estimator, as it takes the job, and the
+intake takes a record's enable and class ticks from one registered entry in
+its cycle 2. None was changed.
 
 CI30, ``.ci/run`` on a clean clone of d3fcffd with an empty HOME, at nice
 10 beside R29, passed in 750 s.
@@ -240,3 +241,6 @@ R32r, ``signoff run --release -j 8`` on R32's products in R32's clone at
 sign-off's parasitics at all three corners, ``make port_timing`` misses on
 ``scan_out[3]`` exactly as on R31, and the integration tables equal R31's
 but for the run's name.
+
+CI31, ``.ci/run`` on a clean clone of c27825e (release 1.3) with an empty
+HOME, passed in 690 s.
