@@ -65,7 +65,7 @@ not on extraction. Every figure is R32's unless the row says otherwise.
 | Bench, gate-level simulation | all pass | pass, 11 bench cases (`window` included) | R32 (sign-off) |
 | Mutants | 85% of 30, 70% of 20 | pass, 96.7% and 90.0%; survivors listed below | R32 (sign-off) |
 | Coverage | 90% lines and branches | pass (99.9% lines, 99.2% branches) | R32 (sign-off) |
-| CI time | about 20 minutes | 12 min 30 s on a clean clone of d3fcffd at nice 10 beside a layout run | CI30 |
+| CI time | about 20 minutes | 11 min 30 s on a clean clone of c27825e (release 1.3) alone; 12 min 30 s on d3fcffd at nice 10 beside a layout run (CI30) | CI31 |
 
 Run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The figures of the SRAMs rest on their typical-only Liberty and are estimates.
